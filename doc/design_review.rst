@@ -1,0 +1,251 @@
+========================
+Limmat-DCS design review
+========================
+
+The plan was reviewed against the requirements before design work began, and a
+second review followed the first round of fixes. Each review worked concrete
+cases through the plan and reported only faults it could show. Rows R1 to R12
+come from the first review and S1 to S3 from the second. Rows starting with M
+are counterexamples found by the Murphi models of the queue manager. M1 to M3
+are faults of the plan, and M4 to M7 come from models with one rule of the plan
+taken out, which show that the rule is needed. Each fix is part of the
+Limmat-DCS specification.
+
+Testbench runs are named by their plusargs (``test=workload``,
+``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
+``test=mbist``, ``test=registers`` and ``test=random``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One slot holds 64 descriptors. It stays masked until its context is
+       written back, then needs a new pick and a context read, so its next
+       header leaves 19 to 20 cycles after the last one instead of 17.
+     - Serious
+     - A batch that ends after 16 with more linked and no other slot ready
+       is followed at once by the next batch of the same slot, started from
+       the dequeue side's registers. The context is written back when the
+       slot is left.
+     - ``test=batches`` with one and with two active slots, each against
+       17.0 cycles per batch. All four Murphi runs reach the continuation as
+       a cover point.
+   * - R2
+     - The kit's fakeram models OR a write into the old word. A reused
+       buffer then reads back a mix of old and new contents, the chase
+       follows a wrong successor, and March C- fails on all eight fakeram
+       macros.
+     - Serious
+     - The project writes its own models of the three macros, in which a
+       write replaces the word, and names them in the sign-off
+       configuration.
+     - ``test=reuse`` (about 2,000 walking-one descriptors through two
+       slots, compared bit for bit) and ``test=mbist``.
+   * - R3
+     - The link write reaches its queue several cycles after acceptance.
+       With one queue entry left, two descriptors whose tails share a bank
+       are accepted while the chase reads that bank. The second link write
+       is lost, the slot's list ends for ever and its buffers leak. The free
+       buffer check has the same lag.
+     - Serious
+     - Ingress works on credits that count the descriptors accepted and not
+       yet written, and the link write queues have six entries.
+     - ``test=bank_pressure``, ending with the free count back at
+       1024 - ``DEST_SLOTS``. The cycle-level Murphi model with one-entry
+       queues and the real pipeline depth (runs pipeline and
+       fault_credit_lag).
+   * - R4
+     - The initialisation pass marks every buffer free. Slot 1's first
+       descriptor takes slot 0's anchor, and slot 0's next descriptor is
+       then sent on both slots and its buffer freed twice.
+     - Serious
+     - The pass marks all buffers free except the anchors of slots below
+       ``DEST_SLOTS``, and marks no buffer linked and no slot ready.
+     - ``test=reuse`` (one descriptor each to slots 0 and 1 after reset,
+       and the free count after initialisation). Message-level Murphi model
+       (run fault_anchors_free).
+   * - R5
+     - With toggle handshakes, a core reset after an odd number of accesses
+       makes the core repeat the last write, and an AHB reset alone makes the
+       core perform an access that no master issued.
+     - Serious
+     - A four-phase handshake on levels. Each reset lowers only its own
+       level, the core serves only a request that rose after its reset and
+       initialisation, and the AHB side withdraws a pending request with
+       ERROR when the core reports a reset.
+     - ``test=resets`` (an odd number of accesses, then each reset alone,
+       then all registers read back and compared with the reference model).
+   * - R6
+     - ``hresetn`` is released synchronously and the master can start a
+       transfer on the next edge, which a synchronised reset would still
+       hold, so an accepted write is dropped. The TAP likewise misses tck
+       edges after ``trst_n``.
+     - Serious
+     - The slave takes ``hresetn`` as a synchronous reset timed like the
+       other AHB inputs. ``trst_n`` resets the unscanned TAP flops
+       asynchronously and is timed against tck.
+     - ``test=resets`` (an AHB write with read-back and an IDCODE scan in
+       the first cycle after each reset).
+   * - R7
+     - After MBIST, all tails and anchors read as buffer {0, 0}.
+       Descriptors to two slots write one link, so one is lost, one is sent
+       twice and an anchor is freed.
+     - Serious
+     - While ``mbist_mode`` is set in the clk domain the queue manager is
+       held as in a core reset, and the initialisation pass runs when it
+       falls.
+     - ``test=mbist`` (traffic after a completed run and after a TAP reset
+       in mid-run, checking the slot of each descriptor at egress).
+   * - R8
+     - Everything after the arbiter lay east of x = 72 um. Macros, halos and
+       about 5,300 um² of cells filled 101% of that field, while the west
+       72 um held under 1,000 um².
+     - Serious
+     - A 14 um ingress band, the pass-through channel moved west, and an
+       enqueue column for the bitmaps, allocator and scheduler. Each region
+       is sized from its own synthesised area to at most 65% of its free
+       rows.
+     - CI floorplan check after global placement (cell area over free row
+       area for each region).
+   * - R9
+     - The macros alone draw about 1.2 W/mm², and with VDD and VSS
+       alternating on the 50 um array each bump serves twice the area of the
+       kit's measured case. Scaled, the drop is about 2.6% with pad feeds and
+       5.4% with point feeds, against 2.4%.
+     - Serious
+     - The bump map stays as required. IR sources are points over each
+       bump's pad on the M9 straps, the M8 and M9 straps are wide and dense,
+       and IR is first run on the floorplan grid. A miss after three
+       well-founded grid designs stays listed as pending.
+     - Sign-off ``ir`` check with sources on the bump map, first on the
+       floorplan grid with estimated currents.
+   * - R10
+     - A 10 um channel between facing banks leaves 6 um rows after the
+       halos. Such rows get no taps, yet about 1,400 hold buffers per
+       channel must go there.
+     - Serious
+     - Channels between macros are at least 18 um wide or blocked. The
+       pairs abut back to back and the east bank is flush with the core
+       edge.
+     - Early sign-off run (taps) on the placed design. CI floorplan check
+       that each row segment beside a macro is at least 14 um or blocked.
+   * - R11
+     - The 576 pass-through pins on M5 and M7 need about 60 um of edge,
+       more than the channel, so some would land over a bank where their
+       port buffers cannot be placed. Exclusive fences would be 8% full and
+       keep out clock and repair buffers.
+     - Minor
+     - Pins on M3, M5 and M7 within the channel's span, and soft regions for
+       the two stages that also take their port and clock buffers.
+     - CI floorplan check (pin sides and layers). Sign-off ``electrical``
+       check on the placed design.
+   * - R12
+     - Only the ready bitmap and the pick scale with ``DEST_SLOTS``, so 128
+       slots save about 4% of the cells and no macro area.
+     - Minor
+     - If the count at 256 slots is far from 48,000, the planned size is
+       corrected rather than the function padded or cut.
+     - Trial synthesis at 128 and 256 slots, recorded in the run records.
+   * - S1
+     - The credit checked the free buffers outside the bank being read at
+       acceptance, but the bank that the write cycle must avoid is known
+       only later. With the free buffers all in one bank, a descriptor can
+       reach its write cycle with no legal buffer.
+     - Serious
+     - Worst-bank credit rule. The free buffers outside the bank with the
+       most free buffers must exceed the descriptors accepted and not yet
+       written.
+     - ``test=bank_pressure`` (egress stalled until the block is nearly full
+       with the free buffers in one bank, then resumed while new
+       descriptors arrive).
+   * - S2
+     - Scan capture cannot screen the logic behind the SRAM outputs. The
+       macro contents are unknown after a shift, so the pointer chase and
+       the descriptor multiplexers see unknown values.
+     - Serious
+     - The SRAM wrappers force all macro enables low while ``scan_en`` is
+       high. The test procedures specify RAM-sequential patterns that write
+       known words in earlier scan loads and read differing words in
+       successive core-speed capture cycles.
+     - The ``scan_en`` gating in the wrappers (structure) and the test
+       procedure in the Limmat-DCS integration notes. The RAM-sequential
+       pattern generation is not built yet.
+   * - S3
+     - After a short AHB reset, a stale acknowledge of the interrupted
+       access can complete the next read with wrong data.
+     - Serious
+     - After ``hresetn`` is released the slave raises no request for 8 hclk
+       cycles.
+     - ``test=resets`` (``hresetn`` low for one hclk edge right after a read
+       request, then a read of another register).
+   * - M1
+     - The chase holds in D4 while egress is not ready. A link write into
+       X's bank drains during the stall, so D4 then sees linked[X] set but
+       uses link data read before the write, and follows a stale successor.
+     - Serious
+     - linked[X] is registered in D3 together with the link read, and both
+       are held through the stall.
+     - Cycle-level Murphi model (run fault_linked_after_stall).
+       ``test=random`` and ``test=bank_pressure`` stall egress, but no
+       directed case for this trace is written yet.
+   * - M2
+     - The credit is registered one cycle ahead, and a count of E1, E2 and
+       one more leaves out the descriptor accepted in the deciding cycle.
+       Two descriptors are accepted where one is allowed, and a link write
+       queue overflows when both tails lie in the bank being read.
+     - Serious
+     - The count covers E1, E2 and the descriptor accepted in the deciding
+       cycle, up to three, with both counts taken from that cycle's flops.
+     - Cycle-level Murphi model with one-entry queues (run
+       fault_credit_lag). ``test=bank_pressure``.
+   * - M3
+     - At two banks of two buffers, one descriptor moves slot 0's anchor into
+       bank 1 and leaves both free buffers in bank 0. The worst-bank rule
+       then stops ingress for good.
+     - None
+     - No fix, because the fault needs the model's size. In the design at
+       least 1024 - ``DEST_SLOTS`` - 256 free buffers (512 or more) lie
+       outside the fullest bank when the block is empty. The cycle-level
+       model runs at two banks of three buffers.
+     - Murphi invariant that an empty core has credit (run
+       fault_small_banks). ``test=bank_pressure``, ending empty with the free
+       count back at 1024 - ``DEST_SLOTS``.
+   * - M4
+     - A free candidate loaded from the bitmap without removing the buffer
+       taken in the same cycle gives that buffer to the next write cycle
+       as well.
+     - Serious
+     - Candidates are loaded from the bitmap less the buffer taken in that
+       cycle.
+     - Cycle-level Murphi model (run fault_stale_candidate).
+       ``test=workload`` and ``test=reuse`` (scoreboard).
+   * - M5
+     - Without the descriptor-bank exclusion, E2 writes the bank that D4
+       reads. Without the tail forwarding, two back-to-back descriptors to
+       one slot write the same link.
+     - Serious
+     - Both rules stay as planned. Forwarding from the previous E2 alone is
+       enough.
+     - Cycle-level Murphi model (runs fault_no_exclusion and
+       fault_no_forwarding). ``test=batches`` and ``test=workload``.
+   * - M6
+     - An initialisation pass that leaves the anchors in the free bitmap
+       gives one buffer two owners (as in R4).
+     - Serious
+     - As R4.
+     - Message-level Murphi model (run fault_anchors_free).
+       ``test=reuse``.
+   * - M7
+     - If ready is not set again when a batch ends at its limit with more
+       linked, a slot whose link writes all landed before its pick is not
+       picked again.
+     - Serious
+     - ready[d] is set again on the edge where the batch ends.
+     - Message-level Murphi model at two banks of three buffers (run
+       fault_no_ready). ``test=batches``.

@@ -1,0 +1,26 @@
+==========
+Limmat-DCS
+==========
+
+Limmat-DCS is the dynamically connected send coalescer of the NIC, a flat ASAP7
+block that links send descriptors from four initiators into one FIFO per
+destination slot and sends them in batches behind a connect header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Document
+     - Contents
+   * - `Limmat-DCS specification <specification.html>`_
+     - Design, data flow, queue manager, throughput, clocks and resets, test,
+       floorplan, timing and size
+   * - `Limmat-DCS interface <interface.html>`_
+     - Ports, beat formats, registers, AHB-Lite and TAP behaviour, resets,
+       and the outcome where requests meet
+   * - `Limmat-DCS integration notes <integration.html>`_
+     - Outline, pin map, port timing, power and bumps, clocks and modes,
+       reset sequencing, test procedures and hand-off views
+   * - `Limmat-DCS design review <design_review.html>`_
+     - Failing cases found in the plan, their fixes and the tests that cover
+       them

@@ -1,0 +1,411 @@
+============================
+Limmat-DCS integration notes
+============================
+
+``limmat_dcs`` is a flat hard block for ASAP7 with signals on M1 to M7 and
+power on M8 and M9 from the chip's bumps. Its function, ports and registers are
+specified in the Limmat-DCS specification and the Limmat-DCS interface
+document. These notes give what you need to place it in the chip, feed it power
+and clocks, and test it.
+
+
+Outline
+=======
+
+The block is a rectangle 1.2 times as wide as it is high, sized so that cells
+and macros fill 53% of it. On the plan's cell estimate it is about 181 um wide
+and 151 um high. The exact figures come from the first synthesis and are fixed
+at RTL freeze, and the outline is then not changed. The derivation is in the
+Limmat-DCS specification, section Floorplan and clocking.
+
+The twelve macros sit inside the outline. The four descriptor banks stand along
+the north edge, and the link banks and context tables are in the southern half.
+Signals use M1 to M7 only, and M8 and M9 over the block carry its power
+straps.
+
+
+Pin map
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 14 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position
+   * - West
+     - ``init0`` to ``init3`` (valid, ready and data)
+     - 520
+     - M4, M6
+     - Along the ingress band
+   * - East
+     - ``egr_valid``, ``egr_ready``, ``egr_data``, ``egr_header``,
+       ``egr_last``
+     - 260
+     - M4, M6
+     - Below the descriptor banks
+   * - North
+     - ``dma_in``
+     - 576
+     - M3, M5, M7
+     - x = 14 to 38 um
+   * - South
+     - ``dma_out``
+     - 576
+     - M3, M5, M7
+     - x = 14 to 38 um
+   * - South
+     - AHB-Lite (88 pins with ``hclk`` and ``hresetn``), TAP (5), scan (33),
+       ``clk`` and ``rst_n``
+     - 128
+     - M5, M7
+     - South strip, outside the pass-through span
+
+The block has 2,060 signal pins. The exact positions follow the outline and are
+given in the block's LEF.
+
+
+Port timing
+===========
+
+Each budget is the delay outside the block, measured from the mean arrival of
+the clock at the block's registers. All ports are characterised with a
+``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. The column on the right is what
+remains inside the block after the budget and 28 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 14 26
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Period
+     - Left inside
+   * - ``init*``
+     - clk
+     - 450 ps
+     - 1,176 ps
+     - 698 ps
+   * - ``egr_*``
+     - clk
+     - 470 ps
+     - 1,176 ps
+     - 678 ps
+   * - ``dma_in``, ``dma_out``
+     - clk
+     - 425 ps
+     - 1,176 ps
+     - 723 ps
+   * - ``ahb_*``, ``hresetn``
+     - hclk
+     - 1,250 ps
+     - 2,500 ps
+     - 1,222 ps
+   * - ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - tck
+     - 8 ns (40%)
+     - 20 ns
+     - 11.97 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - clk in shift
+     - 4 ns (40%)
+     - 10 ns
+     - 5.97 ns
+
+``rst_n`` is asserted asynchronously, and its release is synchronised inside the
+block. Note that ``initN_ready`` and ``egr_valid`` fall combinationally when
+``rst_n`` is asserted, so that no port accepts a transfer while the core is in
+reset. The pass-through has a fixed latency of two clk cycles from ``dma_in`` to
+``dma_out``.
+
+
+Power
+=====
+
+The block is fed from a 50 um bump array over it, with VDD and VSS alternating
+in a checkerboard. Each rail therefore has a bump every 70.7 um along the
+diagonals and every 100 um along a row or column. The block assumes that the
+array is centred on it, with a VDD bump nearest its lower-left corner. On the
+planned outline that gives four columns and three rows, which is six bumps for
+each rail. The power grid brings each bump down through straps on M9 and M8,
+and sign-off takes each bump as a set of points on the M9 straps under its pad.
+If the chip's bump plan places the array differently, the block's IR analysis
+must be run again with that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 22 32
+
+   * - Consumer
+     - Count
+     - Each
+     - Total
+   * - Descriptor bank (fakeram_256x128)
+     - 4
+     - 4.0 mW
+     - 16.0 mW
+   * - Link bank (fakeram7_256x32)
+     - 4
+     - 1.5 mW
+     - 6.0 mW
+   * - Context table (fakeregfile_128x64)
+     - 4
+     - 2.5 mW
+     - 10.0 mW
+   * - Standard cells and clock tree
+     -
+     -
+     - From the workload activity, not yet analysed
+
+The figures are estimates at the sustained full-rate workload. The macro figures
+are per-macro estimates, and the macro views behind them are abstract and
+typical-only, so the power and IR figures that rest on them are estimates as
+well. The static IR drop is limited to 2.4% per rail at the workload, which is
+the required 3% at 1.25 times the workload. If the chip's grid above the block
+also drops voltage, the two drops add, and the chip must share the limit out
+between the levels.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 1.176 ns
+     - Asynchronous to hclk and tck in functional mode. 10 ns in scan shift,
+       from the same source as hclk and in phase with it.
+   * - ``hclk``
+     - 2.5 ns
+     - Asynchronous to clk and tck in functional mode. 10 ns in scan shift,
+       in phase with clk.
+   * - ``tck``
+     - 20 ns
+     - Asynchronous to both. It can be held during scan shift and capture
+       while the TAP stays in Run-Test/Idle.
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold. Each crossing between
+the clocks is synchronised inside the block, so the chip needs no phase
+relation between them in functional mode.
+
+
+Modes
+=====
+
+The test-mode signals leave the TAP through kept buffers, and case analysis is
+set on their output pins in the flat netlist: ``u_tap.u_scan_mode_buf.u_buf/Y``
+for ``scan_mode`` and ``u_tap.u_mbist_mode_buf.u_buf/Y`` for ``mbist_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 20 16 14 14
+
+   * - Mode
+     - scan_mode
+     - mbist_mode
+     - scan_en
+     - clk
+     - hclk
+     - tck
+   * - func
+     - 0
+     - 0
+     - 0
+     - 1.176 ns
+     - 2.5 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 0
+     - 1, timed as an input
+     - 10 ns
+     - 10 ns, in phase
+     - 20 ns or held
+   * - capture
+     - 1
+     - 0
+     - 0
+     - 1.176 ns
+     - 2.5 ns
+     - 20 ns or held
+   * - mbist
+     - 0
+     - 1
+     - 0
+     - 1.176 ns
+     - 2.5 ns
+     - 20 ns
+
+All modes close timing at SS, 0.63 V and 100 C with OCV, and hold also closes
+at FF.
+
+
+Reset sequencing
+================
+
+1. At power-up, assert ``trst_n`` or take the TAP to Test-Logic-Reset with five
+   tck cycles with ``tms`` high. ``scan_mode`` and ``mbist_mode`` come from TAP
+   flops that have no other reset, so they are undefined until then.
+2. Assert ``rst_n`` and ``hresetn`` with clk and hclk running, because the flops
+   behind them reset synchronously. The minimum lengths are given in the
+   Limmat-DCS interface document, section Resets.
+3. Release the three resets in any order. The AHB slave takes transfers after
+   its hold-off. The core answers AHB accesses with ERROR until its
+   initialisation pass has ended, so poll the ID register until it answers
+   OKAY. The initiator ports open by themselves after the pass.
+
+Each domain can later be reset alone. The effect on each port is listed in the
+Limmat-DCS interface document, section Resets.
+
+
+Test procedures
+===============
+
+Scan shift
+----------
+
+1. Reset the TAP, load the instruction SCAN_CTRL (4'b1001), shift 1 into its
+   data register and pass Update-DR. ``scan_mode`` is now set. Leave the TAP in
+   Run-Test/Idle with ``tms`` low and ``trst_n`` high.
+2. While ``scan_mode`` is set, ``rst_n`` drives the core reset directly, and
+   ``hresetn`` is an ordinary input of the patterns. Keep ``mbist_mode`` clear.
+3. Raise ``scan_en`` and drive clk and hclk at 10 ns from one source in phase.
+   Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+4. Shift for as many cycles as the longest chain. About 7,500 flops are spread
+   over sixteen chains balanced to within ten flops, which gives about 470 flops
+   per chain and 4.7 us per load at 100 MHz. The chain order delivered with the
+   block lists the flops and lockup latches of each chain in shift order.
+
+ASAP7's SDFH scan flops have only a QN output, so each flop passes its bit on
+inverted. The value that a flop holds after a load is the bit shifted in,
+inverted once for each flop ahead of it in the chain. A chain with an odd number
+of flops returns its input inverted at ``scan_out``. A negative-level lockup
+latch (``DLLx1_ASAP7_75t_R``, which does not invert) sits wherever a chain
+passes between clk and hclk flops. It holds the bit for half a cycle and
+absorbs the skew between the two clock trees.
+
+While ``scan_en`` is high, the SRAM wrappers hold the enables of all twelve
+macros low, so shifting neither reads nor writes a macro. The clock gates take
+``scan_en`` on their test enable and are open.
+
+The TAP flops and the first two flops of the core reset synchroniser are not on
+the chains. They keep the test setup and the reset state while you shift.
+
+Capture
+-------
+
+Capture runs with ``scan_mode`` set and ``scan_en`` low. Launch and capture are
+two pulses of clk at 1.176 ns (or of hclk at 2.5 ns) after ``scan_en`` has
+fallen, which screens delay defects at speed. Pulse one clock per capture. A
+path from one domain to the other passes through a synchroniser and does not
+need to work at speed.
+
+In the first capture cycle after a shift, the macros' read data is unknown,
+because their enables were low during the shift. The flops behind the SRAM
+outputs (the pointer chase, the descriptor multiplexers and the MBIST compare)
+therefore capture unknown values and must be masked in ordinary patterns.
+
+RAM-sequential patterns
+-----------------------
+
+RAM-sequential patterns screen the logic behind the SRAM outputs. Earlier scan
+loads set up the functional write inputs of the macros, so that capture cycles
+write known words at chosen addresses. Later loads then read differing words in
+successive core-speed capture cycles, so that the read paths switch and the
+flops behind them capture known values. The pattern generation for this is not
+built yet. What is in place is the gating of the macro enables by ``scan_en``
+in the SRAM wrappers.
+
+MBIST
+-----
+
+MBIST needs the core out of reset with clk running. The result is read through
+the MBIST data register, whose bits are listed in the Limmat-DCS interface
+document, section TAP operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 16 44
+
+   * - Step
+     - TAP action
+     - Value
+     - Result
+   * - 1
+     - Pulse ``trst_n`` low
+     -
+     - Test-Logic-Reset, IDCODE selected
+   * - 2
+     - Shift the instruction register and pass Update-IR
+     - 4'b1000
+     - MBIST selected
+   * - 3
+     - Shift the data register and pass Update-DR
+     - 16'h0001
+     - ``mbist_mode`` set, datapath held in reset
+   * - 4
+     - Shift the data register and pass Update-DR
+     - 16'h0003
+     - ``mbist_start`` rises and the run starts
+   * - 5
+     - Wait in Run-Test/Idle
+     - 160 tck
+     - The run ends and done reaches the TAP
+   * - 6
+     - Shift the data register and pass Update-DR
+     - 16'h0003
+     - 16'h0003 shifts out if all macros pass. A set bit in [13:2] names a
+       failing macro. If bit 1 is clear, the run has not ended, so repeat this
+       step.
+   * - 7
+     - Shift the data register and pass Update-DR
+     - 16'h0000
+     - Mode and start clear, the initialisation pass runs and the block
+       returns to function
+
+Step 6 shifts in 16'h0003 again so that ``mbist_start`` stays high and done is
+kept. Step 5 covers a run of about 2,570 clk cycles (151 tck) and the two tck
+cycles that done needs to cross. From step 4 to the end of step 6 the procedure
+takes about 3,100 clk cycles, below the 5,000 allowed.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - Merged layout of the block
+   * - LEF
+     - Abstract with outline, pins and blockages
+   * - Liberty
+     - Timing model of the block at the sign-off corners
+   * - Netlist
+     - Final Verilog netlist with scan flops, chains and lockup latches
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - Constraints for each mode (func, shift, capture, mbist)
+   * - Routed database
+     - The placed and routed design
+   * - Chain order
+     - The sixteen chains in shift order
+   * - Test procedures
+     - The procedures above
+
+The Makefile is to build these views from a clean checkout once the flow
+reaches the routed database. None of them has been built yet. Figures in them
+that rest on the macro views, such as power and IR drop, are estimates.
