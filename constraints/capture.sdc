@@ -1,0 +1,21 @@
+# Limmat-DCS at-speed capture mode
+
+# Clocks
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# Test controls
+# Hold scan_en low, because the capture pulses come with shift stopped.
+set_case_analysis 0 [get_ports scan_en]
+# Hold scan_mode high, so rst_n bypasses the reset synchroniser as in every scan pattern.
+set_case_analysis 1 [get_pins u_tap.u_scan_mode_buf.u_buf/Y]
+# Hold mbist_mode low behind its synchroniser (QN high), so the SRAMs take their functional
+# inputs. The TAP side stays free, so that crossing keeps its bound.
+set_case_analysis 1 [get_pins {u_mbist.u_tck_sync.stage2[0]*/QN}]
+
+# Interfaces and crossings
+set constraints [file dirname [info script]]
+source $constraints/interfaces.sdc
+source $constraints/crossings.sdc
+source $constraints/scan_chains.sdc

@@ -1,0 +1,50 @@
+{
+  "top": "limmat_dcs",
+  "files": [
+    "rtl/dcs_test_buf.v",
+    "rtl/dcs_sync.v",
+    "rtl/dcs_reset_sync.v",
+    "rtl/dcs_clock_gate.v",
+    "rtl/dcs_sram_desc.v",
+    "rtl/dcs_sram_link.v",
+    "rtl/dcs_sram_ctx.v",
+    "rtl/dcs_ingress.v",
+    "rtl/dcs_alloc.v",
+    "rtl/dcs_link_queue.v",
+    "rtl/dcs_enqueue.v",
+    "rtl/dcs_scheduler.v",
+    "rtl/dcs_dequeue.v",
+    "rtl/dcs_framer.v",
+    "rtl/dcs_passthru.v",
+    "rtl/dcs_ahb.v",
+    "rtl/dcs_regs.v",
+    "rtl/dcs_mbist.v",
+    "rtl/dcs_tap.v",
+    "rtl/limmat_dcs.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "limmat_dcs_tb",
+    "files": ["tb/limmat_dcs_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/dcs_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
