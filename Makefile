@@ -1,0 +1,149 @@
+# Limmat-DCS build
+
+SHELL := /bin/bash
+
+DEST_SLOTS ?= 256
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+FLOW_SDC  ?= constraints/flow.sdc
+SYNTH_SDC ?= $(FLOW_SDC)
+
+SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)
+NETLIST   := $(SYNTH_DIR)/limmat_dcs.v
+LAYOUT    := build/flow/limmat_dcs$(if $(filter 256,$(DEST_SLOTS)),,-$(DEST_SLOTS))
+RESULTS   := $(LAYOUT)/results/asap7/limmat_dcs/base
+OBJECTS   := $(LAYOUT)/objects/asap7/limmat_dcs/base
+LOGS      := $(LAYOUT)/logs/asap7/limmat_dcs/base
+REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place flow-ci equivalence early picture model signoff \
+	check-floorplan check-floorplan-bad timing congestion ir FORCE
+all: place
+
+# Stamp a stage's inputs by content
+# The stamp is rewritten only when the hash changes, so a new date alone redoes nothing.
+# Settings given on make's command line count as inputs too.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,slots $(DEST_SLOTS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@echo "synth: DEST_SLOTS=$(DEST_SLOTS)"
+	$(call synth_cmd,$(SYNTH_DIR),$(DEST_SLOTS))
+
+synth: $(NETLIST)
+
+# Floorplan, macros, pins, regions, taps and grid
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/clock_trace.tcl flow/macro_place.tcl flow/io_place.tcl flow/regions.tcl flow/pdn.tcl flow/export.tcl tools/tools.mk
+
+$(LAYOUT)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(MAKEOVERRIDES))
+
+$(LAYOUT)/floorplan.done: $(LAYOUT)/floorplan.sha $(NETLIST)
+	@echo "floorplan: from $(NETLIST)"
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(NETLIST) $(LAYOUT)/1_synth.v
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) vars
+	$(ORFS) do-1_synth do-floorplan
+	$(call export_stage,2_floorplan)
+	touch $@
+
+floorplan: $(LAYOUT)/floorplan.done
+
+# Global placement and scan stitch
+$(LAYOUT)/global_place.sha: $(LAYOUT)/floorplan.sha FORCE
+	$(call stamp,$(LAYOUT)/floorplan.sha flow/scan_stitch.tcl flow/clock_trace.tcl flow/config.mk tools/tools.mk)
+
+$(LAYOUT)/global_place.done: $(LAYOUT)/global_place.sha $(LAYOUT)/floorplan.done
+	@echo "global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call export_stage,3_3_place_gp)
+	touch $@
+
+# Repair and detailed placement
+$(LAYOUT)/place.sha: $(LAYOUT)/global_place.sha FORCE
+	$(call stamp,$(LAYOUT)/global_place.sha flow/place_repair.tcl flow/config.mk tools/tools.mk)
+
+$(LAYOUT)/place.done: $(LAYOUT)/place.sha $(LAYOUT)/global_place.done
+	@echo "repair and detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call export_stage,3_place)
+	touch $@
+
+place: $(LAYOUT)/place.done
+
+# Write a stage's DEF and netlist
+define export_stage
+	$(call layout_run,flow/export.tcl,$(LOGS)/$(1)_export.log,STAGE=$(1))
+	cp $(RESULTS)/$(1).def $(RESULTS)/$(1).v $(LAYOUT)/
+	@echo "export: $(LAYOUT)/$(1).def"
+endef
+
+# CI flow through global placement
+flow-ci: $(LAYOUT)/global_place.done
+	$(call layout_check,flow/ci_check.tcl,$(LOGS)/ci_check.log,,ci_check)
+	$(call sdc_match_check,$(LOGS)/ci_check.log)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
+
+# Equivalence of the CI netlist with the RTL
+equivalence: $(LAYOUT)/global_place.done
+	$(call equivalence_cmd,$(realpath build)/flow/equivalence-$(DEST_SLOTS),$(LAYOUT)/3_3_place_gp.v)
+
+# Floorplan and scan targets on a placed DEF
+CHECK_DEF ?= $(LAYOUT)/3_place.def
+check-floorplan:
+	@mkdir -p $(LOGS)
+	$(call layout_check,scripts/floorplan_check.tcl,$(LOGS)/floorplan_check.log,$(CHECK_SETTINGS) CHECK_DEF=$(abspath $(CHECK_DEF)),floorplan_check)
+
+# The check must fail on a bank turned R180 and on signals allowed onto M9
+check-floorplan-bad: $(LAYOUT)/place.done
+	sed -f tests/cases/macro_r180.sed $(LAYOUT)/3_place.def > $(LAYOUT)/macro_r180.def
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(abspath $(LAYOUT)/macro_r180.def)
+	! $(MAKE) --no-print-directory check-floorplan CHECK_SETTINGS="$$(grep -v "^#" tests/cases/signal_m9.env)"
+	@echo "check-floorplan-bad: both bad inputs were refused"
+
+# Timing, congestion and IR drop of the placed design
+timing: $(LAYOUT)/place.done
+	$(call layout_run,flow/timing.tcl,$(LOGS)/timing.log)
+	@grep -E "^timing" $(LOGS)/timing.log
+
+congestion: $(LAYOUT)/place.done
+	$(call layout_run,flow/congestion.tcl,$(LOGS)/congestion.log)
+	@grep -E "^congestion" $(LOGS)/congestion.log
+
+ir: $(LAYOUT)/place.done
+	$(call layout_run,flow/ir.tcl,$(LOGS)/ir.log)
+	@grep -E "^ir" $(LOGS)/ir.log
+
+# Early sign-off on the placed DEF
+early: $(LAYOUT)/place.done
+	timeout 30m signoff run signoff/limmat_dcs.toml --early $(LAYOUT)/3_place.def
+
+# Picture of the placed layout
+# Cells are drawn only at a fine scale, so the picture is drawn large and then shrunk.
+picture: $(LAYOUT)/place.done
+	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/3_place.def \
+	  PICTURE_PNG=$(LAYOUT)/placed_full.png timeout 10m openroad -no_splash -exit flow/picture.tcl
+	convert $(LAYOUT)/placed_full.png -resize 640x -colors 64 build/flow/limmat_dcs_placed.png
+	@echo "picture: build/flow/limmat_dcs_placed.png"
+
+# Models
+-include model/model.mk
+
+# Sign-off
+signoff:
+	timeout 6h signoff run signoff/limmat_dcs.toml

@@ -1,0 +1,186 @@
+# Pin placement
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set ::die_x1 [ord::dbu_to_microns [$die xMax]]
+set ::die_y1 [ord::dbu_to_microns [$die yMax]]
+set core [$block getCoreArea]
+set ::core_x0 [ord::dbu_to_microns [$core xMin]]
+set ::core_y0 [ord::dbu_to_microns [$core yMin]]
+set ::core_x1 [ord::dbu_to_microns [$core xMax]]
+set ::core_y1 [ord::dbu_to_microns [$core yMax]]
+set ::halo [lindex $::env(MACRO_PLACE_HALO) 0]
+global core_x0 core_y0 core_x1 core_y1 halo
+
+# Ports in bus order
+proc ports {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins per micron
+# Each layer takes one pin every two tracks.
+proc pins_per_um {layers} {
+  set capacity 0.0
+  foreach layer $layers {
+    set pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+    set capacity [expr {$capacity + 1.0 / (2.0 * $pitch)}]
+  }
+  return $capacity
+}
+
+# Spread pins along an edge
+# The layers share the pins by their capacity.
+proc spread {names side layers lo hi} {
+  global die_x1 die_y1
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set need [expr {$count / [pins_per_um $layers]}]
+  if {$need > $hi - $lo} {
+    utl::error FLW 921 [format "%d pins need %.1f um on the %s edge, %.1f um given" $count $need $side [expr {$hi - $lo}]]
+  }
+  set slots {}
+  set left $count
+  set share_left [pins_per_um $layers]
+  foreach layer $layers {
+    set share [pins_per_um [list $layer]]
+    set on_layer [expr {round($left * $share / $share_left)}]
+    set left [expr {$left - $on_layer}]
+    set share_left [expr {$share_left - $share}]
+    for {set k 0} {$k < $on_layer} {incr k} {
+      lappend slots [list [expr {$lo + ($k + 0.5) * ($hi - $lo) / $on_layer}] $layer]
+    }
+  }
+  foreach name $names slot [lsort -real -index 0 $slots] {
+    lassign $slot position layer
+    switch $side {
+      west  { set location [list 0 $position] }
+      east  { set location [list $die_x1 $position] }
+      south { set location [list $position 0] }
+      north { set location [list $position $die_y1] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+  puts [format "io_place: %4d pins on the %-5s edge, %7.2f to %7.2f um, %s" $count $side $lo $hi $layers]
+}
+
+# Free stretches of an edge
+proc edge_gaps {side lo hi {taken {}}} {
+  global core_x0 core_y0 core_x1 core_y1 halo
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bx0 [ord::dbu_to_microns [$box xMin]]
+    set by0 [ord::dbu_to_microns [$box yMin]]
+    set bx1 [ord::dbu_to_microns [$box xMax]]
+    set by1 [ord::dbu_to_microns [$box yMax]]
+    switch $side {
+      south { if {$by0 <= $core_y0 + $halo} { lappend taken [list [expr {$bx0 - $halo}] [expr {$bx1 + $halo}]] } }
+      north { if {$by1 >= $core_y1 - $halo} { lappend taken [list [expr {$bx0 - $halo}] [expr {$bx1 + $halo}]] } }
+      west  { if {$bx0 <= $core_x0 + $halo} { lappend taken [list [expr {$by0 - $halo}] [expr {$by1 + $halo}]] } }
+      east  { if {$bx1 >= $core_x1 - $halo} { lappend taken [list [expr {$by0 - $halo}] [expr {$by1 + $halo}]] } }
+    }
+  }
+  set gaps {}
+  set start $lo
+  foreach span [lsort -real -index 0 $taken] {
+    lassign $span s0 s1
+    if {$s0 > $start} {
+      lappend gaps [list $start [expr {min($s0, $hi)}]]
+    }
+    set start [expr {max($start, $s1)}]
+  }
+  if {$start < $hi} {
+    lappend gaps [list $start $hi]
+  }
+  return $gaps
+}
+
+# Place initiator pins
+# Each initiator takes a quarter of the west edge, initiator 0 the northern one.
+set height [expr {$core_y1 - $core_y0}]
+for {set i 0} {$i < 4} {incr i} {
+  set hi [expr {$core_y1 - $i * $height / 4.0}]
+  spread [ports init${i}_valid init${i}_ready init${i}_data*] west {M4 M6} [expr {$hi - $height / 4.0}] $hi
+}
+
+# Place pass-through pins
+# The span is sized to fit and centred in the channel. Input bit i enters the north edge
+# straight above output bit i, so the two stages line up.
+lassign $::env(PASS_CHANNEL_UM) pass_lo pass_hi
+set pass_layers {M3 M5 M7}
+set pass_width [expr {[llength [ports dma_in*]] / [pins_per_um $pass_layers] * 1.05}]
+set pass_mid [expr {$core_x0 + ($pass_lo + $pass_hi) / 2.0}]
+set span_lo [expr {$pass_mid - $pass_width / 2.0}]
+set span_hi [expr {$pass_mid + $pass_width / 2.0}]
+if {$span_lo < $core_x0 + $pass_lo || $span_hi > $core_x0 + $pass_hi} {
+  utl::error FLW 922 "pass-through pins do not fit within $pass_lo to $pass_hi um"
+}
+spread [ports dma_in*] north $pass_layers $span_lo $span_hi
+spread [ports dma_out*] south $pass_layers $span_lo $span_hi
+
+# Place egress pins
+# They take the widest free stretch of the east edge, below the descriptor banks.
+set best {0 0}
+foreach gap [edge_gaps east $core_y0 $core_y1] {
+  if {[lindex $gap 1] - [lindex $gap 0] > [lindex $best 1] - [lindex $best 0]} {
+    set best $gap
+  }
+}
+spread [ports egr_*] east {M4 M6} {*}$best
+
+# Place control pins
+# AHB, TAP and reset take the westmost free stretch of the south edge.
+set south_gaps [edge_gaps south $core_x0 $core_x1 [list [list [expr {$span_lo - 1.0}] [expr {$span_hi + 1.0}]]]]
+set control [ports hclk hresetn ahb_* tck trst_n tms tdi tdo rst_n]
+spread $control south {M5 M7} {*}[lindex $south_gaps 0]
+set south_gaps [lrange $south_gaps 1 end]
+
+# Place scan pins
+set scan [ports scan_*]
+foreach gap $south_gaps {
+  lassign $gap lo hi
+  if {($hi - $lo) * [pins_per_um {M5 M7}] > 1.5 * [llength $scan]} {
+    spread $scan south {M5 M7} $lo $hi
+    set south_gaps [lsearch -all -inline -not -exact $south_gaps $gap]
+    break
+  }
+}
+
+# Place the clock pin
+# It takes the free stretch nearest the middle of the south edge.
+set middle [expr {($core_x0 + $core_x1) / 2.0}]
+set nearest [lindex $south_gaps 0]
+foreach gap $south_gaps {
+  set centre [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+  set best_centre [expr {([lindex $nearest 0] + [lindex $nearest 1]) / 2.0}]
+  if {abs($centre - $middle) < abs($best_centre - $middle)} {
+    set nearest $gap
+  }
+}
+set centre [expr {([lindex $nearest 0] + [lindex $nearest 1]) / 2.0}]
+spread clk south {M5 M7} [expr {$centre - 1.0}] [expr {$centre + 1.0}]
+
+# Check every pin placed
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    incr unplaced
+  }
+}
+puts "io_place: [llength [$block getBTerms]] ports, $unplaced without a pin"
+if {$unplaced > 0} {
+  utl::error FLW 923 "$unplaced ports have no pin"
+}

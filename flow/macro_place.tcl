@@ -1,0 +1,100 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ::core_x0 [ord::dbu_to_microns [$core xMin]]
+global core_x0
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set channel_min $::env(MACRO_CHANNEL_MIN_UM)
+
+# Find macros by master
+proc find_macros {master_name {name_pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_width {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+
+# Place and fix one macro
+# The corner snaps down to whole sites and to the M4 track pitch, so the pins on the
+# macro's edge sit on tracks.
+proc place {inst x y orient} {
+  global core_x0
+  set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro_place: %-28s %-3s at %7.2f %7.2f to %7.2f %7.2f" [$inst getName] $orient \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  return $x
+}
+
+set desc [find_macros fakeram_256x128]
+set link [find_macros fakeram7_256x32]
+set ctx_enq [find_macros fakeregfile_128x64 *enq*]
+set ctx_deq [find_macros fakeregfile_128x64 *deq*]
+if {[llength $desc] != 4 || [llength $link] != 4 || [llength $ctx_enq] != 2 || [llength $ctx_deq] != 2} {
+  utl::error FLW 911 "expected 4 descriptor, 4 link and 2+2 context macros"
+}
+
+# Place descriptor banks
+# They stand on the north edge in two facing pairs, backs abutted in the middle and
+# the east bank flush with the core edge.
+# MY turns the pins east, R0 leaves them west.
+set channel [expr {$channel_min + 0.5}]
+set y [expr {$core_y1 - [macro_height [lindex $desc 0]]}]
+set x $core_x1
+foreach inst [lreverse $desc] orient {R0 MY R0 MY} {
+  set x [place $inst [expr {$x - [macro_width $inst]}] $y $orient]
+  if {$orient eq "R0"} {
+    set x [expr {$x - $channel}]
+  }
+}
+
+# Place the south row
+# Link banks and dequeue contexts stand round the chase logic. From the east edge: dequeue context 1 flush with the edge, then link banks 3 and 2,
+# 1 and 0, and dequeue context 0, each pair facing one channel and the pairs back to back.
+set south [list [lindex $ctx_deq 1] [lindex $link 3] [lindex $link 2] [lindex $link 1] \
+  [lindex $link 0] [lindex $ctx_deq 0]]
+set x $core_x1
+foreach inst $south orient {R0 MY R0 MY R0 MY} {
+  set x [place $inst [expr {$x - [macro_width $inst]}] $core_y0 $orient]
+  if {$orient eq "R0"} {
+    set x [expr {$x - $channel}]
+  }
+}
+set south_west $x
+
+# Stack the enqueue contexts
+# They stand at the south end of the enqueue column, on its west side, pins facing east. Standing against the pass-through channel, they
+# leave the rows between dequeue context 0 and the descriptor banks open, so the column's
+# wires to the macro field can leave it on every layer.
+set x [expr {$core_x0 + [lindex $::env(PASS_CHANNEL_UM) 1] + $halo}]
+set y $core_y0
+foreach inst $ctx_enq {
+  place $inst $x $y MY
+  set y [expr {$y + [macro_height $inst]}]
+}
+
+# Check the column's rows
+set gap [expr {$south_west - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo}]
+puts [format "macro_place: rows of %.2f um between enqueue and dequeue contexts" $gap]
+if {$gap < $channel_min - 2 * $halo} {
+  utl::error FLW 912 [format "rows of %.2f um between the contexts, under %.2f um" $gap [expr {$channel_min - 2 * $halo}]]
+}

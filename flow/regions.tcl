@@ -1,0 +1,155 @@
+# Soft placement regions
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set ::halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set ::fill_max $::env(REGION_FILL_MAX)
+global fill_max halo
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# Flops on a net
+# One buffer or inverter in between is looked through.
+proc flops_on {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$direction eq "load" && [$iterm isOutputSignal]} {
+      continue
+    }
+    if {$direction eq "driver" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$other isOutputSignal] == ($direction eq "driver")} {
+          continue
+        }
+        foreach far [$next getITerms] {
+          if {[is_flop [$far getInst]] && [$far isOutputSignal] == ($direction eq "driver")} {
+            lappend found [$far getInst]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Make a soft region
+# Members must stay inside; other cells may enter, so clock and repair buffers still fit.
+proc make_region {name insts free x0 y0 x1 y1} {
+  global fill_max
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set fill [expr {[area_of $insts] / $free}]
+  puts [format "regions: %-14s %5d cells %8.1f um2 in %6.1f %6.1f %6.1f %6.1f, fill %.2f" \
+    $name [llength $insts] [area_of $insts] $x0 $y0 $x1 $y1 $fill]
+  if {$fill > $fill_max} {
+    utl::error FLW 931 "region $name is filled to [format %.2f $fill], over $fill_max"
+  }
+}
+
+# Find the pass-through stages
+set stage1 {}
+set stage2 {}
+foreach bterm [$block getBTerms] {
+  if {[string match dma_in* [$bterm getName]]} {
+    lappend stage1 {*}[flops_on [$bterm getNet] load]
+  } elseif {[string match dma_out* [$bterm getName]]} {
+    lappend stage2 {*}[flops_on [$bterm getNet] driver]
+  }
+}
+set stage1 [lsort -unique $stage1]
+set stage2 [lsort -unique $stage2]
+
+# Size the stage regions
+# Both lie in the pass-through channel, stage 1 at its north end.
+lassign $::env(PASS_CHANNEL_UM) pass_lo pass_hi
+set x0 [expr {$core_x0 + $pass_lo}]
+set x1 [expr {$core_x0 + $pass_hi}]
+set third [expr {($core_y1 - $core_y0) / 3.0}]
+foreach name {pass_stage1 pass_stage2} insts [list $stage1 $stage2] {
+  set height [expr {[area_of $insts] / $::env(PASS_REGION_FILL) / ($x1 - $x0)}]
+  set height [expr {min($third, ceil($height / 0.27 + 2) * 0.27)}]
+  if {$name eq "pass_stage1"} {
+    make_region $name $insts [expr {($x1 - $x0) * $height}] $x0 [expr {$core_y1 - $height}] $x1 $core_y1
+  } else {
+    make_region $name $insts [expr {($x1 - $x0) * $height}] $x0 $core_y0 $x1 [expr {$core_y0 + $height}]
+  }
+}
+
+# Collect the enqueue column
+set column {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(ENQUEUE_COLUMN_CELLS) {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend column $inst
+      break
+    }
+  }
+}
+
+# Free area of a box
+proc free_area {x0 y0 x1 y1} {
+  global halo
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {min($x1, [ord::dbu_to_microns [$box xMax]] + $halo) - max($x0, [ord::dbu_to_microns [$box xMin]] - $halo)}]
+    set dy [expr {min($y1, [ord::dbu_to_microns [$box yMax]] + $halo) - max($y0, [ord::dbu_to_microns [$box yMin]] - $halo)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area - $dx * $dy}]
+    }
+  }
+  return $area
+}
+
+# Size the enqueue column
+# It grows from the south edge, between the channel and the descriptor banks.
+set west [expr {$core_x0 + $pass_hi}]
+set east $core_x1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set east [expr {min($east, [ord::dbu_to_microns [[$inst getBBox] xMin]] - $halo)}]
+  }
+}
+if {[llength $column] > 0} {
+  set need [expr {[area_of $column] / $::env(COLUMN_REGION_FILL)}]
+  set top $core_y0
+  while {$top < $core_y1 && [free_area $west $core_y0 $east $top] < $need} {
+    set top [expr {min($core_y1, $top + 2.16)}]
+  }
+  set free [free_area $west $core_y0 $east $top]
+  make_region enqueue_column $column $free $west $core_y0 $east $top
+} else {
+  puts "regions: no cells match $::env(ENQUEUE_COLUMN_CELLS), enqueue column left out"
+}
