@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is the slow
+corner after detailed placement with ideal clocks (``make timing``), overflow
+is the global route of the placed design (``make congestion``), and area is the
+standard-cell area with taps, macros left out. No run has been routed in
+detail yet, so there is no DRC count. The inputs are the content hashes of
+``rtl/*.v`` and ``constraints/*.sdc`` (``sha256sum`` of the sorted files, then
+of that list); the flow's scripts are those that the record describes.
+
+=====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
+Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS  Overflow     DRC  Cell area    Inputs
+=====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
+1      synthesis.rst          synthesis, 256      -22 ps (1)  n/a       n/a       n/a          n/a  4,361.5 um2  134bb6bdbd58, afd93526
+2      synthesis.rst          synthesis, 128      -28 ps (1)  n/a       n/a       n/a          n/a  4,071.8 um2  134bb6bdbd58, afd93526
+3      first_placement.rst    global placement    not read    not read  not read  not read     n/a  not read     earlier RTL
+4      placed_timing.rst      detailed placement  -710.0 ps   -150 ns   +4.6 ps   not read     n/a  not read     earlier RTL and SDC
+5      enqueue_contexts.rst   detailed placement  +118.8 ps   0         not read  766 tracks   n/a  not read     d420da4a253c, afd93526
+6      ir_floorplan_grid.rst  detailed placement  +77.7 ps    0         not read  334 tracks   n/a  not read     d420da4a253c, afd93526
+7      pass_regions.rst       detailed placement  +116.7 ps   0         -8.4 ps   1,028 tracks n/a  not read     134bb6bdbd58, afd93526
+8      pass_regions.rst       detailed placement  +99.2 ps    0         -6.8 ps   1,303 tracks n/a  not read     134bb6bdbd58, afd93526
+9      pass_regions.rst       detailed placement  +75.1 ps    0         not read  1,251 tracks n/a  not read     134bb6bdbd58, afd93526
+10     pass_regions.rst       detailed placement  +54.5 ps    0         -7.7 ps   340 tracks   n/a  not read     134bb6bdbd58, afd93526
+11     all records            detailed placement  +111.5 ps   0         -7.9 ps   306 tracks   n/a  5,393.2 um2  134bb6bdbd58, afd93526
+=====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
+
+(1) The synthesis estimate of the layout, before any placement.
+
+Run 4 timed the scan swap and the chain ends before the fixes in
+``placed_timing.rst``. Run 5 had the enqueue contexts against dequeue context
+0, and run 6 had M5 core stripes at a 5.4 um pitch; each is compared in its
+record with a run of the same inputs. Runs 7 to 10 cross the two placements of
+the enqueue contexts with the two fills of the pass-through stages on the
+second outline.
+
+Run 11 is the flow as it stands, on the outline of 173.83 um by 144.72 um.
+The first placement fills 53.6% of the core, and the floorplan check passes.
+Its 16 chains hold 483 to 484 flops with two lockup latches and 12,387 um of
+stitch, 2.4% of the global route's 513,061 um. The IR drop is 1.25% on VDD and
+1.00% on VSS at the estimated workload, SLVT takes 4.1% of the cells, the early
+sign-off run (``make early``) ends SIGNOFF PARTIAL with its five checks
+passed, and the netlist after global placement is proved equal to the RTL
+(``make equivalence``).
