@@ -13,7 +13,9 @@ Limmat-DCS specification.
 
 Testbench runs are named by their plusargs (``test=workload``,
 ``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
-``test=mbist``, ``test=registers`` and ``test=random``).
+``test=mbist``, ``test=registers`` and ``test=random``). Model runs are named
+as in the Limmat-DCS specification, section Queue manager models, and flow
+runs by their number in the table of the Runs document.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +31,11 @@ Testbench runs are named by their plusargs (``test=workload``,
        written back, then needs a new pick and a context read, so its next
        header leaves 19 to 20 cycles after the last one instead of 17.
      - Serious
-     - A batch that ends after 16 with more linked and no other slot ready
-       is followed at once by the next batch of the same slot, started from
-       the dequeue side's registers. The context is written back when the
-       slot is left.
+     - A batch that ends after 16 with more linked is followed at once by
+       the next batch of the same slot, started from the dequeue side's
+       registers, when no pick is waiting, none is being fetched and no
+       other slot is ready. The context is written back when the slot is
+       left.
      - ``test=batches`` with one and with two active slots, each against
        17.0 cycles per batch. All four Murphi runs reach the continuation as
        a cover point.
@@ -55,7 +58,7 @@ Testbench runs are named by their plusargs (``test=workload``,
        buffer check has the same lag.
      - Serious
      - Ingress works on credits that count the descriptors accepted and not
-       yet written, and the link write queues have six entries.
+       yet written, and the link write queues have seven entries.
      - ``test=bank_pressure``, ending with the free count back at
        1024 - ``DEST_SLOTS``. The cycle-level Murphi model with one-entry
        queues and the real pipeline depth (runs pipeline and
@@ -112,7 +115,7 @@ Testbench runs are named by their plusargs (``test=workload``,
        is sized from its own synthesised area to at most 65% of its free
        rows.
      - CI floorplan check after global placement (cell area over free row
-       area for each region).
+       area for each region), passed in run 11.
    * - R9
      - The macros alone draw about 1.2 W/mm², and with VDD and VSS
        alternating on the 50 um array each bump serves twice the area of the
@@ -123,8 +126,10 @@ Testbench runs are named by their plusargs (``test=workload``,
        bump's pad on the M9 straps, the M8 and M9 straps are wide and dense,
        and IR is first run on the floorplan grid. A miss after three
        well-founded grid designs stays listed as pending.
-     - Sign-off ``ir`` check with sources on the bump map, first on the
-       floorplan grid with estimated currents.
+     - IR analysis on the floorplan grid with estimated currents, runs 6
+       and 11. Run 11 is within the limit on both rails (Limmat-DCS
+       specification, section Power grid). Sign-off's ``ir`` check with
+       sources on the bump map has not been run.
    * - R10
      - A 10 um channel between facing banks leaves 6 um rows after the
        halos. Such rows get no taps, yet about 1,400 hold buffers per
@@ -133,8 +138,9 @@ Testbench runs are named by their plusargs (``test=workload``,
      - Channels between macros are at least 18 um wide or blocked. The
        pairs abut back to back and the east bank is flush with the core
        edge.
-     - Early sign-off run (taps) on the placed design. CI floorplan check
-       that each row segment beside a macro is at least 14 um or blocked.
+     - Early sign-off run on the placed design (taps), passed in run 11. CI
+       floorplan check that each row segment beside a macro is at least
+       14 um or blocked, passed in run 11.
    * - R11
      - The 576 pass-through pins on M5 and M7 need about 60 um of edge,
        more than the channel, so some would land over a bank where their
@@ -143,15 +149,19 @@ Testbench runs are named by their plusargs (``test=workload``,
      - Minor
      - Pins on M3, M5 and M7 within the channel's span, and soft regions for
        the two stages that also take their port and clock buffers.
-     - CI floorplan check (pin sides and layers). Sign-off ``electrical``
-       check on the placed design.
+     - CI floorplan check (pin sides and layers), passed in run 11.
+       Sign-off's ``electrical`` check on the placed design has not been
+       run.
    * - R12
      - Only the ready bitmap and the pick scale with ``DEST_SLOTS``, so 128
        slots save about 4% of the cells and no macro area.
      - Minor
      - If the count at 256 slots is far from 48,000, the planned size is
        corrected rather than the function padded or cut.
-     - Trial synthesis at 128 and 256 slots, recorded in the run records.
+     - Trial synthesis at 256 and 128 slots, runs 1 and 2. 128 slots save
+       8.1% of the cells and no macro area. ``DEST_SLOTS`` stays at 256 and
+       the planned size is corrected (Limmat-DCS specification, section
+       Size).
    * - S1
      - The credit checked the free buffers outside the bank being read at
        acceptance, but the bank that the write cycle must avoid is known
@@ -175,7 +185,7 @@ Testbench runs are named by their plusargs (``test=workload``,
        successive core-speed capture cycles.
      - The ``scan_en`` gating in the wrappers (structure) and the test
        procedure in the Limmat-DCS integration notes. The RAM-sequential
-       pattern generation is not built yet.
+       pattern generation is not built yet, and no run covers this row.
    * - S3
      - After a short AHB reset, a stale acknowledge of the interrupted
        access can complete the next read with wrong data.
@@ -189,19 +199,24 @@ Testbench runs are named by their plusargs (``test=workload``,
        X's bank drains during the stall, so D4 then sees linked[X] set but
        uses link data read before the write, and follows a stale successor.
      - Serious
-     - linked[X] is registered in D3 together with the link read, and both
-       are held through the stall.
-     - Cycle-level Murphi model (run fault_linked_after_stall).
-       ``test=random`` and ``test=bank_pressure`` stall egress, but no
-       directed case for this trace is written yet.
+     - A token held in a stall reads its link again in each stall cycle in
+       which its bank's write queue is empty, and otherwise once when the
+       stall ends. Because a drained write sets its linked bit one edge
+       late, the bit seen in D4 matches the link read.
+     - Murphi runs fault_linked_after_stall and fault_late_sample show the
+       fault. The pipeline runs check the other fix, a linked bit registered
+       with the link read, and not the re-read. ``test=random`` and
+       ``test=bank_pressure`` stall egress, but no directed case for this
+       trace is written yet.
    * - M2
      - The credit is registered one cycle ahead, and a count of E1, E2 and
        one more leaves out the descriptor accepted in the deciding cycle.
        Two descriptors are accepted where one is allowed, and a link write
        queue overflows when both tails lie in the bank being read.
      - Serious
-     - The count covers E1, E2 and the descriptor accepted in the deciding
-       cycle, up to three, with both counts taken from that cycle's flops.
+     - The count covers E2, E1, the descriptor that can be accepted in the
+       deciding cycle and the next one, up to four, with both counts taken
+       from that cycle's flops.
      - Cycle-level Murphi model with one-entry queues (run
        fault_credit_lag). ``test=bank_pressure``.
    * - M3
@@ -209,10 +224,10 @@ Testbench runs are named by their plusargs (``test=workload``,
        bank 1 and leaves both free buffers in bank 0. The worst-bank rule
        then stops ingress for good.
      - None
-     - No fix, because the fault needs the model's size. In the design at
-       least 1024 - ``DEST_SLOTS`` - 256 free buffers (512 or more) lie
-       outside the fullest bank when the block is empty. The cycle-level
-       model runs at two banks of three buffers.
+     - No fix, because the fault needs the model's size. The bound in the
+       Limmat-DCS specification, section Credits and link write queues,
+       shows that it cannot occur in the design. The cycle-level model runs
+       at two banks of three buffers.
      - Murphi invariant that an empty core has credit (run
        fault_small_banks). ``test=bank_pressure``, ending empty with the free
        count back at 1024 - ``DEST_SLOTS``.

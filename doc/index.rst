@@ -21,6 +21,9 @@ destination slot and sends them in batches behind a connect header.
    * - `Limmat-DCS integration notes <integration.html>`_
      - Outline, pin map, port timing, power and bumps, clocks and modes,
        reset sequencing, test procedures and hand-off views
+   * - `Queue manager models <queue_model.html>`_
+     - The Murphi models of the queue manager, what they leave out, the
+       decisions they fixed, their results and counterexamples
    * - `Limmat-DCS design review <design_review.html>`_
      - Failing cases found in the plan, their fixes and the tests that cover
        them

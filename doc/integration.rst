@@ -12,10 +12,10 @@ and clocks, and test it.
 Outline
 =======
 
-The block is a rectangle 1.2 times as wide as it is high, sized so that cells
-and macros fill 53% of it. On the plan's cell estimate it is about 181 um wide
-and 151 um high. The exact figures come from the first synthesis and are fixed
-at RTL freeze, and the outline is then not changed. The derivation is in the
+The die is 178.15 um wide and 149.04 um high. The core inside it is
+173.83 um by 144.72 um, with a margin of 2.16 um on each side, which gives the
+ratio of 1.2 to 1 and a fill of 53% at the first placement. The outline is
+fixed at RTL freeze and is not changed after that. The derivation is in the
 Limmat-DCS specification, section Floorplan and clocking.
 
 The twelve macros sit inside the outline. The four descriptor banks stand along
@@ -35,37 +35,49 @@ Pin map
      - Ports
      - Pins
      - Layers
-     - Position
+     - Position (um)
    * - West
      - ``init0`` to ``init3`` (valid, ready and data)
      - 520
      - M4, M6
-     - Along the ingress band
+     - y = 2.2 to 146.9, a quarter of the edge for each port, ``init0`` at
+       the north end
    * - East
      - ``egr_valid``, ``egr_ready``, ``egr_data``, ``egr_header``,
        ``egr_last``
      - 260
      - M4, M6
-     - Below the descriptor banks
+     - y = 37.8 to 60.9, below the descriptor banks
    * - North
      - ``dma_in``
      - 576
      - M3, M5, M7
-     - x = 14 to 38 um
+     - x = 17.7 to 36.6
    * - South
      - ``dma_out``
      - 576
      - M3, M5, M7
-     - x = 14 to 38 um
+     - x = 17.7 to 36.6, bit i below ``dma_in`` bit i
    * - South
-     - AHB-Lite (88 pins with ``hclk`` and ``hresetn``), TAP (5), scan (33),
-       ``clk`` and ``rst_n``
-     - 128
+     - AHB-Lite (88 pins with ``hclk`` and ``hresetn``), TAP (5) and
+       ``rst_n``
+     - 94
      - M5, M7
-     - South strip, outside the pass-through span
+     - x = 2.2 to 16.7
+   * - South
+     - ``scan_en``, ``scan_in`` and ``scan_out``
+     - 33
+     - M5, M7
+     - x = 50.5 to 68.2
+   * - South
+     - ``clk``
+     - 1
+     - M5, M7
+     - x = 86.8 to 88.8
 
-The block has 2,060 signal pins. The exact positions follow the outline and are
-given in the block's LEF.
+The block has 2,060 signal pins. Positions are measured from the lower-left
+corner of the die and come from the current layout. The block's LEF gives the
+exact pin shapes.
 
 
 Port timing
@@ -129,12 +141,14 @@ Power
 The block is fed from a 50 um bump array over it, with VDD and VSS alternating
 in a checkerboard. Each rail therefore has a bump every 70.7 um along the
 diagonals and every 100 um along a row or column. The block assumes that the
-array is centred on it, with a VDD bump nearest its lower-left corner. On the
-planned outline that gives four columns and three rows, which is six bumps for
-each rail. The power grid brings each bump down through straps on M9 and M8,
-and sign-off takes each bump as a set of points on the M9 straps under its pad.
-If the chip's bump plan places the array differently, the block's IR analysis
-must be run again with that plan.
+array is centred on the die, with a VDD bump at the lower left and all 16 um
+pads over the die. On this outline that gives four columns at x = 14.1, 64.1,
+114.1 and 164.1 um and three rows at y = 24.5, 74.5 and 124.5 um, measured
+from the lower-left corner of the die, which is six bumps for each rail. The
+power grid brings each bump down through straps on M9 and M8. The IR analysis
+and sign-off feed each rail at points every 4 um along the M9 straps of that
+rail under each of its pads. If the chip's bump plan places the array
+differently, the block's IR analysis must be run again with that plan.
 
 .. list-table::
    :header-rows: 1
@@ -156,18 +170,29 @@ must be run again with that plan.
      - 4
      - 2.5 mW
      - 10.0 mW
-   * - Standard cells and clock tree
+   * - Standard cells
      -
      -
-     - From the workload activity, not yet analysed
+     - 25.3 mW
+   * - Total
+     -
+     -
+     - 57.3 mW
+   * - Clock tree
+     -
+     -
+     - Not yet analysed
 
 The figures are estimates at the sustained full-rate workload. The macro figures
 are per-macro estimates, and the macro views behind them are abstract and
-typical-only, so the power and IR figures that rest on them are estimates as
-well. The static IR drop is limited to 2.4% per rail at the workload, which is
-the required 3% at 1.25 times the workload. If the chip's grid above the block
-also drops voltage, the two drops add, and the chip must share the limit out
-between the levels.
+typical-only. The cell figure comes from the placed design before the clock
+tree, from the typical Liberty at 850 MHz with an assumed toggle rate of 0.1
+per clock on data. The power and IR figures that rest on these are estimates
+as well. The static IR drop is limited to 2.4% per rail at the workload, which
+is the required 3% at 1.25 times the workload, and the drop on the floorplan
+grid is given in the Limmat-DCS specification, section Power grid. If the
+chip's grid above the block also drops voltage, the two drops add, and the
+chip must share the limit out between the levels.
 
 
 Clocks
@@ -280,18 +305,18 @@ Scan shift
    ``hresetn`` is an ordinary input of the patterns. Keep ``mbist_mode`` clear.
 3. Raise ``scan_en`` and drive clk and hclk at 10 ns from one source in phase.
    Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
-4. Shift for as many cycles as the longest chain. About 7,500 flops are spread
-   over sixteen chains balanced to within ten flops, which gives about 470 flops
-   per chain and 4.7 us per load at 100 MHz. The chain order delivered with the
-   block lists the flops and lockup latches of each chain in shift order.
+4. Shift one cycle for each flop of the longest chain, which is 484 cycles
+   (4.84 us at 100 MHz). The chain order delivered with the block lists the
+   flops and lockup latches of each chain in shift order.
 
 ASAP7's SDFH scan flops have only a QN output, so each flop passes its bit on
 inverted. The value that a flop holds after a load is the bit shifted in,
 inverted once for each flop ahead of it in the chain. A chain with an odd number
-of flops returns its input inverted at ``scan_out``. A negative-level lockup
-latch (``DLLx1_ASAP7_75t_R``, which does not invert) sits wherever a chain
-passes between clk and hclk flops. It holds the bit for half a cycle and
-absorbs the skew between the two clock trees.
+of flops returns its input inverted at ``scan_out``. The hclk flops sit inside
+chain 0 between two negative-level lockup latches (``DLLx1_ASAP7_75t_R``,
+which do not invert), and each chain starts and ends on a clk flop. A lockup
+latch holds the bit for half a cycle and absorbs the skew between the two clock
+trees.
 
 While ``scan_en`` is high, the SRAM wrappers hold the enables of all twelve
 macros low, so shifting neither reads nor writes a macro. The clock gates take
@@ -372,10 +397,12 @@ document, section TAP operation.
      - Mode and start clear, the initialisation pass runs and the block
        returns to function
 
-Step 6 shifts in 16'h0003 again so that ``mbist_start`` stays high and done is
-kept. Step 5 covers a run of about 2,570 clk cycles (151 tck) and the two tck
-cycles that done needs to cross. From step 4 to the end of step 6 the procedure
-takes about 3,100 clk cycles, below the 5,000 allowed.
+Steps 3 and 4 can be one update with 16'h0003. Step 6 shifts in 16'h0003
+again so that ``mbist_start`` stays high and done is kept. Step 5 covers the
+run, which takes 151 tck at the length given in the Limmat-DCS specification,
+section Test, and the two tck cycles that done needs to cross. From step 4 to
+the end of step 6 the procedure takes about 3,100 clk cycles, below the 5,000
+allowed.
 
 
 Hand-off views

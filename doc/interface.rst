@@ -259,12 +259,12 @@ Scan
    * - ``scan_in``
      - in
      - 16
-     - clk, hclk
+     - clk
      - Chain inputs, unused in the RTL
    * - ``scan_out``
      - out
      - 16
-     - clk, hclk
+     - clk
      - Chain outputs, 0 in the RTL and driven by the last flop of each chain
        after stitching
 
@@ -598,10 +598,9 @@ The core must be out of reset with clk running. MBIST runs as follows:
    ``initN_ready`` and ``egr_valid`` are low and AHB accesses to the core
    registers get ERROR. The registers keep their values, and the pass-through
    keeps passing data.
-2. A rising edge of ``mbist_start`` while ``mbist_mode`` is set starts a run.
-   Set ``mbist_start`` in a later update than ``mbist_mode``, because the two
-   bits are synchronised separately and a start that rises together with the
-   mode may be missed.
+2. A run starts in the clk cycle in which ``mbist_start`` and ``mbist_mode``,
+   after their synchronisers, are first both high. You can set both bits in
+   one update, or set ``mbist_start`` in a later update than ``mbist_mode``.
 3. The run applies March C- to all twelve macros at once over addresses 0 to
    255, with the context tables taking part at addresses 0 to 127. It then
    sets done. A run with its read-back through the TAP must end within 5,000

@@ -122,10 +122,19 @@ the egress enable and a reset in mid-traffic. It assumes that read data is
 caught in the cycle after each read. The initialisation pass writes one
 buffer per cycle instead of taking 128 cycles.
 
+The model follows the planned schedule, in which D2 checks the anchor and D3
+reads the first link. The pipeline as built, given in the Queue manager
+section of the Limmat-DCS specification, differs from it in the next-batch
+register, the seven-entry link write queues, the linked, ready and free bits
+that are set one cycle late, the three-beat framer queue, the re-read of the
+link after a stall, the idle cycle after a short batch and the condition for a
+same-slot continuation. These differences are not modelled.
+
 Decisions in the models
 -----------------------
 
-The models fix the following points, which the RTL must follow.
+The models fix the following points. The Queue manager section of the
+Limmat-DCS specification gives how the pipeline as built meets each of them.
 
 * The linked bit of a buffer is registered in the cycle in which its link is
   read (D3) and held with the read data while the chase stalls. D4 uses the
@@ -211,7 +220,8 @@ sets linked[3]. In the cycle after, D4 sees linked[3] set and follows the data
 that was read before the write. The model reports that the chase follows a
 link read before it was written, 10 cycles after initialisation. The fix is
 the first decision above. The other way to fix it is to read link[X] again
-when the chase leaves a stall.
+when the chase leaves a stall, and the RTL re-reads the link as the Dequeue
+section of the Limmat-DCS specification describes.
 
 **Credit registered one cycle late.** Because the credit is registered, the
 count made in one cycle decides an acceptance in the next. If the count leaves
@@ -226,11 +236,9 @@ the second decision above. This completes the fix of R3 in the Limmat-DCS design
 descriptor to slot 0 is written into bank 1 and sent. The anchor of slot 0
 moves to bank 1, both free buffers are now in bank 0, and the free buffers
 outside the fullest bank number zero. Nothing is held, so nothing is ever
-freed, and ingress stops for good after 10 cycles. In the design an empty core
-has at least 1024 - ``DEST_SLOTS`` - 256 free buffers outside the fullest
-bank, which is 512 or more for every allowed ``DEST_SLOTS``, so this cannot
-occur there. One descriptor per cycle needs four, which holds as long as
-``DEST_SLOTS`` stays at or below 764. The model checks this property as the
+freed, and ingress stops for good after 10 cycles. In the design this cannot
+occur, as the bound in the section Credits and link write queues of the
+Limmat-DCS specification shows. The model checks this property as the
 invariant that an empty core has credit, and the cycle-level runs use three
 buffers per bank.
 

@@ -9,7 +9,7 @@ builder in batches of up to 16, each behind a connect header. The NIC contains
 two instances, one for each 400G port.
 
 The block is one flat module, ``limmat_dcs``, built in ASAP7 for 850 MHz with
-twelve SRAM macros and about 48,000 standard cells. It has no hardened
+twelve SRAM macros and about 30,000 standard cells. It has no hardened
 partition, so sign-off runs at a single level named ``limmat_dcs``. The block
 also carries the host DMA engine's 576-bit read-return bus from the north edge
 to the south edge through two flop stages. Configuration and counters are
@@ -62,12 +62,13 @@ per descriptor on the 256-bit egress port.
    * - Link write queues
      - ``dcs_link_queue``
      - clk
-     - One queue per link bank for link writes that lost to a read of the
-       pointer chase
+     - One seven-entry queue per link bank for link writes that wait for a
+       cycle in which the pointer chase does not read that bank
    * - Scheduler
      - ``dcs_scheduler``
      - clk
-     - 256-bit ready bitmap, rotating one-cycle pick and in-flight mask
+     - 256-bit ready bitmap, 256-bit in-flight mask and rotating one-cycle
+       pick
    * - Dequeue
      - ``dcs_dequeue``
      - clk
@@ -76,7 +77,8 @@ per descriptor on the 256-bit egress port.
    * - Framer
      - ``dcs_framer``
      - clk
-     - Header beat, one beat per descriptor, two-entry output skid buffer
+     - Header beat, one beat per descriptor, and an output queue of three
+       beats (an output register and two skid entries)
    * - Pass-through
      - ``dcs_passthru``
      - clk
@@ -243,21 +245,24 @@ flop at the start of the cycle named.
      - The arbiter accepts the descriptor, which is registered at the end of
        the cycle.
    * - E1
-     - The enqueue context of slot d is read. A descriptor whose slot is
-       ``DEST_SLOTS`` or more is dropped here and goes no further.
+     - The descriptor arrives and the enqueue context of slot d is read. A
+       descriptor whose slot is ``DEST_SLOTS`` or more is dropped here and
+       goes no further.
    * - E2
      - This is the write cycle. The tail T comes from the context read, or is
        forwarded from the descriptor that was in E2 one cycle earlier if it had
-       the same slot. Buffer B is taken from the free candidates. The
-       descriptor is written into B, the link entry {B, initiator, sequence} of
-       T is pushed into the link write queue of T's bank, the tail of d becomes
-       B, linked[B] is cleared and B leaves the free bitmap.
+       the same slot. Buffer B is taken from the four free candidates, less
+       the bank whose descriptor D4 reads in this cycle, and a bank other than
+       T's is preferred. The descriptor is written into B, the link entry
+       {B, initiator, sequence} of T is pushed into the link write queue of
+       T's bank, the tail of d becomes B, linked[B] is cleared and B is taken
+       out of the free count.
    * - Drain
      - The queued link write reaches its bank at the earliest in the cycle
-       after E2, in the first cycle in which the pointer chase does not read
-       that bank (oldest first). On the edge that ends this cycle, linked[T]
-       and ready[d] are set. A full queue takes no push, even if its oldest
-       entry drains in the same cycle.
+       after E2, in any cycle in which the pointer chase leaves that bank idle
+       (oldest first). The bits linked[T] and ready[d] are set one edge after
+       the edge that ends the drain cycle. A full queue takes no push, even
+       if its oldest entry drains in the same cycle.
 
 The tail forwarding in E2 is the only bypass, and it is needed because the
 context read returns the old word when the same word is written on the same
@@ -265,55 +270,69 @@ edge. It is also the control loop that is hardest to time in the block.
 
 B is chosen from four registered free candidates, one per bank. Each candidate
 is loaded every cycle from the free bitmap less the buffer taken in that cycle,
-so one buffer cannot be given twice, and a buffer freed in cycle c is a
-candidate from cycle c + 2. B must not lie in the descriptor bank that the
-dequeue side reads in the same cycle, which is known one cycle ahead and
-registered. Among the other banks, a bank other than T's is preferred, so
-consecutive buffers of one list lie in different banks whenever the allocator
-has a choice.
+so one buffer cannot be given twice. B must not lie in the descriptor bank that
+the dequeue side reads in the same cycle, which the chase's flops give at the
+start of the cycle. Among the other banks, a bank other than T's is preferred,
+so consecutive buffers of one list lie in different banks whenever the
+allocator has a choice.
+
+A drained link write sets its linked and ready bits one edge late, and a buffer
+that the chase frees returns to its free bitmap one cycle after its D4. Both
+delays are conservative, and they keep the late drain and free signals out of
+the 256-way decoders of the bitmaps.
 
 Credits and link write queues
 -----------------------------
 
 A descriptor reaches its write cycle two cycles after the arbiter accepts it,
 so ingress works on credits. The credit is registered, so it is decided one
-cycle ahead. In the deciding cycle, let P be the number of descriptors that
-have been accepted and whose write cycle has not ended. These are the
-descriptors in E1 and E2 and the one being accepted, so P is at most three.
+cycle ahead. In the deciding cycle, N descriptors are counted, at most four:
+
+* the descriptor in E2,
+* the descriptor in E1,
+* the descriptor that can be accepted in the deciding cycle, counted whenever
+  the credit for that cycle is high, and
+* the next descriptor, which the new credit would admit.
+
 The arbiter may accept in the next cycle only if both of these hold:
 
-* the free buffers outside the bank with the most free buffers number more
-  than P, and
-* each link write queue has more than P free entries.
+* the free buffers outside the bank with the most free buffers number at
+  least N, and
+* each link write queue has at least N free entries.
 
 Both counts are taken from the flops of the deciding cycle. The buffers freed in
 that cycle are therefore not counted, and the buffer being taken in E2 still
-counts as free, which is why E2 is part of P. The first rule gives each of the
-P + 1 descriptors a legal buffer whichever bank the dequeue side reads in its
-write cycle, because the buffers left after excluding any one bank are at least
-those outside the fullest bank. The second rule leaves room when all P + 1 link
-writes go to the same queue.
+counts as free, which is why E2 is counted. The first rule gives each counted
+descriptor a legal buffer whichever bank the dequeue side reads in its write
+cycle, because the buffers left after excluding any one bank are at least
+those outside the fullest bank. The second rule leaves room when all counted
+link writes go to the same queue.
 
-The worst-bank rule can pause ingress but cannot stop it for good. When the
-block is empty, the free buffers outside the fullest bank number at least
-1024 - ``DEST_SLOTS`` - 256, which is 512 at 256 slots, because one bank holds
-at most 256 free buffers. Egress drains the block whenever it is ready, so the
-rule is met again.
+One descriptor per cycle therefore needs four free buffers outside the fullest
+bank. Because one bank holds at most 256 free buffers, at least
+1024 - ``DEST_SLOTS`` - 256 free buffers lie outside the fullest bank when the
+block is empty. The condition 1024 - ``DEST_SLOTS`` - 256 >= 4 therefore holds
+at every ``DEST_SLOTS`` <= 256, where at least 512 free buffers lie outside
+the fullest bank. The worst-bank rule can therefore pause ingress but
+cannot stop it for good, because egress drains the block whenever it is ready.
 
-Each link write queue has six entries. Because P + 1 can be four, acceptance at
-full rate needs four free entries in each queue and four free buffers outside
-the fullest bank. The other two queue entries take link writes that wait for
-their bank. Within a batch the chase reads a link bank at most every other
-cycle, so a waiting queue drains at least one entry in two cycles. Random
-traffic spreads the link writes over four queues, about one write per queue in
-four cycles, which stays inside that margin. Traffic aimed at tails in one
-bank, while a batch chases through the same bank, can fill a queue. Ingress
-then pauses until the queue drains, and nothing is lost.
+Each link write queue has seven entries. Acceptance at full rate keeps four of
+them free, and the other three take link writes that wait for their bank.
+Within a batch the chase reads a link bank at most every other cycle, so a
+waiting queue drains at least one entry in two cycles. With six entries,
+twelve slots at full rate lost about one cycle in 1,000 to the credit rule.
+With seven, no stall was seen in six runs of 3,500 cycles. Traffic aimed at
+tails in one bank, while a batch chases through the same bank, can still fill
+a queue. Ingress then pauses until the queue drains, and nothing is lost.
 
 Dequeue
 -------
 
-Each dequeue stage can overlap the previous batch.
+The pick and the context read of the next batch overlap the current batch,
+while the pointer chase works on one batch at a time. The chase holds one
+token, the buffer whose link data arrives in the current cycle. A header token
+stands for the anchor of a new batch and a descriptor token for a descriptor of
+the batch. The cycle in which a token advances is its D4.
 
 .. list-table::
    :header-rows: 1
@@ -322,62 +341,74 @@ Each dequeue stage can overlap the previous batch.
    * - Cycle
      - Action
    * - P
-     - The scheduler picks one slot from the ready slots that are not masked,
-       rotating from the slot after the last pick. The winner is registered,
-       its ready bit is cleared and its mask bit is set.
+     - The scheduler picks one slot from the ready slots that are not in
+       flight, rotating from the slot after the last pick. The winner is
+       registered, its ready bit is cleared and its in-flight bit is set.
    * - D1
-     - The dequeue context of the winner is read.
+     - The dequeue context of the winner is read once the next-batch
+       register is free, or is emptied by a start in the same cycle.
    * - D2
-     - Anchor A arrives. If linked[A] is clear, the pick is empty, nothing is
-       sent and the mask bit is cleared at the end of the cycle. Otherwise the
-       header beat is formed and link[A] is read. D2 waits while the current
-       batch reads a link bank in its D3, because the link banks take one read
-       per cycle.
-   * - D3
-     - The link data gives the first descriptor X with its initiator and
-       sequence number. link[X] is read speculatively, and linked[X] is
-       registered in the same cycle. X's bank is registered as the descriptor
-       bank to be read in D4. A is freed at the end of the cycle.
+     - The context data (anchor A, dequeue count and connect number) is
+       loaded into the next-batch register.
+   * - Start
+     - When the chase is free, link[A] is read and a header token for A is
+       placed in D4. The chase is free when it holds no token, or when its
+       token ends a full batch in this cycle.
    * - D4
-     - The descriptor of X is read. The linked bit registered in D3 decides.
-       If it is set, the chase goes on from link[X], and X is freed at the end
-       of the cycle. If it is clear, X is the last descriptor of the batch and
-       becomes the new anchor, and the speculative read is squashed.
+     - The token's link data arrives and its linked bit decides. If the bit
+       is set and the batch has room, the successor named by the link data
+       becomes the next token, its link is read speculatively, and the
+       token's buffer is freed. If the bit is clear, a header token is an
+       empty pick, and a descriptor token ends the batch and becomes the new
+       anchor. The 16th descriptor token ends the batch whatever its linked
+       bit. A descriptor token also reads its descriptor in this cycle.
    * - D5
-     - The descriptor of X reaches the framer with its slot, initiator,
-       sequence number and last flag. A header beat reaches the framer two
-       cycles after its D2 and a descriptor beat two cycles after its D3, so
-       the beats of overlapping batches stay in order.
+     - The descriptor bank's output passes through the 4:1 multiplexer into
+       a framer entry, which is registered after the multiplexer. A header
+       beat is formed in the same stage from the batch registers.
+
+The linked bit that D4 uses is in effect sampled with the token's link read.
+Because a drained write sets its linked bit one edge after its drain cycle,
+the bitmap in D4 shows exactly the writes that the link read of the previous
+cycle saw.
 
 The batch ends after 16 descriptors, or at a buffer whose linked bit is clear,
 and that buffer's beat carries ``egr_last``. The dequeue context is written
-back and the slot's mask bit is cleared on the same edge. If the batch ended at
-16 with the last buffer's linked bit set, ready[d] is set again on that edge.
-When a link write sets a ready bit on the edge where the pick clears it, the
-set wins. An empty pick occurs when a batch has already taken the descriptor
-that a late link write announced. It sends nothing, and a header beat is always
-followed by at least one descriptor beat.
+back and the in-flight bit is cleared on the edge after the D4 that ends the
+batch. If the batch ended at 16 with the last buffer's linked bit set, ready[d]
+is set again on that edge. When a link write sets a ready bit on the edge on
+which the pick clears it, the set wins. An empty pick sends nothing and clears
+the in-flight bit on the edge after its D4. A header beat is therefore always
+followed by at least one descriptor beat. An empty pick occurs when a batch
+has already taken the descriptor that a late link write announced.
 
-The framer's skid buffer stalls the chase when egress is not ready. Reads that
-are already in flight must then be caught, because SRAM data is valid only in
-the cycle after its read. The linked bit registered in D3 is held through the
-stall together with the caught link data. A linked bit sampled after the stall
-could see a link write that drained during the stall, while the caught data
-was read before it, and the chase would follow a stale successor.
+After a full batch the next start falls in the cycle of the 16th D4, and the
+chase has no gap. After a batch that ends on a clear linked bit, and after an
+empty pick, the chase is idle for one cycle before the next start. The
+next-batch register keeps the context table's output out of the link address
+and linked-bit paths.
+
+When egress is not ready, the framer stops the chase through a registered
+hold. Two beats are already in flight when the chase sees the hold, which is
+why the framer's queue holds three beats (an output register and two skid
+entries). A token held in a stall reads its link again in each stall cycle in
+which that bank's write queue is empty, which keeps its link data and linked
+bit matched. If the queue holds a write, the token leaves the bank to the
+drain and reads its link once more when the stall ends, before it advances.
+Reading in each stall cycle would block the queue for the whole stall.
 
 Batch continuation
 ------------------
 
-When a batch ends after 16 descriptors with more linked, no other slot is
-ready and unmasked, and D1 and D2 hold no pick, the dequeue side starts the
-next batch of the same slot at once. It
-starts from the registers it holds (anchor, dequeue count and connect number)
-with a new header beat, and it writes the context back only when it leaves the
-slot.
-Without this, a single active slot would wait for its write-back, a new pick
-and a context read, and its next header would leave 19 to 20 cycles after the
-previous one. A continuation is a new batch, so none is started while egress
-is disabled.
+When a batch ends after 16 descriptors with more linked, the dequeue side
+starts the next batch of the same slot at once, provided that no pick is
+waiting, none is being fetched and no other slot is ready. It starts from the
+registers it holds (anchor, dequeue count and connect number) with a new header
+token on the last buffer, which is now the anchor, and it writes the context
+back only when it leaves the slot. Without this, a single active slot would
+wait for its write-back, a new pick and a context read, and its next header
+would leave 19 to 20 cycles after the previous one. A continuation is a new
+batch, so none is started while egress is disabled.
 
 
 .. include:: queue_model.rst
@@ -389,9 +420,10 @@ Throughput
 Ingress accepts one descriptor per cycle while its credits allow, which holds
 in random traffic with free buffers in at least two banks. Egress sends a batch
 of 16 descriptors in 17 cycles (a header beat and 16 descriptor beats) when
-every active slot holds a full batch. To reach that, the pick, the context read
-and the linked check of the next batch overlap the current batch, so the header
-beat is the only gap.
+every active slot holds a full batch. To reach that, the pick and the context
+read of the next batch overlap the current batch, and its header token starts
+in the cycle of the current batch's 16th D4. The header beat is then the only
+gap.
 
 At full batches egress carries 16 / 17 = 0.94 descriptors per cycle, which is
 less than ingress at full rate. A full-rate workload therefore adds at least one
@@ -542,12 +574,14 @@ Every flop on clk and hclk is a scan flop, including the pass-through stages
 and the synchronisers. The TAP with its data registers and the first two flops
 of the core reset synchroniser are not scanned, because they hold the test
 setup and the reset state during scan. Sixteen chains run from
-``scan_in[15:0]`` to ``scan_out[15:0]``. They are balanced to within ten flops
-of each other and stitched in placement order after global placement. A
-negative-level lockup latch (``DLLx1_ASAP7_75t_R``) is placed wherever a chain
-passes from one clock to the other. ASAP7's scan flops (SDFH) have only a QN
-output, so each flop inverts the bit that it passes on, and the shift
-simulation expects that.
+``scan_in[15:0]`` to ``scan_out[15:0]`` and hold the 7,732 scan flops, 483 to
+484 flops each, within the ten flops of balance allowed. They are stitched in
+placement order after global placement. The 87 hclk flops sit inside chain 0
+between two negative-level lockup latches (``DLLx1_ASAP7_75t_R``), one where
+the chain enters hclk and one where it returns to clk. Each chain therefore
+starts and ends on a clk flop, and the scan ports are timed against clk alone.
+ASAP7's scan flops (SDFH) have only a QN output, so each flop inverts the bit
+that it passes on, and the shift simulation expects that.
 
 The TAP's SCAN_CTRL register drives ``scan_mode`` and its MBIST register drives
 ``mbist_mode``, each through a ``dcs_test_buf``. ``scan_mode`` bypasses the core
@@ -603,9 +637,9 @@ derives the time from the start command to a read result.
    * - March C-, 10 x 256 operations
      -
      - 2,560
-   * - Start synchroniser, compare stage and done flag
+   * - Start synchroniser, compare stages and done flag
      -
-     - a few
+     - 5
    * - Done crossing into tck
      - 2
      - 34
@@ -614,10 +648,11 @@ derives the time from the start command to a read result.
      - 357
    * - Total
      -
-     - about 2,960
+     - 2,956
 
-The run itself takes about 2,570 core cycles. With its read-back it stays below
-the 5,000 cycles allowed, with room for about five more polls of the result.
+The run takes 2,565 core cycles from the update that starts it to done, of
+which 2,560 are March operations. With its read-back it stays below the 5,000
+cycles allowed, with room for about five more polls of the result.
 
 
 Floorplan and clocking
@@ -626,10 +661,11 @@ Floorplan and clocking
 Outline
 -------
 
-The core is a rectangle 1.2 times as wide as it is high. Cells and macros fill
-53% of it at the first synthesis, and the outline is then fixed at RTL freeze.
-Until that synthesis the sizes rest on the cell estimate of 6,300 um² and on
-the macro area below.
+The core is a rectangle 1.2 times as wide as it is high, sized so that cells
+and macros fill 53% of it at the first placement. The outline is fixed at RTL
+freeze. Until then the derivation below is repeated whenever the synthesised
+cell area moves by more than about 1%. The macros count by their outlines,
+which is the room they take in the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -661,19 +697,43 @@ the macro area below.
      - 12
      - 8,146.0
 
-Cells and macros together take 6,300 + 8,146 = 14,446 um², so the core needs
-14,446 / 0.53 = 27,257 um². With a width of 1.2 times the height H, 1.2 H² =
-27,257 um² gives H = 150.7 um and a width of 180.9 um. The outline is therefore
-about 181 um by 151 um (27,331 um², 52.9% full). Outside the macros the cells
-fill about 33% of the remaining 19,185 um².
+The first placement holds more cell area than the synthesised netlist, because
+the flow adds scan twins, port buffers and tap cells before it. These are
+counted with the cells of the synthesis at 256 slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um²)
+   * - Synthesised cells
+     - 4,361.5
+   * - Scan twins, 7,732 flops x 0.0729 um²
+     - 563.7
+   * - Port buffers, 1,922 cells
+     - 140.2
+   * - Tap cells, 4,306 cells
+     - 125.6
+   * - Macros
+     - 8,146.0
+   * - Sum
+     - 13,337.0
+
+The core therefore needs 13,337 / 0.53 = 25,164 um². With a width of 1.2 times
+the height H, 1.2 H² = 25,164 um² gives H = 144.8 um and a width of 173.8 um.
+Snapped to sites and rows, the core is 173.83 um by 144.72 um (25,156 um²).
+With a margin of 2.16 um on each side, the die is 178.15 um by 149.04 um
+(26,551 um²). The first placement fills 53.6% of the core. Outside the macros
+the 5,191 um² of cells fill about 31% of the remaining 17,010 um².
 
 Regions
 -------
 
 Data flows from west to east, and the pass-through crosses it from north to
 south. Each region is sized from the synthesised cell area of its logic so
-that cells fill at most 65% of its free rows at the first placement, and the x
-ranges below move to suit.
+that cells fill at most 65% of its free rows at the first placement. The x
+ranges below are measured from the west edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -686,38 +746,43 @@ ranges below move to suit.
      - 0 to 14
      - Skid buffers and arbiter, with the initiator pins
    * - Pass-through channel
-     - 14 to 38
+     - 14 to 36
      - Stage 1 in the upper third and stage 2 in the lower third, in soft
        regions that also take their port and clock buffers
    * - Enqueue column
-     - 38 to 74
+     - 36 to 68
      - Enqueue pipeline, allocator and free bitmaps, linked bitmap,
        scheduler and ready bitmap, with the enqueue context tables at its
        south end
    * - Macro field
-     - 74 to 181
+     - 68 to 173.8
      - Descriptor banks along the north edge, link banks and dequeue context
-       tables in the southern half round the pointer-chase logic
+       tables along the south edge round the pointer-chase logic
    * - Egress
      - south-east
-     - Framer and output skid buffer, below the descriptor banks
+     - Framer and its output queue, below the descriptor banks
    * - South strip
      - south edge
      - AHB slave, registers, TAP and MBIST controller
 
-The cut through the pass-through channel carries only the arbiter's output
-(about 160 bits) from west to east.
+The pass-through channel is 22 um wide, little more than the span of its pins,
+to give the enqueue column room. The cut through the channel carries only the
+arbiter's output (about 160 bits) from west to east.
 
 Macro placement
 ---------------
 
 The descriptor banks stand along the north edge in two facing pairs. The banks
-of a pair face each other with their pins across a channel of at least 18 um,
-the two pairs abut back to back, and the east bank sits flush with the core
-edge. Four banks of 16.72 um and two channels of 18 um take 102.9 um of the
-107 um field. Link banks and dequeue context tables sit in the southern half
-round the pointer-chase logic. The macros are placed R0 or MY with their pins
-facing the logic, and each keeps a halo of about 2 um.
+of a pair face each other with their pins across a channel of 18.5 um, the two
+pairs abut back to back, and the east bank sits flush with the core edge. Four
+banks of 16.72 um and two channels of 18.5 um take about 104 um, and the
+descriptor banks start at about x = 70 um. Along the south edge, from
+the east, stand dequeue context 1 flush with the edge, link banks 3 and 2,
+link banks 1 and 0, and dequeue context 0, each pair facing one channel and
+the pairs back to back. The two enqueue context tables are stacked at the
+south end of the enqueue column against the pass-through channel, with their
+pins facing east into the column. The macros are placed R0 or MY with their
+pins facing the logic, and each keeps a halo of about 2 um.
 
 A row beside a macro that is shorter than 14 um gets no tap cell. A channel
 between macros must therefore be at least 14 um plus two halos of 2 um, which is
@@ -727,9 +792,10 @@ beside it would be too short.
 About five hold buffers are expected on each macro input, and the pair channels
 hold those of the descriptor banks. The macros have 1,040 inputs that carry
 signals (138 on each descriptor bank, 42 on each link bank and 80 on each
-context table, whose write mask is tied), so about 5,200 hold buffers are expected, 1,380 of them in each
-descriptor pair channel. At 0.058 um² each (``HB1xp67_ASAP7_75t_R``) they take
-about 300 um², which is 4.8% of the cell estimate against the limit of 8%.
+context table, whose write mask is tied), so about 5,200 hold buffers are
+expected, 1,380 of them in each descriptor pair channel. At 0.058 um² each
+(``HB1xp67_ASAP7_75t_R``) they take about 300 um², which is 5.8% of the
+5,191 um² of cells against the limit of 8%.
 
 Pins
 ----
@@ -738,28 +804,53 @@ Initiator pins are on the west edge and egress pins on the east edge below the
 descriptor banks, both on M4 and M6. ``dma_in`` enters on the north edge and
 ``dma_out`` leaves on the south edge, on M3, M5 and M7 within the span of the
 pass-through channel. The AHB-Lite, TAP, scan, clock and reset pins are on the
-south edge on M5 and M7. The 24 um span of the channel has 666 tracks on M3,
-500 on M5 and 375 on M7. At one pin on every other track that is 770 places for
-the 576 pins of each side. The pin map is given in the Limmat-DCS integration
-notes.
+south edge on M5 and M7. At one pin on every other track of M3, M5 and M7
+(pitches of 36, 48 and 64 nm), an edge takes 32.1 pass-through pins per um,
+and the 576 pins of each side need 17.9 um. With 5% added they span 18.8 um,
+centred in the channel at x = 15.6 to 34.4 um of the core (17.7 to 36.6 um
+from the west edge of the die). The pin map is given in the Limmat-DCS
+integration notes.
 
 Power grid
 ----------
 
 The grid has rails on M1 and M2, stripes on M5 to M7, straps on M5 over the
 macros, and straps on M8 and M9 under the bumps. Signals stay on M1 to M7. The
-bumps form a 50 um array over the block with VDD and VSS alternating in a
-checkerboard, so each rail has a bump every 70.7 um on the diagonals. The IR
-sources in sign-off are points on the M9 straps under each bump's pad.
+bumps form a 50 um checkerboard of VDD and VSS centred on the die, with VDD at
+the lower left, so each rail has a bump every 70.7 um on the diagonals. Each
+pad is 16 um wide, and each bump feeds its rail at points every 4 um along the
+M9 straps of that rail under its pad. The IR analysis uses this map, and the
+sign-off sources are generated from it.
 
 The requirement allows a static drop of 3% per rail at 1.25 times the sustained
 workload. Static drop is linear in current, so the limit at the workload itself
 is 3% / 1.25 = 2.4%. The macros alone draw 4 x 4 + 4 x 1.5 + 4 x 2.5 = 32 mW,
-which is 1.17 W/mm² over the 27,331 um² of the block. In the checkerboard each
-VDD bump serves 5,000 um², which carries 5.9 mW of macro power, before the
-cells and clocks add their share. The drop is expected close to the limit with
-this bump map, so the M8 and M9 straps are wide and dense, and IR drop is first
-run on the floorplan grid with estimated currents.
+which is 1.21 W/mm² over the 26,551 um² of the die. In the checkerboard each
+VDD bump serves 5,000 um², which carries 6.0 mW of macro power before the cells
+and clocks add their share. For this reason the M8 and M9 straps are wide and
+dense, and IR drop is first run on the floorplan grid with estimated currents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Rail
+     - Worst drop
+     - At 1.25 times
+     - Limit at the workload
+   * - VDD
+     - 1.25%
+     - 1.56%
+     - 2.4%
+   * - VSS
+     - 1.00%
+     - 1.25%
+     - 2.4%
+
+These figures come from the placed design on the floorplan grid, before the
+clock tree, with the currents of the power estimate in the Limmat-DCS
+integration notes (section Power). They are estimates, because they rest on
+the macros' power figures and on an assumed activity of the cells.
 
 Clocking
 --------
@@ -793,33 +884,64 @@ clock gates, OCV and uncertainty, is within 5% of the period (59 ps).
 Size
 ====
 
-About 7,500 flops are expected.
+The design was synthesised at both ends of the range allowed for
+``DEST_SLOTS``, with the same RTL and the layout constraints at the slow
+corner. Areas are those of the Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 256 slots
+     - 128 slots
+     - Difference
+   * - Cells, macros included
+     - 30,407
+     - 27,951
+     - 2,456 (8.1%)
+   * - Registers
+     - 7,784
+     - 7,512
+     - 272
+   * - Standard-cell area
+     - 4,361.5 um²
+     - 4,071.8 um²
+     - 289.7 um² (6.6%)
+
+Only the ready bitmap, the in-flight mask, the pick and their counters scale
+with the slot count. 128 slots save 8.1% of the cells and no macro area, and
+``DEST_SLOTS`` therefore stays at 256. The block has about 30,000 cells after
+synthesis rather than the 48,000 first estimated, because the logic between
+the registers is lighter than the estimate. The register count is close to the
+7,500 planned. The sign-off limits keep their ceiling of 96,000 cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Group
+   * - Registers at 256 slots
      - Flops
-     - Derivation
+     - Main contents
    * - Pass-through stages
      - 1,152
      - 2 x 576
-   * - Free, linked and ready bitmaps
-     - 2,304
-     - 1,024 + 1,024 + 256
-   * - Ingress skid buffers
-     - 1,040
-     - 4 ports x 2 entries
-   * - Link write queues
-     - about 1,000
-     - 4 x 6 entries
-   * - Other logic
-     - about 2,000
+   * - Ingress
+     - 1,259
+     - Skid buffers, 4 ports x 2 entries x 128 bits
+   * - Allocator
+     - 1,114
+     - Free bitmaps, 4 x 256
+   * - Dequeue
+     - 1,299
+     - Linked bitmap, 4 x 256
+   * - Scheduler
+     - 569
+     - Ready bitmap and in-flight mask, 2 x 256
+   * - Other units
+     - 2,391
+     - Link write queues (4 x 7 entries of 44 bits), framer, enqueue,
+       registers, AHB slave, MBIST and TAP
+   * - Total
+     - 7,784
      -
-
-The cell count of the first synthesis sets ``DEST_SLOTS`` within 128 to 256.
-Only the ready bitmap and the pick scale with it, so 128 slots save only about
-4% of the cells and no macro area. If the count at 256 slots is far from
-48,000, the planned size is corrected rather than the function. The sign-off
-limits allow twice the planned count (96,000 cells).
