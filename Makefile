@@ -24,6 +24,9 @@ include tools/tools.mk
 	check-floorplan check-floorplan-bad timing congestion ir FORCE
 all: place
 
+# Own test-mode and target checks
+include tests/checks.mk
+
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash changes, so a new date alone redoes nothing.
 # Settings given on make's command line count as inputs too.
@@ -147,3 +150,7 @@ picture: $(LAYOUT)/place.done
 # Sign-off
 signoff:
 	timeout 6h signoff run signoff/limmat_dcs.toml
+
+# Continuous integration
+ci:
+	scripts/ci.sh

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# CI checks of limmat_dcs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/limmat_dcs.toml
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# Accept only a clean verdict of a partial run
+verdict() {
+  local log=$1
+  shift
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  tail -1 "$log" | grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" || return 1
+}
+
+mkdir -p build/ci
+
+# Sign-off's function checks on the sources
+step function verdict build/ci/function.log \
+  timeout 90m signoff run "$CONFIG" --only "$FUNCTION_CHECKS" --out build/signoff/ci-function -j 8
+
+# Flow through global placement with its checks
+step flow make flow-ci
+
+# Equivalence of the placed netlist with the RTL
+step equivalence make equivalence
+
+# Early sign-off on the placed DEF
+step early verdict build/ci/early.log \
+  timeout 40m signoff run "$CONFIG" --early build/flow/limmat_dcs/3_3_place_gp.def --out build/signoff/ci-early -j 8
+
+echo "ci: failed steps:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,2025 @@
+// Limmat-DCS top-level testbench
+
+`timescale 1ns/1ps
+
+module limmat_dcs_tb;
+
+  import dcs_ref_model_pkg::*;
+
+  // Clocks and resets
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_DRIVE = 0.5;
+  localparam real TCK_PERIOD = 20.0;
+  real clk_period = 1.176;
+  real clk_half = 0.588;
+  real clk_drive = 0.236;
+  reg clk = 0;
+  reg hclk = 0;
+  reg tck = 0;
+  reg rst_n = 1;
+  reg hresetn = 1;
+  reg trst_n = 1;
+
+  // Initiator ports
+  reg [3:0] init_valid = 0;
+  wire [3:0] init_ready;
+  reg [127:0] init_data [4];
+
+  // Egress port
+  wire egr_valid;
+  reg egr_ready = 0;
+  wire [255:0] egr_data;
+  wire egr_header;
+  wire egr_last;
+
+  // Pass-through
+  reg [575:0] dma_in = 0;
+  wire [575:0] dma_out;
+
+  // AHB-Lite
+  reg ahb_hsel = 0;
+  reg [11:0] ahb_haddr = 0;
+  reg [1:0] ahb_htrans = 0;
+  reg ahb_hwrite = 0;
+  reg [2:0] ahb_hsize = 3'b010;
+  reg [31:0] ahb_hwdata = 0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  reg other_slave_wait = 0;
+
+  // TAP and scan
+  reg tms = 1;
+  reg tdi = 0;
+  wire tdo;
+  reg scan_en = 0;
+  reg [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+
+  // The block is the only slave on its bus, so its HREADYOUT comes back as HREADY.
+  // other_slave_wait stands for the wait states of a transfer to another slave.
+  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
+
+  limmat_dcs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .init0_valid(init_valid[0]),
+    .init0_ready(init_ready[0]),
+    .init0_data(init_data[0]),
+    .init1_valid(init_valid[1]),
+    .init1_ready(init_ready[1]),
+    .init1_data(init_data[1]),
+    .init2_valid(init_valid[2]),
+    .init2_ready(init_ready[2]),
+    .init2_data(init_data[2]),
+    .init3_valid(init_valid[3]),
+    .init3_ready(init_ready[3]),
+    .init3_data(init_data[3]),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data(egr_data),
+    .egr_header(egr_header),
+    .egr_last(egr_last),
+    .dma_in(dma_in),
+    .dma_out(dma_out),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Models and run settings
+  dcs_ref_model model;
+  dcs_tap_model tap_model;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  int error_count = 0;
+  int dest_slots = 256;
+
+  // Source and sink settings
+  localparam int SLOTS_FROM_POOL = 0;
+  localparam int SLOTS_IN_RANGE = 1;
+  localparam int SLOTS_ANY = 2;
+  bit [127:0] source_queue [4][$];
+  int generate_left [4];
+  int offer_percent [4];
+  bit offer_taken [4];
+  bit [7:0] slot_pool [$];
+  int slot_mode = SLOTS_IN_RANGE;
+  int egress_ready_percent = 100;
+  longint egress_ready_period = 0;
+  longint egress_ready_on = 1;
+  bit dma_walking = 0;
+
+  // Core-side monitor state
+  longint clk_cycle = 0;
+  longint transfer_count = 0;
+  longint port_transfers [4];
+  longint egress_beat_count = 0;
+  longint last_transfer_cycle = 0;
+  longint init_quiet_until = 0;
+  bit core_checks_on = 0;
+  longint mbist_rose_cycle = 0;
+  longint mbist_close_delay = 32;
+  bit egress_stalled = 0;
+  bit [257:0] stalled_beat = 0;
+  bit [575:0] dma_history [2];
+  int dma_history_count = 0;
+
+  // Batch records for the throughput figures
+  typedef struct {
+    longint header_cycle;
+    int size;
+  } batch_record_t;
+  batch_record_t batch_records [$];
+
+  // AHB master state
+  typedef struct {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] wdata;
+    int other_waits;
+  } ahb_request_t;
+
+  typedef struct {
+    bit error;
+    bit [31:0] rdata;
+  } ahb_response_t;
+
+  ahb_request_t ahb_requests [$];
+  ahb_response_t ahb_responses [$];
+  bit ahb_checks_on = 0;
+  bit ahb_active = 0;
+  bit ahb_reset_seen = 0;
+  longint ahb_transfer_count = 0;
+
+  // TAP monitor state
+  bit tap_checks_on = 0;
+  bit trst_low_at_negedge = 0;
+  longint tap_update_cycle = 0;
+  longint tap_capture_cycle = 0;
+
+  // Random numbers
+  function automatic bit [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic bit [575:0] random576();
+    bit [575:0] value;
+    for (int k = 0; k < 18; k++) begin
+      value[k * 32 +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  // Reporting
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, clk_cycle, message);
+    end
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+
+    // Keep core clock events on even picoseconds and hclk and tck events on odd ones.
+    // A clock edge was seen to be lost in Verilator when it shared its time step with another delayed process.
+    clk_half = 2.0 * real'(int'(clk_period * 250.0)) / 1000.0;
+    clk_drive = 2.0 * real'(int'(clk_period * 100.0)) / 1000.0;
+
+    // Allow one tck period for the mode update and a few core cycles for its synchroniser
+    mbist_close_delay = longint'(TCK_PERIOD / clk_period) + 12;
+    forever begin
+      #(clk_half);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.371;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    #3.101;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+  end
+
+  // Core-side drivers
+  function automatic bit [7:0] generated_slot();
+    if (slot_mode == SLOTS_FROM_POOL && slot_pool.size() > 0) begin
+      return slot_pool[random_below(slot_pool.size())];
+    end
+    if (slot_mode == SLOTS_ANY) begin
+      return 8'(random_below(256));
+    end
+    return 8'(random_below(dest_slots));
+  endfunction
+
+  function automatic bit offer_available(int initiator);
+    return source_queue[initiator].size() > 0 || generate_left[initiator] > 0;
+  endfunction
+
+  function automatic bit [127:0] next_offer(int initiator);
+    bit [127:0] descriptor;
+    if (source_queue[initiator].size() > 0) begin
+      return source_queue[initiator].pop_front();
+    end
+    generate_left[initiator]--;
+    descriptor = random128();
+    descriptor[7:0] = generated_slot();
+    return descriptor;
+  endfunction
+
+  function automatic void drive_initiator(int initiator);
+    if (offer_taken[initiator]) begin
+      init_valid[initiator] = 0;
+      offer_taken[initiator] = 0;
+    end
+    if (!init_valid[initiator]) begin
+      if (offer_available(initiator) && random_below(100) < offer_percent[initiator]) begin
+        init_data[initiator] = next_offer(initiator);
+        init_valid[initiator] = 1;
+      end else begin
+        init_data[initiator] = random128();
+      end
+    end
+  endfunction
+
+  function automatic void drive_core_inputs();
+    for (int i = 0; i < 4; i++) begin
+      drive_initiator(i);
+    end
+    if (egress_ready_period > 0) begin
+      egr_ready = clk_cycle % egress_ready_period < egress_ready_on;
+    end else begin
+      egr_ready = egress_ready_percent >= 100 || random_below(100) < egress_ready_percent;
+    end
+    if (dma_walking) begin
+      dma_in = 576'b1 << (clk_cycle % 576);
+    end else begin
+      dma_in = random576();
+    end
+  endfunction
+
+  always begin
+    @(posedge clk);
+    #(clk_drive);
+    drive_core_inputs();
+  end
+
+  // Core-side monitor
+  function automatic void record_batch(bit header, bit last);
+    batch_record_t record;
+    if (header) begin
+      record.header_cycle = clk_cycle;
+      record.size = 0;
+      batch_records.push_back(record);
+    end else if (batch_records.size() > 0) begin
+      batch_records[batch_records.size() - 1].size++;
+    end
+  endfunction
+
+  function automatic void check_core_ports();
+    string message;
+
+    // Check ports closed in reset, MBIST and initialisation
+    if ($isunknown(init_ready) || $isunknown(egr_valid)) begin
+      report_error($sformatf("unknown handshake output: init_ready %b egr_valid %b", init_ready, egr_valid));
+    end
+    if (!rst_n || (tap_model.mbist_mode && clk_cycle >= mbist_rose_cycle + mbist_close_delay)) begin
+      if (init_ready !== 4'b0000) begin
+        report_error($sformatf("init_ready %b while the core is in reset or MBIST mode", init_ready));
+      end
+      if (egr_valid !== 1'b0) begin
+        report_error("egr_valid high while the core is in reset or MBIST mode");
+      end
+    end else if (clk_cycle <= init_quiet_until && init_ready !== 4'b0000) begin
+      report_error($sformatf("init_ready %b during the initialisation pass", init_ready));
+    end
+
+    // Take ingress transfers
+    for (int i = 0; i < 4; i++) begin
+      if (init_valid[i] && init_ready[i] === 1'b1) begin
+        model.ingress(i, init_data[i]);
+        offer_taken[i] = 1;
+        transfer_count++;
+        port_transfers[i]++;
+        last_transfer_cycle = clk_cycle;
+      end
+    end
+
+    // Check the beat is held under back-pressure
+    if (egress_stalled) begin
+      if (egr_valid !== 1'b1) begin
+        report_error("egr_valid fell before egr_ready was seen");
+      end else if ({egr_header, egr_last, egr_data} !== stalled_beat) begin
+        report_error("egress beat changed while egr_ready was low");
+      end
+    end
+    egress_stalled = egr_valid === 1'b1 && !egr_ready;
+    stalled_beat = {egr_header, egr_last, egr_data};
+
+    // Score the beat taken
+    if (egr_valid === 1'b1 && egr_ready) begin
+      if ($isunknown({egr_header, egr_last, egr_data})) begin
+        report_error("unknown bits in an egress beat");
+      end
+      message = model.egress_beat(egr_header, egr_last, egr_data);
+      if (message != "") begin
+        report_error(message);
+      end
+      record_batch(egr_header, egr_last);
+      egress_beat_count++;
+    end
+
+    // Check the pass-through latency
+    if (dma_history_count >= 2 && dma_out !== dma_history[1]) begin
+      report_error($sformatf("dma_out is not dma_in of two cycles before (first differing bit %0d): %h, expected %h, one cycle before %h", first_difference(dma_out, dma_history[1]), dma_out[63:0], dma_history[1][63:0], dma_history[0][63:0]));
+    end
+    dma_history[1] = dma_history[0];
+    dma_history[0] = dma_in;
+    dma_history_count++;
+  endfunction
+
+  function automatic int first_difference(bit [575:0] seen, bit [575:0] expected);
+    for (int k = 0; k < 576; k++) begin
+      if (seen[k] != expected[k]) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (core_checks_on) begin
+      check_core_ports();
+    end
+    if (error_count >= 40) begin
+      finish_bench();
+    end
+  end
+
+  // Core waits
+  task automatic wait_clk(int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+    #(clk_drive);
+  endtask
+
+  function automatic bit sources_idle();
+    for (int i = 0; i < 4; i++) begin
+      if (offer_available(i) || init_valid[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void stop_sources();
+    for (int i = 0; i < 4; i++) begin
+      source_queue[i].delete();
+      generate_left[i] = 0;
+    end
+  endfunction
+
+  function automatic void set_offer_percent(int percent);
+    for (int i = 0; i < 4; i++) begin
+      offer_percent[i] = percent;
+    end
+  endfunction
+
+  task automatic wait_sources_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!sources_idle() && waited < limit) begin
+      wait_clk(1);
+      waited++;
+    end
+    if (!sources_idle()) begin
+      report_error($sformatf("initiators still offering after %0d cycles", limit));
+    end
+  endtask
+
+  function automatic void report_pending();
+    int shown;
+    shown = 0;
+    foreach (model.pending[index]) begin
+      if (model.pending[index].size() > 0 && shown < 4) begin
+        report_error($sformatf("not sent: %0d descriptors from initiator %0d to slot %0d, first with sequence %0d", model.pending[index].size(), index / 256, index % 256, model.pending[index][0][143:128]));
+        shown++;
+      end
+    end
+  endfunction
+
+  // Wait until every offered descriptor has left egress
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    egress_ready_percent = 100;
+    egress_ready_period = 0;
+    while ((!sources_idle() || model.pending_total > 0 || model.in_batch) && waited < limit) begin
+      wait_clk(1);
+      waited++;
+    end
+    if (!sources_idle() || model.pending_total > 0) begin
+      report_error($sformatf("%0d descriptors still held after %0d cycles", model.pending_total, limit));
+      report_pending();
+    end
+    wait_clk(24);
+  endtask
+
+  // Throughput over the longest run of full batches
+  function automatic real full_batch_rate(output int run_batches);
+    int best;
+    longint best_cycles;
+    int count;
+    int start;
+    int stop;
+    int span;
+    best = 0;
+    best_cycles = 0;
+    count = batch_records.size();
+    start = 0;
+    while (start < count) begin
+      if (batch_records[start].size != BATCH_LIMIT) begin
+        start++;
+        continue;
+      end
+      stop = start;
+      while (stop + 1 < count && batch_records[stop + 1].size == BATCH_LIMIT) begin
+        stop++;
+      end
+      span = stop - start;
+      if (stop + 1 < count) begin
+        span++;
+      end
+      if (span > best) begin
+        best = span;
+        best_cycles = batch_records[start + span].header_cycle - batch_records[start].header_cycle;
+      end
+      start = stop + 1;
+    end
+    run_batches = best;
+    if (best == 0) begin
+      return 0.0;
+    end
+    return real'(best_cycles) / real'(best);
+  endfunction
+
+  // AHB master
+  function automatic ahb_request_t make_request(bit write, bit [11:0] address, bit [31:0] wdata, bit [2:0] size);
+    ahb_request_t request;
+    request.select = 1;
+    request.trans = 2'b10;
+    request.write = write;
+    request.address = address;
+    request.size = size;
+    request.wdata = wdata;
+    request.other_waits = 0;
+    return request;
+  endfunction
+
+  function automatic void drive_ahb_address(ahb_request_t request);
+    ahb_hsel = request.select;
+    ahb_htrans = request.trans;
+    ahb_hwrite = request.write;
+    ahb_haddr = request.address;
+    ahb_hsize = request.size;
+  endfunction
+
+  function automatic void drive_ahb_idle();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = random32() % 2 == 1;
+    ahb_haddr = 12'(random32());
+    ahb_hsize = 3'b010;
+  endfunction
+
+  function automatic bit request_is_ours(ahb_request_t request);
+    return request.select && request.trans[1];
+  endfunction
+
+  // Run the queued requests as a pipelined master and collect the responses in order.
+  // With aligned set the caller is already in an hclk drive slot.
+  task automatic ahb_run(bit aligned = 0);
+    int count;
+    int address_index;
+    int data_index;
+    bit first_error_cycle;
+    bit ready_seen;
+    bit readyout_seen;
+    bit resp_seen;
+    bit [31:0] rdata_seen;
+    int waits;
+    int other_wait_left;
+    ahb_response_t response;
+
+    count = ahb_requests.size();
+    ahb_responses.delete();
+    address_index = 0;
+    data_index = -1;
+    first_error_cycle = 0;
+    waits = 0;
+    other_wait_left = 0;
+    ahb_active = 1;
+    if (!aligned) begin
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+    end
+    drive_ahb_address(ahb_requests[0]);
+
+    while (data_index >= 0 || address_index < count) begin
+      @(negedge hclk);
+      ready_seen = ahb_hready;
+      readyout_seen = ahb_hreadyout;
+      resp_seen = ahb_hresp;
+      rdata_seen = ahb_hrdata;
+
+      // Check the response of the data phase
+      if (data_index >= 0 && request_is_ours(ahb_requests[data_index])) begin
+        if ($isunknown({readyout_seen, resp_seen})) begin
+          report_error("unknown hreadyout or hresp");
+        end else if (resp_seen && !readyout_seen) begin
+          if (first_error_cycle) begin
+            report_error("ERROR response holds hreadyout low for two cycles");
+          end
+          first_error_cycle = 1;
+        end else if (readyout_seen) begin
+          if (resp_seen && !first_error_cycle) begin
+            report_error("ERROR response without its first cycle");
+          end
+          if (!resp_seen && first_error_cycle) begin
+            report_error("ERROR response ended with OKAY");
+          end
+        end else begin
+          if (first_error_cycle) begin
+            report_error("ERROR response dropped hresp in its second cycle");
+          end
+          waits++;
+          if (waits > 4000) begin
+            report_error($sformatf("transfer to %h still waiting after %0d cycles", ahb_requests[data_index].address, waits));
+            finish_bench();
+          end
+        end
+      end else if (readyout_seen !== 1'b1 || resp_seen !== 1'b0) begin
+        report_error($sformatf("slave not idle outside its own data phase: hreadyout %b hresp %b", readyout_seen, resp_seen));
+      end
+
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+      if (ready_seen) begin
+        if (data_index >= 0) begin
+          response.error = request_is_ours(ahb_requests[data_index]) ? resp_seen : 1'b0;
+          response.rdata = rdata_seen;
+          ahb_responses.push_back(response);
+          ahb_transfer_count++;
+        end
+        data_index = address_index < count ? address_index : -1;
+        first_error_cycle = 0;
+        waits = 0;
+        if (address_index < count) begin
+          address_index++;
+        end
+        if (data_index >= 0) begin
+          ahb_hwdata = ahb_requests[data_index].wdata;
+          other_wait_left = ahb_requests[data_index].select ? 0 : ahb_requests[data_index].other_waits;
+        end else begin
+          ahb_hwdata = random32();
+        end
+        if (address_index < count) begin
+          drive_ahb_address(ahb_requests[address_index]);
+        end else begin
+          drive_ahb_idle();
+        end
+      end
+      other_slave_wait = other_wait_left > 0;
+      if (other_wait_left > 0) begin
+        other_wait_left--;
+      end
+    end
+    ahb_requests.delete();
+    ahb_active = 0;
+  endtask
+
+  task automatic ahb_single(input bit write, input bit [11:0] address, input bit [31:0] wdata, input bit [2:0] size, output bit error, output bit [31:0] rdata, input bit aligned = 0);
+    ahb_requests.push_back(make_request(write, address, wdata, size));
+    ahb_run(aligned);
+    error = ahb_responses[0].error;
+    rdata = ahb_responses[0].rdata;
+  endtask
+
+  task automatic register_read(input bit [11:0] address, output bit [31:0] data, output bit error);
+    ahb_single(0, address, random32(), 3'b010, error, data);
+  endtask
+
+  task automatic register_write(input bit [11:0] address, input bit [31:0] data, output bit error);
+    bit [31:0] ignored;
+    ahb_single(1, address, data, 3'b010, error, ignored);
+  endtask
+
+  // Read a register of a quiet block and compare with the model
+  task automatic expect_read(input bit [11:0] address, input bit aligned = 0);
+    bit error;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit expected_error;
+    expected_error = model.access_error(0, address, 3'b010);
+    ahb_single(0, address, random32(), 3'b010, error, data, aligned);
+    expected = model.read_value(address);
+    if (error !== expected_error) begin
+      report_error($sformatf("read of %h: response %s, expected %s", address, error ? "ERROR" : "OKAY", expected_error ? "ERROR" : "OKAY"));
+    end else if (!error && data !== expected) begin
+      report_error($sformatf("read of %h returned %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  // Write a register and apply the write to the model when it is taken
+  task automatic expect_write(input bit [11:0] address, input bit [31:0] data, input bit aligned = 0);
+    bit error;
+    bit expected_error;
+    bit [31:0] ignored;
+    expected_error = model.access_error(1, address, 3'b010);
+    ahb_single(1, address, data, 3'b010, error, ignored, aligned);
+    if (error !== expected_error) begin
+      report_error($sformatf("write of %h to %h: response %s, expected %s", data, address, error ? "ERROR" : "OKAY", expected_error ? "ERROR" : "OKAY"));
+    end
+    if (!error && !expected_error) begin
+      model.write_register(address, data);
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input bit [11:0] address, input bit [2:0] size, input string reason);
+    bit error;
+    bit [31:0] data;
+    ahb_single(write, address, random32(), size, error, data);
+    if (error !== 1'b1) begin
+      report_error($sformatf("%s %h (hsize %0d, %s) was answered with OKAY", write ? "write to" : "read of", address, size, reason));
+    end
+  endtask
+
+  // Compare one counter against the model, allowing events in flight
+  task automatic check_counter(int index, int margin);
+    bit error;
+    bit [31:0] value;
+    longint start_total;
+    longint end_total;
+    longint low;
+    longint high;
+    longint lag;
+    lag = index <= COUNT_DROPPED ? longint'(margin) : 0;
+    start_total = longint'(model.totals[index]);
+    register_read(REG_ACCEPTED + 12'(index * 4), value, error);
+    end_total = longint'(model.totals[index]);
+    low = start_total - longint'(model.clear_high[index]) - lag;
+    high = end_total - longint'(model.clear_low[index]);
+    if (model.clear_low[index] != model.clear_high[index] && index <= COUNT_DROPPED) begin
+      high = high + 12;
+    end
+    if (error) begin
+      report_error($sformatf("read of counter %0d answered with ERROR", index));
+    end else if (longint'(value) < low || longint'(value) > high) begin
+      report_error($sformatf("counter at %h reads %0d, expected %0d to %0d", REG_ACCEPTED + 12'(index * 4), value, low, high));
+    end
+  endtask
+
+  task automatic check_counters(int margin);
+    for (int k = 0; k < 4; k++) begin
+      check_counter(k, margin);
+    end
+  endtask
+
+  // Read back every register of a quiet block
+  task automatic check_all_registers();
+    expect_read(REG_ID);
+    expect_read(REG_CTRL);
+    expect_read(REG_STATUS);
+    expect_read(REG_SCRATCH);
+    check_counters(0);
+    expect_read(REG_COUNTER_CLEAR);
+  endtask
+
+  // Poll until the core answers register accesses again
+  task automatic wait_core_available();
+    bit error;
+    bit [31:0] data;
+    int tries;
+    tries = 0;
+    error = 1;
+    while (error && tries < 600) begin
+      register_read(REG_ID, data, error);
+      tries++;
+    end
+    if (error) begin
+      report_error("the core kept answering with ERROR");
+      finish_bench();
+    end
+  endtask
+
+  // Core reset
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_drive);
+    rst_n = 0;
+    model.reset_core();
+    egress_stalled = 0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(clk_drive);
+    rst_n = 1;
+    init_quiet_until = clk_cycle + 128;
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_assert();
+    wait_clk(cycles);
+    core_reset_release();
+  endtask
+
+  // AHB reset for a number of hclk edges, ending in an hclk drive slot
+  task automatic ahb_reset_pulse(int edges);
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    ahb_active = 0;
+    ahb_reset_seen = 0;
+    hresetn = 0;
+    drive_ahb_idle();
+    repeat (edges) begin
+      @(posedge hclk);
+    end
+    #(HCLK_DRIVE);
+    hresetn = 1;
+  endtask
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      ahb_reset_seen = 1;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (ahb_checks_on && !ahb_active && ahb_reset_seen) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        report_error($sformatf("idle slave drives hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // Start a transfer, leave it after a number of data-phase cycles and reset the slave for one edge
+  task automatic ahb_abandon(input bit write, input bit [11:0] address, input bit [31:0] wdata, input int cycles, output bit completed, output bit [31:0] rdata);
+    completed = 0;
+    rdata = 0;
+    ahb_active = 1;
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    drive_ahb_address(make_request(write, address, wdata, 3'b010));
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    drive_ahb_idle();
+    ahb_hwdata = wdata;
+    for (int k = 0; k < cycles && !completed; k++) begin
+      @(negedge hclk);
+      if (ahb_hresp !== 1'b0) begin
+        report_error($sformatf("transfer to %h answered with ERROR", address));
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        completed = 1;
+        rdata = ahb_hrdata;
+      end
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+    end
+    ahb_active = 0;
+    ahb_reset_seen = 0;
+    hresetn = 0;
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1;
+  endtask
+
+  // TAP monitor
+  // MBIST mode holds the datapath as in a core reset, and the initialisation pass follows it.
+  // The block is idle whenever the bench changes the mode, so the model is reset at the TAP edge.
+  function automatic void note_mbist_mode(bit mode_was);
+    if (!mode_was && tap_model.mbist_mode) begin
+      mbist_rose_cycle = clk_cycle;
+      model.reset_datapath();
+      egress_stalled = 0;
+    end
+    if (mode_was && !tap_model.mbist_mode) begin
+      init_quiet_until = clk_cycle + 128;
+    end
+  endfunction
+
+  function automatic void check_tap_edge();
+    bit known;
+    bit expected;
+    bit mode_before;
+    mode_before = tap_model.mbist_mode;
+    if (!trst_n) begin
+      tap_model.reset();
+      note_mbist_mode(mode_before);
+      if (trst_low_at_negedge && tdo !== 1'b0) begin
+        report_error("tdo not 0 while trst_n is low");
+      end
+      return;
+    end
+    expected = tap_model.expected_tdo(known);
+    if (tap_model.state == dcs_tap_model::CAPTURE_DR) begin
+      tap_capture_cycle = clk_cycle;
+    end
+    if (known && tdo !== expected) begin
+      report_error($sformatf("tdo %b, expected %b in TAP state %s with instruction %b", tdo, expected, tap_model.state.name(), tap_model.instruction));
+    end
+    tap_model.step(tms, tdi);
+    note_mbist_mode(mode_before);
+    if (tap_model.state == dcs_tap_model::UPDATE_DR) begin
+      tap_update_cycle = clk_cycle;
+    end
+  endfunction
+
+  always @(posedge tck) begin
+    if (tap_checks_on) begin
+      check_tap_edge();
+    end
+  end
+
+  always @(negedge tck) begin
+    trst_low_at_negedge = !trst_n;
+  end
+
+  always @(negedge trst_n) begin
+    bit mode_before;
+    mode_before = tap_model.mbist_mode;
+    tap_model.reset();
+    note_mbist_mode(mode_before);
+  end
+
+  // TAP driver
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit ignored;
+    repeat (count) begin
+      tap_step(0, 0, ignored);
+    end
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit ignored;
+    repeat (5) begin
+      tap_step(1, 0, ignored);
+    end
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_scan_ir(input bit [3:0] code, output bit [3:0] captured);
+    bit ignored;
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int k = 0; k < 4; k++) begin
+      tap_step(k == 3, code[k], captured[k]);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_scan_dr(input int width, input bit [31:0] data_in, output bit [31:0] data_out);
+    bit ignored;
+    data_out = 0;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int k = 0; k < width; k++) begin
+      tap_step(k == width - 1, data_in[k], data_out[k]);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // Shift a register in two parts with a stay in Pause between them
+  task automatic tap_scan_paused(input bit instruction_register, input int width, input int split, input bit [31:0] data_in, output bit [31:0] data_out);
+    bit ignored;
+    data_out = 0;
+    tap_step(1, 0, ignored);
+    if (instruction_register) begin
+      tap_step(1, 0, ignored);
+    end
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int k = 0; k < split; k++) begin
+      tap_step(k == split - 1, data_in[k], data_out[k]);
+    end
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int k = split; k < width; k++) begin
+      tap_step(k == width - 1, data_in[k], data_out[k]);
+    end
+    tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // Assert trst_n in the low phase of tck and release it on a falling edge
+  task automatic tap_reset_pulse();
+    @(negedge tck);
+    #(TCK_PERIOD / 4.0);
+    trst_n = 0;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    tms = 0;
+    tdi = 0;
+    @(posedge tck);
+  endtask
+
+  task automatic check_idcode();
+    bit [31:0] captured;
+    tap_scan_dr(32, random32(), captured);
+    if (captured !== IDCODE_VALUE) begin
+      report_error($sformatf("IDCODE scan returned %h", captured));
+    end
+  endtask
+
+  task automatic load_instruction(bit [3:0] code);
+    bit [3:0] captured;
+    tap_scan_ir(code, captured);
+    if (captured !== 4'b0001) begin
+      report_error($sformatf("IR capture %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic mbist_register(input bit mode, input bit start, output bit [15:0] captured);
+    bit [31:0] data_out;
+    tap_scan_dr(16, {30'b0, start, mode}, data_out);
+    captured = data_out[15:0];
+  endtask
+
+  // Bring-up
+  task automatic bring_up(bit scan_pulse = 0);
+    bit error;
+    bit [31:0] id;
+
+    // Assert every reset
+    #0.3;
+    rst_n = 0;
+    hresetn = 0;
+    trst_n = 0;
+    model.reset_core();
+    wait_clk(4);
+
+    // Pulse scan enable while every reset is held, then let the pass-through refill.
+    // On a stitched netlist this shifts the chains, so only the resets define the state afterwards.
+    if (scan_pulse) begin
+      scan_en = 1;
+      wait_clk(16);
+      scan_en = 0;
+      wait_clk(4);
+      progress("scan enable pulsed in reset");
+    end
+    core_checks_on = 1;
+    ahb_checks_on = 1;
+    tap_checks_on = 1;
+    wait_clk(20);
+
+    // Release the AHB and TAP resets, then the core
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1;
+    @(negedge tck);
+    trst_n = 1;
+    tms = 0;
+    core_reset_release();
+
+    // Learn the slot count
+    wait_core_available();
+    register_read(REG_ID, id, error);
+    dest_slots = int'(id[7:0]) + 1;
+    model.dest_slots = dest_slots;
+    if (id[31:8] !== {ID_UPPER, ID_VERSION}) begin
+      report_error($sformatf("ID register reads %h", id));
+    end
+    if (dest_slots < 128) begin
+      report_error($sformatf("ID register gives %0d slots", dest_slots));
+    end
+    progress($sformatf("core available, DEST_SLOTS %0d", dest_slots));
+    check_all_registers();
+  endtask
+
+  // Slot helpers
+  function automatic void choose_slot_pool(int count);
+    bit [7:0] slot;
+    bit taken [256];
+    slot_pool.delete();
+    while (slot_pool.size() < count) begin
+      slot = 8'(random_below(dest_slots));
+      if (!taken[slot]) begin
+        taken[slot] = 1;
+        slot_pool.push_back(slot);
+      end
+    end
+  endfunction
+
+  function automatic bit [127:0] descriptor_for(int slot);
+    bit [127:0] descriptor;
+    descriptor = random128();
+    descriptor[7:0] = 8'(slot);
+    return descriptor;
+  endfunction
+
+  task automatic run_generated(int per_initiator, int percent);
+    for (int i = 0; i < 4; i++) begin
+      generate_left[i] = per_initiator;
+      offer_percent[i] = percent;
+    end
+  endtask
+
+  task automatic wait_transfers_stop(longint quiet_cycles, longint limit);
+    longint started;
+    started = clk_cycle;
+    while (clk_cycle - last_transfer_cycle < quiet_cycles && clk_cycle - started < limit) begin
+      wait_clk(1);
+    end
+    if (clk_cycle - last_transfer_cycle < quiet_cycles) begin
+      report_error($sformatf("ingress never paused within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic check_batch_rate(string part, int minimum_batches);
+    int run_batches;
+    real rate;
+    rate = full_batch_rate(run_batches);
+    $display("FIGURE cycles_per_batch %0.4f", rate);
+    progress($sformatf("%s: %0d full batches back to back at %0.4f cycles each", part, run_batches, rate));
+    if (run_batches < minimum_batches) begin
+      report_error($sformatf("%s: only %0d full batches back to back", part, run_batches));
+    end else if (rate > 17.0) begin
+      report_error($sformatf("%s: %0.4f cycles per full batch, above 17", part, rate));
+    end
+  endtask
+
+  // Sustained full-rate workload
+  task automatic test_workload();
+    longint window_transfers;
+    longint window_start [4];
+    longint share;
+    real ingress_rate;
+
+    bring_up();
+    choose_slot_pool(12);
+    slot_mode = SLOTS_FROM_POOL;
+    batch_records.delete();
+    egress_ready_percent = 100;
+    run_generated(1 << 30, 100);
+    progress("four initiators offering at full rate to 12 slots");
+
+    // Measure ingress once the skid buffers are in steady state
+    while (transfer_count == 0) begin
+      wait_clk(1);
+    end
+    wait_clk(256);
+    window_transfers = transfer_count;
+    window_start = port_transfers;
+    wait_clk(4096);
+    window_transfers = transfer_count - window_transfers;
+    ingress_rate = 4096.0 / real'(window_transfers);
+    progress($sformatf("%0d descriptors accepted in 4096 cycles", window_transfers));
+
+    // Check the round-robin arbiter shares the window evenly
+    for (int i = 0; i < 4; i++) begin
+      share = port_transfers[i] - window_start[i];
+      if (share < window_transfers / 4 - 4 || share > window_transfers / 4 + 4) begin
+        report_error($sformatf("initiator %0d got %0d of %0d descriptors with all four offering", i, share, window_transfers));
+      end
+    end
+
+    // Keep the rate up for the power window
+    wait_clk(7000);
+    stop_sources();
+    progress("sources stopped, draining");
+    drain(6000);
+
+    $display("FIGURE cycles_per_ingress %0.4f", ingress_rate);
+    if (ingress_rate > 1.0) begin
+      report_error($sformatf("%0.4f cycles per accepted descriptor, above 1", ingress_rate));
+    end
+    check_batch_rate("workload", 32);
+    check_all_registers();
+  endtask
+
+  // Full batches with one and two active slots
+  task automatic test_batches();
+    int slot_a;
+    int slot_b;
+
+    bring_up();
+    set_offer_percent(100);
+
+    // Load one slot with egress stalled
+    slot_a = random_below(dest_slots);
+    egress_ready_percent = 0;
+    for (int k = 0; k < 160; k++) begin
+      source_queue[k % 4].push_back(descriptor_for(slot_a));
+    end
+    wait_sources_idle(2000);
+    wait_clk(64);
+    progress($sformatf("160 descriptors held for slot %0d, egress released", slot_a));
+    batch_records.delete();
+    drain(2000);
+    check_batch_rate("one slot", 8);
+
+    // Load two slots with egress stalled
+    slot_b = (slot_a + 1) % dest_slots;
+    egress_ready_percent = 0;
+    for (int k = 0; k < 320; k++) begin
+      source_queue[k % 4].push_back(descriptor_for(k % 2 == 1 ? slot_a : slot_b));
+    end
+    wait_sources_idle(3000);
+    wait_clk(64);
+    progress($sformatf("160 descriptors each held for slots %0d and %0d, egress released", slot_a, slot_b));
+    batch_records.delete();
+    drain(3000);
+    check_batch_rate("two slots", 16);
+
+    // Feed one slot at full rate with egress open
+    slot_pool.delete();
+    slot_pool.push_back(8'(slot_b));
+    slot_mode = SLOTS_FROM_POOL;
+    batch_records.delete();
+    run_generated(600, 100);
+    progress($sformatf("slot %0d fed at full rate", slot_b));
+    drain(4000);
+    check_batch_rate("one slot fed live", 32);
+    check_all_registers();
+  endtask
+
+  // Link writes aimed at one bank, then a full store
+  task automatic test_bank_pressure();
+    int slots [$];
+    int held;
+    bit error;
+    bit [31:0] status;
+
+    bring_up();
+    set_offer_percent(100);
+    egress_ready_percent = 100;
+
+    // Send to every slot whose tail starts in one bank
+    for (int bank = 0; bank < 4; bank++) begin
+      slots.delete();
+      for (int slot = bank; slot < dest_slots; slot += 4) begin
+        slots.push_back(slot);
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int j = 0; j < slots.size(); j++) begin
+          source_queue[j % 4].push_back(descriptor_for(slots[j]));
+        end
+      end
+      drain(4000);
+      expect_read(REG_STATUS);
+      progress($sformatf("%0d descriptors to the slots of bank %0d sent", 3 * slots.size(), bank));
+    end
+
+    // Fill the store with egress stalled
+    egress_ready_percent = 0;
+    slot_mode = SLOTS_IN_RANGE;
+    run_generated(1 << 30, 100);
+    wait_transfers_stop(400, 6000);
+    held = model.pending_total;
+    register_read(REG_STATUS, status, error);
+    progress($sformatf("store full: %0d descriptors held, STATUS %h", held, status));
+    if (held < (STORE_BUFFERS - dest_slots) / 2) begin
+      report_error($sformatf("ingress paused with only %0d descriptors held", held));
+    end
+    if (error || status[10:0] > 11'd272) begin
+      report_error($sformatf("STATUS %h with the store full", status));
+    end
+
+    // Resume egress while descriptors keep arriving
+    egress_ready_percent = 100;
+    wait_clk(3000);
+    stop_sources();
+    progress("egress resumed under load, draining");
+    drain(6000);
+    check_all_registers();
+  endtask
+
+  // Buffer reuse and the first descriptors after reset
+  task automatic test_reuse();
+    int slot_a;
+    int slot_b;
+    bit [127:0] descriptor;
+    int bit_index;
+
+    bring_up();
+    set_offer_percent(100);
+
+    // Offer slots 0 and 1 from the first cycle after a core reset
+    core_reset_assert();
+    source_queue[0].push_back(descriptor_for(0));
+    source_queue[1].push_back(descriptor_for(1));
+    wait_clk(8);
+    core_reset_release();
+    wait_core_available();
+    drain(1000);
+    check_all_registers();
+    progress("slots 0 and 1 each sent once after reset");
+
+    // Walking-one and walking-zero payloads through two slots
+    slot_a = 2 + random_below(dest_slots - 3);
+    slot_b = slot_a + 1;
+    egress_ready_percent = 60;
+    for (int k = 0; k < 2000; k++) begin
+      bit_index = 8 + (k / 2) % 120;
+      descriptor = 128'b1 << bit_index;
+      if (k % 4 >= 2) begin
+        descriptor = ~descriptor;
+      end
+      descriptor[7:0] = 8'(k % 2 == 1 ? slot_a : slot_b);
+      source_queue[(k / 2) % 4].push_back(descriptor);
+    end
+    progress($sformatf("2000 walking-bit descriptors to slots %0d and %0d", slot_b, slot_a));
+    wait_sources_idle(8000);
+    drain(4000);
+    check_all_registers();
+  endtask
+
+  // Random register accesses that keep the model up to date
+  task automatic random_accesses(int count);
+    bit [11:0] address;
+    for (int k = 0; k < count; k++) begin
+      case (random_below(4))
+        0: expect_write(REG_SCRATCH, random32());
+        1: expect_write(REG_CTRL, random32() | 32'h3);
+        2: begin
+          address = 12'(random_below(8) * 4);
+          expect_read(address);
+        end
+        default: expect_write(REG_SCRATCH, random32());
+      endcase
+    end
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_resets();
+    bit error;
+    bit completed;
+    bit [31:0] data;
+    bit [31:0] first_read;
+    bit [31:0] value;
+    bit [11:0] other;
+    bit [31:0] ignored;
+    int kind;
+
+    bring_up();
+    slot_mode = SLOTS_IN_RANGE;
+    egress_ready_percent = 80;
+    run_generated(1 << 30, 70);
+    wait_clk(600);
+
+    // Core reset in mid-traffic, then an offer and an access in the first cycle after it
+    progress("core reset in mid-traffic");
+    core_reset_assert();
+    stop_sources();
+    for (int i = 0; i < 4; i++) begin
+      init_valid[i] = 0;
+      offer_taken[i] = 0;
+    end
+    wait_clk(6);
+    source_queue[2].push_back(descriptor_for(random_below(dest_slots)));
+    wait_clk(2);
+    core_reset_release();
+    ahb_single(1, REG_SCRATCH, 32'h1234_5678, 3'b010, error, ignored);
+    if (!error) begin
+      report_error("write right after a core reset answered with OKAY");
+    end
+    wait_core_available();
+    drain(1000);
+    check_all_registers();
+
+    // AHB reset in mid-traffic, then a write and read-back in the first cycle after it
+    progress("AHB reset in mid-traffic");
+    run_generated(1 << 30, 70);
+    expect_write(REG_SCRATCH, 32'hCAFE_0001);
+    wait_clk(200);
+    ahb_reset_pulse(2);
+    expect_write(REG_SCRATCH, 32'h5A5A_0F0F, 1);
+    expect_read(REG_SCRATCH);
+    expect_read(REG_CTRL);
+
+    // TAP reset in the middle of a DR scan, then an IDCODE scan from the first tck edge
+    progress("TAP reset in mid-traffic");
+    load_instruction(IR_BYPASS);
+    begin
+      bit ignored_tdo;
+      tap_step(1, 0, ignored_tdo);
+      tap_step(0, 0, ignored_tdo);
+      tap_step(0, 0, ignored_tdo);
+      repeat (5) begin
+        tap_step(0, 1, ignored_tdo);
+      end
+    end
+    tap_reset_pulse();
+    check_idcode();
+    stop_sources();
+    drain(3000);
+    check_all_registers();
+
+    // Odd and even access counts, then each reset alone
+    for (kind = 0; kind < 3; kind++) begin
+      for (int count = 3; count <= 4; count++) begin
+        random_accesses(count - 1);
+        expect_write(REG_SCRATCH, random32());
+        case (kind)
+          0: begin
+            core_reset(4);
+            wait_core_available();
+          end
+          1: ahb_reset_pulse(1);
+          default: tap_reset_pulse();
+        endcase
+        check_all_registers();
+      end
+    end
+    progress("registers kept across AHB and TAP resets, restored by core reset");
+
+    // Core reset while a write waits
+    for (int delay = 0; delay < 12; delay++) begin
+      fork
+        begin
+          ahb_single(1, REG_SCRATCH, 32'hDEAD_0000 + delay, 3'b010, error, ignored);
+        end
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          wait_clk(delay);
+          core_reset(3);
+        end
+      join
+      wait_core_available();
+      expect_read(REG_SCRATCH);
+    end
+    progress("no write served across a core reset");
+
+    // AHB reset while a write waits
+    for (int delay = 0; delay < 10; delay++) begin
+      value = 32'hBEEF_0000 + delay;
+      ahb_abandon(1, REG_SCRATCH, value, delay, completed, data);
+      ahb_single(0, REG_SCRATCH, 0, 3'b010, error, first_read, 1);
+      if (error || (first_read !== model.scratch && first_read !== value)) begin
+        report_error($sformatf("SCRATCH reads %h after an abandoned write of %h", first_read, value));
+      end
+      if (completed && first_read !== value) begin
+        report_error("a completed write was lost across an AHB reset");
+      end
+      model.scratch = first_read;
+      wait_clk(40);
+      expect_read(REG_SCRATCH);
+    end
+
+    // Short AHB reset right after a read request, then another register at once
+    for (int delay = 0; delay < 10; delay++) begin
+      other = delay % 2 == 1 ? REG_CTRL : REG_ID;
+      expect_write(REG_SCRATCH, 32'h0F0F_0000 + delay);
+      ahb_abandon(0, REG_SCRATCH, 0, delay, completed, data);
+      expect_read(other, 1);
+      expect_read(REG_SCRATCH);
+    end
+    progress("accesses after short AHB resets served once and correctly");
+    check_all_registers();
+  endtask
+
+  // MBIST through the TAP
+  task automatic enter_mbist();
+    bit [15:0] captured;
+    load_instruction(IR_MBIST);
+    mbist_register(1, 0, captured);
+  endtask
+
+  task automatic leave_mbist();
+    bit [15:0] captured;
+    mbist_register(0, 0, captured);
+  endtask
+
+  task automatic traffic_burst(int per_initiator);
+    slot_mode = SLOTS_IN_RANGE;
+    egress_ready_percent = 90;
+    run_generated(per_initiator, 80);
+    wait_sources_idle(8 * per_initiator + 2000);
+    drain(4000);
+  endtask
+
+  task automatic test_mbist();
+    bit [15:0] captured;
+    bit error;
+    bit [31:0] ignored;
+    longint start_cycle;
+    longint cycles;
+    int polls;
+
+    bring_up();
+    traffic_burst(80);
+    expect_write(REG_SCRATCH, 32'h0BAD_F00D);
+    expect_write(REG_CTRL, 32'h3);
+
+    // Run March C- on every macro
+    enter_mbist();
+    ahb_single(0, REG_SCRATCH, 0, 3'b010, error, ignored);
+    if (!error) begin
+      report_error("register read in MBIST mode answered with OKAY");
+    end
+    mbist_register(1, 1, captured);
+    start_cycle = tap_update_cycle;
+    progress("MBIST started");
+    polls = 0;
+    captured = 0;
+    while (!captured[1] && polls < 40) begin
+      mbist_register(1, 1, captured);
+      polls++;
+    end
+    cycles = tap_capture_cycle - start_cycle;
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (!captured[1]) begin
+      report_error("MBIST never reported done");
+    end else if (captured[13:2] != 0) begin
+      report_error($sformatf("MBIST fail flags %b (desc0..3, link0..3, ctx_enq0..1, ctx_deq0..1 from bit 0)", captured[13:2]));
+    end else if (cycles >= 5000) begin
+      report_error($sformatf("MBIST took %0d core cycles", cycles));
+    end else if (cycles < 2560) begin
+      report_error($sformatf("MBIST done after %0d core cycles, fewer than the 2560 accesses of March C-", cycles));
+    end
+    progress($sformatf("MBIST passed on all twelve macros within %0d core cycles", cycles));
+
+    // Leave MBIST mode and check done clears
+    mbist_register(1, 0, captured);
+    leave_mbist();
+    mbist_register(0, 0, captured);
+    if (captured[1] !== 1'b0) begin
+      report_error("MBIST done still set after mbist_mode fell");
+    end
+    wait_core_available();
+    check_all_registers();
+    traffic_burst(150);
+    progress("traffic after MBIST passed");
+
+    // Check done stays clear until the next start
+    enter_mbist();
+    mbist_register(1, 0, captured);
+    if (captured[1:0] !== 2'b01) begin
+      report_error($sformatf("MBIST register captures %b before a new start", captured));
+    end
+
+    // TAP reset in mid-MBIST
+    mbist_register(1, 1, captured);
+    wait_clk(900);
+    tap_reset_pulse();
+    check_idcode();
+    wait_core_available();
+    check_all_registers();
+    traffic_burst(150);
+    progress("traffic after a TAP reset in mid-MBIST passed");
+    check_all_registers();
+  endtask
+
+  // Register map, errors, enables and the TAP data registers
+  task automatic test_registers();
+    bit error;
+    bit [31:0] data;
+    bit [3:0] captured_ir;
+    bit [31:0] captured;
+    bit [31:0] pattern;
+    bit [11:0] unmapped [7];
+    bit [3:0] unused_codes [6];
+    bit [15:0] mbist_captured;
+    longint transfers_before;
+    longint beats_before;
+    longint unsigned start_totals [4];
+    int held;
+
+    bring_up(1);
+
+    // Read-write registers
+    for (int k = 0; k < 32; k++) begin
+      expect_write(REG_SCRATCH, 32'b1 << k);
+      expect_read(REG_SCRATCH);
+    end
+    expect_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    expect_read(REG_SCRATCH);
+    expect_write(REG_SCRATCH, 32'h0000_0000);
+    expect_read(REG_SCRATCH);
+    expect_write(REG_CTRL, 32'hFFFF_FFFC);
+    expect_read(REG_CTRL);
+    expect_write(REG_CTRL, 32'hFFFF_FFFD);
+    expect_read(REG_CTRL);
+    expect_write(REG_CTRL, 32'h0000_0002);
+    expect_read(REG_CTRL);
+    expect_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_read(REG_CTRL);
+    expect_write(REG_SCRATCH, 32'h3C3C_A5A5);
+    progress("read-write registers");
+
+    // Writes to read-only registers
+    expect_write(REG_ID, 32'hFFFF_FFFF);
+    expect_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_write(REG_ACCEPTED, 32'hFFFF_FFFF);
+    expect_write(REG_DROPPED, 32'h0000_0001);
+    expect_write(REG_SENT, 32'h0000_0001);
+    expect_write(REG_BATCHES, 32'hFFFF_FFFF);
+    check_all_registers();
+
+    // Unmapped offsets, wrong sizes and unaligned addresses
+    unused_codes = '{4'b0000, 4'b0011, 4'b0110, 4'b1010, 4'b1100, 4'b1110};
+    unmapped = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[k]) begin
+      expect_error(0, unmapped[k], 3'b010, "unmapped");
+      expect_error(1, unmapped[k], 3'b010, "unmapped");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1, REG_SCRATCH, 3'(size), "wrong size");
+        expect_error(0, REG_CTRL, 3'(size), "wrong size");
+      end
+    end
+    expect_error(1, REG_SCRATCH + 12'd1, 3'b010, "unaligned");
+    expect_error(1, REG_SCRATCH + 12'd2, 3'b010, "unaligned");
+    expect_error(0, REG_CTRL + 12'd3, 3'b010, "unaligned");
+    expect_error(1, REG_COUNTER_CLEAR + 12'd2, 3'b010, "unaligned");
+    check_all_registers();
+    progress("error responses");
+
+    // IDLE and BUSY transfers, a transfer to another slave and back-to-back transfers
+    begin
+      ahb_request_t request;
+      request = make_request(1, REG_SCRATCH, 32'h1111_1111, 3'b010);
+      request.trans = 2'b00;
+      ahb_requests.push_back(request);
+      request.trans = 2'b01;
+      request.wdata = 32'h2222_2222;
+      ahb_requests.push_back(request);
+      request = make_request(1, REG_SCRATCH, 32'h3333_3333, 3'b010);
+      request.select = 0;
+      request.other_waits = 3;
+      ahb_requests.push_back(request);
+      ahb_requests.push_back(make_request(0, REG_SCRATCH, 0, 3'b010));
+      ahb_requests.push_back(make_request(1, REG_SCRATCH, 32'h4444_4444, 3'b010));
+      ahb_requests.push_back(make_request(0, REG_SCRATCH, 0, 3'b010));
+      ahb_requests.push_back(make_request(1, REG_STATUS, 32'h5555_5555, 3'b010));
+      ahb_requests.push_back(make_request(0, REG_ID, 0, 3'b010));
+      ahb_requests.push_back(make_request(0, REG_SCRATCH, 0, 3'b000));
+      ahb_requests.push_back(make_request(1, REG_CTRL, 32'h0000_0003, 3'b010));
+      ahb_requests.push_back(make_request(0, REG_CTRL, 0, 3'b010));
+      ahb_run();
+      if (ahb_responses[3].error || ahb_responses[3].rdata !== model.scratch) begin
+        report_error($sformatf("SCRATCH reads %h after IDLE, BUSY and unselected writes", ahb_responses[3].rdata));
+      end
+      model.scratch = 32'h4444_4444;
+      if (ahb_responses[4].error || ahb_responses[5].error || ahb_responses[5].rdata !== 32'h4444_4444) begin
+        report_error($sformatf("back-to-back write and read of SCRATCH returned %h", ahb_responses[5].rdata));
+      end
+      if (!ahb_responses[6].error || ahb_responses[7].error || ahb_responses[7].rdata !== model.id_value()) begin
+        report_error("ERROR response followed at once by a read of ID went wrong");
+      end
+      if (!ahb_responses[8].error || ahb_responses[9].error || ahb_responses[10].error || ahb_responses[10].rdata !== 32'h3) begin
+        report_error("byte read followed by a CTRL write and read went wrong");
+      end
+    end
+    check_all_registers();
+    progress("IDLE, BUSY, unselected and pipelined transfers");
+
+    // Counters and their clear
+    traffic_burst(50);
+    check_all_registers();
+    expect_write(REG_COUNTER_CLEAR, 32'h0);
+    check_all_registers();
+    traffic_burst(30);
+    expect_write(REG_COUNTER_CLEAR, 32'hFFFF_FFFF);
+    check_all_registers();
+
+    // Clear while traffic runs
+    slot_mode = SLOTS_IN_RANGE;
+    run_generated(400, 60);
+    wait_clk(300);
+    start_totals = model.totals;
+    register_write(REG_COUNTER_CLEAR, 0, error);
+    if (error) begin
+      report_error("COUNTER_CLEAR write answered with ERROR");
+    end
+    model.clear_counters_between(start_totals);
+    check_counters(12);
+    wait_sources_idle(4000);
+    drain(3000);
+    check_counters(0);
+    progress("counters and COUNTER_CLEAR");
+
+    // Ingress enable
+    expect_write(REG_CTRL, 32'h2);
+    wait_clk(16);
+    transfers_before = transfer_count;
+    run_generated(10, 100);
+    wait_clk(300);
+    if (transfer_count != transfers_before) begin
+      report_error("descriptors taken with ingress disabled");
+    end
+    expect_write(REG_CTRL, 32'h3);
+    wait_sources_idle(1000);
+    drain(2000);
+
+    // Egress enable
+    expect_write(REG_CTRL, 32'h1);
+    wait_clk(16);
+    beats_before = egress_beat_count;
+    choose_slot_pool(5);
+    slot_mode = SLOTS_FROM_POOL;
+    run_generated(10, 100);
+    wait_sources_idle(1000);
+    wait_clk(300);
+    held = model.pending_total;
+    if (egress_beat_count != beats_before) begin
+      report_error("egress beats sent with egress disabled");
+    end
+    expect_read(REG_STATUS);
+    progress($sformatf("%0d descriptors held with egress disabled", held));
+    expect_write(REG_CTRL, 32'h3);
+    drain(2000);
+    check_all_registers();
+
+    // Out-of-range slots
+    if (dest_slots < 256) begin
+      for (int k = 0; k < 64; k++) begin
+        source_queue[k % 4].push_back(descriptor_for(k % 3 == 0 ? dest_slots + random_below(256 - dest_slots) : random_below(dest_slots)));
+      end
+      source_queue[0].push_back(descriptor_for(255));
+      source_queue[1].push_back(descriptor_for(dest_slots));
+      set_offer_percent(100);
+      wait_sources_idle(1000);
+      drain(2000);
+      check_all_registers();
+      progress("out-of-range slots dropped and counted");
+    end else begin
+      progress("DEST_SLOTS is 256, no slot is out of range");
+    end
+
+    // Pass-through with walking bits
+    dma_walking = 1;
+    wait_clk(600);
+    dma_walking = 0;
+    progress("pass-through latency with walking bits");
+
+    // Accesses during core reset and initialisation
+    core_reset_assert();
+    wait_clk(10);
+    expect_error(0, REG_ID, 3'b010, "core in reset");
+    expect_error(1, REG_SCRATCH, 3'b010, "core in reset");
+    core_reset_release();
+    expect_error(1, REG_SCRATCH, 3'b010, "core initialising");
+    wait_core_available();
+    check_all_registers();
+    progress("ERROR while the core is in reset or initialising");
+
+    // Accesses in MBIST mode
+    expect_write(REG_SCRATCH, 32'h7777_1234);
+    enter_mbist();
+    expect_error(0, REG_SCRATCH, 3'b010, "MBIST mode");
+    expect_error(1, REG_SCRATCH, 3'b010, "MBIST mode");
+    leave_mbist();
+    wait_core_available();
+    check_all_registers();
+    traffic_burst(40);
+    progress("ERROR in MBIST mode, registers kept");
+
+    // IDCODE, BYPASS and SCAN_CTRL
+    tap_reset_by_tms();
+    check_idcode();
+    tap_scan_paused(0, 32, 13, random32(), captured);
+    if (captured !== IDCODE_VALUE) begin
+      report_error($sformatf("IDCODE scan through Pause-DR returned %h", captured));
+    end
+    tap_scan_paused(1, 4, 2, {28'b0, IR_BYPASS}, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      report_error($sformatf("IR scan through Pause-IR captured %b", captured[3:0]));
+    end
+    load_instruction(IR_BYPASS);
+    pattern = random32();
+    tap_scan_dr(32, pattern, captured);
+    if (captured !== {pattern[30:0], 1'b0}) begin
+      report_error($sformatf("BYPASS returned %h for %h", captured, pattern));
+    end
+    foreach (unused_codes[k]) begin
+      load_instruction(unused_codes[k]);
+      pattern = random32();
+      tap_scan_dr(8, pattern, captured);
+      if (captured[7:0] !== {pattern[6:0], 1'b0}) begin
+        report_error($sformatf("instruction %b does not select BYPASS", unused_codes[k]));
+      end
+    end
+    load_instruction(IR_SCAN_CTRL);
+    tap_scan_dr(1, 1, captured);
+    tap_scan_dr(1, 0, captured);
+    if (captured[0] !== 1'b1) begin
+      report_error("SCAN_CTRL did not read back 1");
+    end
+    tap_scan_dr(1, 1, captured);
+    tap_reset_by_tms();
+    load_instruction(IR_SCAN_CTRL);
+    tap_scan_dr(1, 0, captured);
+    if (captured[0] !== 1'b0) begin
+      report_error("Test-Logic-Reset left scan_mode set");
+    end
+    load_instruction(IR_MBIST);
+    mbist_register(1, 0, mbist_captured);
+    wait_clk(20);
+    tap_reset_by_tms();
+    load_instruction(IR_MBIST);
+    mbist_register(0, 0, mbist_captured);
+    if (mbist_captured[0] !== 1'b0) begin
+      report_error("Test-Logic-Reset left mbist_mode set");
+    end
+    wait_core_available();
+    progress("IDCODE, BYPASS, SCAN_CTRL and Test-Logic-Reset");
+    traffic_burst(40);
+    check_all_registers();
+  endtask
+
+  // Cases from the model checker
+  task automatic single_slot_stalls(int slot, int percent, int ready_percent, int count);
+    slot_pool.delete();
+    slot_pool.push_back(8'(slot));
+    slot_pool.push_back(8'(slot ^ 4));
+    slot_mode = SLOTS_FROM_POOL;
+    run_generated(count, percent);
+    egress_ready_percent = ready_percent;
+    wait_sources_idle(20 * count + 2000);
+    drain(4000);
+  endtask
+
+  task automatic test_model_cases();
+    int slot_a;
+    int slot_b;
+
+    bring_up();
+    slot_a = random_below(dest_slots);
+    slot_b = (slot_a + 2) % dest_slots;
+
+    // Stall egress while the chase reads links whose writes are still queued
+    single_slot_stalls(slot_a, 15, 50, 150);
+    single_slot_stalls(slot_a, 40, 40, 300);
+    single_slot_stalls(slot_b, 100, 60, 400);
+    progress("egress stalls against late link writes");
+
+    // Back-to-back descriptors to one slot with an allocation every cycle
+    slot_pool.delete();
+    slot_pool.push_back(8'(slot_a));
+    slot_mode = SLOTS_FROM_POOL;
+    run_generated(300, 100);
+    egress_ready_percent = 70;
+    wait_sources_idle(6000);
+    drain(4000);
+    progress("back-to-back descriptors to one slot");
+
+    // Periodic egress stalls that line up with the chase
+    slot_pool.delete();
+    slot_pool.push_back(8'(slot_a));
+    slot_pool.push_back(8'(slot_b));
+    for (int period = 2; period <= 5; period++) begin
+      for (int on = 1; on < period; on += period - 2 + (period == 2)) begin
+        egress_ready_period = longint'(period);
+        egress_ready_on = longint'(on);
+        run_generated(60, 100);
+        wait_sources_idle(4000);
+        drain(4000);
+      end
+    end
+    progress("periodic egress stalls");
+
+    // More than a full batch linked before the slot is picked
+    expect_write(REG_CTRL, 32'h1);
+    for (int k = 0; k < 40; k++) begin
+      source_queue[k % 4].push_back(descriptor_for(slot_a));
+    end
+    wait_sources_idle(1000);
+    wait_clk(100);
+    expect_read(REG_STATUS);
+    expect_write(REG_CTRL, 32'h3);
+    drain(2000);
+    expect_write(REG_CTRL, 32'h1);
+    for (int k = 0; k < 80; k++) begin
+      source_queue[k % 4].push_back(descriptor_for(k % 2 == 1 ? slot_a : slot_b));
+    end
+    wait_sources_idle(1000);
+    wait_clk(100);
+    expect_read(REG_STATUS);
+    expect_write(REG_CTRL, 32'h3);
+    drain(2000);
+    progress("slots holding more than a full batch before their pick");
+
+    // One descriptor each to slots 0 and 1 as the initialisation pass ends
+    core_reset_assert();
+    source_queue[3].push_back(descriptor_for(1));
+    source_queue[2].push_back(descriptor_for(0));
+    source_queue[3].push_back(descriptor_for(0));
+    source_queue[2].push_back(descriptor_for(1));
+    wait_clk(4);
+    core_reset_release();
+    wait_core_available();
+    drain(1000);
+    check_all_registers();
+    progress("slots 0 and 1 right after initialisation");
+  endtask
+
+  // Random traffic with back-pressure and register activity
+  task automatic random_register_activity(longint until_cycle);
+    bit error;
+    bit [31:0] data;
+    longint unsigned start_totals [4];
+    while (clk_cycle < until_cycle) begin
+      case (random_below(7))
+        0: check_counters(12);
+        1: expect_write(REG_SCRATCH, random32());
+        2: begin
+          register_read(REG_STATUS, data, error);
+          if (error || data[10:0] > 11'(STORE_BUFFERS - dest_slots) || data[15:11] != 0 || data[31:17] != 0) begin
+            report_error($sformatf("STATUS reads %h in traffic", data));
+          end
+        end
+        3: begin
+          start_totals = model.totals;
+          register_write(REG_COUNTER_CLEAR, random32(), error);
+          model.clear_counters_between(start_totals);
+        end
+        4: begin
+          expect_write(REG_CTRL, 32'h1);
+          wait_clk(random_below(200));
+          expect_write(REG_CTRL, 32'h3);
+        end
+        5: begin
+          if (random_below(4) == 0) begin
+            progress("core reset in traffic");
+            core_reset(1 + random_below(8));
+            wait_core_available();
+          end
+        end
+        default: expect_read(REG_ID);
+      endcase
+      wait_clk(random_below(300));
+    end
+  endtask
+
+  task automatic test_random();
+    longint phase_cycles;
+    longint phase_end;
+
+    bring_up();
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int i = 0; i < 4; i++) begin
+        offer_percent[i] = 10 + random_below(91);
+        generate_left[i] = 200 + random_below(600);
+      end
+      egress_ready_percent = 20 + random_below(81);
+      case (random_below(4))
+        0: slot_mode = SLOTS_ANY;
+        1: begin
+          choose_slot_pool(1 + random_below(6));
+          slot_mode = SLOTS_FROM_POOL;
+        end
+        2: begin
+          choose_slot_pool(dest_slots / 4);
+          for (int k = 0; k < slot_pool.size(); k++) begin
+            slot_pool[k] = slot_pool[k] & 8'hFC;
+          end
+          slot_mode = SLOTS_FROM_POOL;
+        end
+        default: slot_mode = SLOTS_IN_RANGE;
+      endcase
+      progress($sformatf("phase %0d: slot mode %0d, egress ready %0d%%, offers %0d/%0d/%0d/%0d%%", phase, slot_mode, egress_ready_percent, offer_percent[0], offer_percent[1], offer_percent[2], offer_percent[3]));
+      phase_cycles = 2500;
+      phase_end = clk_cycle + phase_cycles;
+      random_register_activity(phase_end);
+      wait_sources_idle(20000);
+      if (phase % 2 == 1) begin
+        drain(6000);
+        check_all_registers();
+      end
+    end
+    expect_write(REG_CTRL, 32'h3);
+    drain(6000);
+    check_all_registers();
+  endtask
+
+  // Watchdog
+  task automatic watchdog(real limit_ns);
+    #(limit_ns);
+    report_error($sformatf("watchdog expired after %0.0f ns", limit_ns));
+    finish_bench();
+  endtask
+
+  // Main
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      init_data[i] = 0;
+      generate_left[i] = 0;
+      offer_percent[i] = 100;
+      offer_taken[i] = 0;
+      port_transfers[i] = 0;
+    end
+    dma_history[0] = 0;
+    dma_history[1] = 0;
+    model = new();
+    tap_model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    fork
+      watchdog(test_name == "random" ? 250000.0 : 100000.0);
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "batches": test_batches();
+      "bank_pressure": test_bank_pressure();
+      "reuse": test_reuse();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "registers": test_registers();
+      "random": test_random();
+      "model_cases": test_model_cases();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(8);
+    progress($sformatf("%0d descriptors taken, %0d egress beats checked, %0d register transfers", transfer_count, egress_beat_count, ahb_transfer_count));
+    finish_bench();
+  end
+
+endmodule
