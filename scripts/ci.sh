@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 CONFIG=signoff/limmat_dcs.toml
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
 failures=""
