@@ -18,7 +18,12 @@ endef
 
 # Layout flow on the router's command line and Tcl
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+# The platform bars every fractional-drive cell (*xp*). The list below bars them by family and
+# leaves out the HB delay cells, so that hold repair pads with one delay cell where it would
+# otherwise string several BUFx2.
+FLOW_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+	NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* \
+	SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 ORFS = timeout 3h $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -67,3 +72,10 @@ EQCHECK_LIB_FILES = $(sort $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT
 	$(foreach m,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(KIT_DIR)/lib/NLDM/$(m).lib)
 EQCHECK_LIBS = $(subst $(eval) ,$(comma) ,$(foreach f,$(EQCHECK_LIB_FILES),'$(f)'))
 comma := ,
+
+# Fail on global route overflow
+# The router goes on past overflow on edges that still have free tracks, and says so only.
+define grt_overflow_check
+	@if grep -E "GRT-9010" $(1); then echo "grt: FAIL global route overflow"; exit 1; fi
+	@echo "grt: no global route overflow"
+endef
