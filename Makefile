@@ -20,7 +20,7 @@ REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place flow-ci equivalence early picture model signoff \
+.PHONY: all synth floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff \
 	check-floorplan check-floorplan-bad timing congestion ir FORCE
 all: place
 
@@ -79,7 +79,7 @@ $(LAYOUT)/global_place.done: $(LAYOUT)/global_place.sha $(LAYOUT)/floorplan.done
 
 # Repair and detailed placement
 $(LAYOUT)/place.sha: $(LAYOUT)/global_place.sha FORCE
-	$(call stamp,$(LAYOUT)/global_place.sha flow/place_repair.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(LAYOUT)/global_place.sha flow/port_cells.tcl flow/region_release.tcl flow/place_repair.tcl flow/config.mk tools/tools.mk)
 
 $(LAYOUT)/place.done: $(LAYOUT)/place.sha $(LAYOUT)/global_place.done
 	@echo "repair and detailed placement"
@@ -88,6 +88,57 @@ $(LAYOUT)/place.done: $(LAYOUT)/place.sha $(LAYOUT)/global_place.done
 	touch $@
 
 place: $(LAYOUT)/place.done
+
+# Clock tree and its repair
+$(LAYOUT)/cts.sha: $(LAYOUT)/place.sha FORCE
+	$(call stamp,$(LAYOUT)/place.sha flow/cts_prepare.tcl flow/cts_repair.tcl flow/slack.tcl flow/config.mk tools/tools.mk)
+
+$(LAYOUT)/cts.done: $(LAYOUT)/cts.sha $(LAYOUT)/place.done
+	@echo "clock tree"
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call export_stage,4_cts)
+	touch $@
+
+cts: $(LAYOUT)/cts.done
+
+# Global route and its repair
+$(LAYOUT)/grt.sha: $(LAYOUT)/cts.sha FORCE
+	$(call stamp,$(LAYOUT)/cts.sha flow/grt_prepare.tcl flow/grt_report.tcl flow/config.mk tools/tools.mk)
+
+$(LAYOUT)/grt.done: $(LAYOUT)/grt.sha $(LAYOUT)/cts.done
+	@echo "global route"
+	$(ORFS) do-5_1_grt
+	@grep -E "^global_route:" $(LOGS)/5_1_grt.log
+	$(call grt_overflow_check,$(LOGS)/5_1_grt.log)
+	touch $@
+
+grt: $(LAYOUT)/grt.done
+
+# Detailed route, antenna check and fill cells
+$(LAYOUT)/route.sha: $(LAYOUT)/grt.sha FORCE
+	$(call stamp,$(LAYOUT)/grt.sha flow/route_report.tcl flow/config.mk tools/tools.mk)
+
+$(LAYOUT)/route.done: $(LAYOUT)/route.sha $(LAYOUT)/grt.done
+	@echo "detailed route"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -E "^route_report:" $(LOGS)/5_2_route.log
+	@grep "router violations" $(LOGS)/5_2_route.log | tail -1 | grep -q "report: 0 router" \
+	  || { echo "route: FAIL router violations left"; exit 1; }
+	touch $@
+
+route: $(LAYOUT)/route.done
+
+# Extraction, final report, DEF, netlist and GDS
+$(LAYOUT)/final.sha: $(LAYOUT)/route.sha FORCE
+	$(call stamp,$(LAYOUT)/route.sha flow/layer_rc.tcl flow/final_figures.tcl flow/config.mk tools/tools.mk)
+
+$(LAYOUT)/final.done: $(LAYOUT)/final.sha $(LAYOUT)/route.done
+	@echo "final report and GDS"
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@grep -E "^final:" $(LOGS)/6_report.log
+	touch $@
+
+final: $(LAYOUT)/final.done
 
 # Write a stage's DEF and netlist
 define export_stage
@@ -140,16 +191,51 @@ early: $(LAYOUT)/place.done
 # Cells are drawn only at a fine scale, so the picture is drawn large and then shrunk.
 picture: $(LAYOUT)/place.done
 	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/3_place.def \
+	  PICTURE_HIDE="M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad" \
 	  PICTURE_PNG=$(LAYOUT)/placed_full.png timeout 10m openroad -no_splash -exit flow/picture.tcl
 	convert $(LAYOUT)/placed_full.png -resize 640x -colors 64 build/flow/limmat_dcs_placed.png
 	@echo "picture: build/flow/limmat_dcs_placed.png"
+
+# Hand-off views
+# GDS, DEF, netlist, SPEF and constraints of the routed design, the chain order, and the
+# abstract and a Liberty view of each corner, written one corner a session.
+HANDOFF := build/handoff
+handoff: $(LAYOUT)/final.done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/limmat_dcs.gds
+	cp $(RESULTS)/6_final.def $(HANDOFF)/limmat_dcs.def
+	cp $(RESULTS)/6_final.v $(HANDOFF)/limmat_dcs.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/limmat_dcs.spef
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/limmat_dcs.sdc
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp $(LAYOUT)/scan_chains.txt $(HANDOFF)/limmat_dcs.chains
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(HANDOFF)/views.sdc
+	for corner in slow fast; do \
+	  $(call layout_run,flow/views.tcl,$(LOGS)/views_$$corner.log,VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(HANDOFF))/views.sdc VIEW_DIR=$(abspath $(HANDOFF))); \
+	done
+	rm $(HANDOFF)/views.sdc
+	@ls $(HANDOFF)
+
+# Picture of the routed layout
+picture-routed: $(LAYOUT)/final.done
+	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def \
+	  PICTURE_HIDE="M8 M9 V8 V9 Pad" \
+	  PICTURE_PNG=$(LAYOUT)/routed_full.png timeout 10m openroad -no_splash -exit flow/picture.tcl
+	convert $(LAYOUT)/routed_full.png -resize 640x -colors 64 build/flow/limmat_dcs_routed.png
+	@echo "picture: build/flow/limmat_dcs_routed.png"
 
 # Models
 -include model/model.mk
 
 # Sign-off
-signoff:
-	timeout 6h signoff run signoff/limmat_dcs.toml
+# Rebuilds the level to GDS, checks the floorplan and scan targets on the globally placed
+# design, where the placement regions still stand, writes the hand-off views and runs the
+# sign-off command on the routed design.
+signoff: $(LAYOUT)/final.done
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
+	$(MAKE) --no-print-directory handoff picture-routed
+	timeout 2h signoff run signoff/limmat_dcs.toml --out build/signoff/full -j 8
+	$(MAKE) --no-print-directory -k check-scan check-xprop check-mbist check-targets
 
 # Continuous integration
 ci:

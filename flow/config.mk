@@ -4,9 +4,15 @@ export DESIGN_NAME     = limmat_dcs
 export DESIGN_NICKNAME = limmat_dcs
 export PLATFORM        = asap7
 
-# Cells and corner
+# Cells and corners
+# Setup is judged at the slow corner and hold at both. The macros have a typical view only,
+# which both corners take.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_REPORT_METRICS = 1
 
 # Macros
 MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
@@ -59,10 +65,14 @@ export BUMP_PAD_UM   = 16
 export IR_DROP_LIMIT_PCT = 2.4
 
 # Placement
+# Port buffers are named here, because the smallest usable buffer is now an HB delay cell.
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export PRE_RESIZE_TCL         = $(DESIGN_DIR)/port_cells.tcl
+export PRE_DETAIL_PLACE_TCL   = $(DESIGN_DIR)/region_release.tcl
 export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_repair.tcl
 
 # Scan stitch
@@ -70,8 +80,37 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = 16
 export SCAN_BALANCE_MAX      = 10
 
+# Clock tree
+# The tree is built from LVT buffers, whose shorter insertion leaves less for the 5% derate
+# to spread. The skew bound keeps the port registers near the mean arrival that the port
+# budgets count from.
+export PRE_CTS_TCL  = $(DESIGN_DIR)/cts_prepare.tcl
+export CTS_ARGS     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30 \
+	-sink_clustering_enable -repair_clock_nets
+export MACRO_CLOCK_BUFFER        = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_GAP_UM = 2.5
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
+
+# Repair margins
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 15
+
+# Global route
+# The router accepts overflow on edges that still have free tracks, so the make target
+# stops on any overflow instead. Up to 100 rounds against it are allowed, for 30 stock.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/grt_prepare.tcl
+export UPPER_LAYER_ADJUSTMENT = 0.15
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/grt_report.tcl
+
+# Detailed route
+# ASAP7's technology LEF states no antenna rules, so the check after routing is counted only.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_report.tcl
+
 # Final report
-export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_figures.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -4,12 +4,16 @@
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 
 # Route globally, keeping the overflow
-set report $::env(REPORTS_DIR)/placed_congestion.rpt
+set report $::env(REPORTS_DIR)/${stage}_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report
 
 # Sum the overfull edges

@@ -29,12 +29,33 @@ proc macro_height {inst} {
   return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
 }
 
+# Keep M5 tracks off the pins
+# The context tables' supply pins run on M4 only 24 nm inside their signal pins. Where an M5
+# track crossed the signal pins, the router dropped vias onto them and broke the spacing to the
+# supply pins, so a bank is moved west until the nearest M5 track passes 12 nm outside its pins.
+proc clear_pin_edge {x width orient} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set origin [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
+  set pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+  if {$orient eq "MY"} {
+    set gap [expr {fmod($pitch - fmod($x + $width - $origin, $pitch), $pitch)}]
+  } else {
+    set gap [expr {fmod($x - $origin, $pitch)}]
+  }
+  set shift [expr {fmod(($orient eq "MY" ? 0.012 - $gap : $gap - 0.012) + $pitch, $pitch)}]
+  return [expr {round(($x - $shift) * 1000) / 1000.0}]
+}
+
 # Place and fix one macro
 # The corner snaps down to whole sites and to the M4 track pitch, so the pins on the
-# macro's edge sit on tracks.
-proc place {inst x y orient} {
+# macro's edge sit on tracks. A bank that abuts its neighbour's back is not snapped in x,
+# because a gap of a fraction of a site between two obstructions breaks the spacing rules.
+proc place {inst x y orient {snap 1}} {
   global core_x0
-  set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
+  if {$snap} {
+    set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
+    set x [clear_pin_edge $x [macro_width $inst] $orient]
+  }
   set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -57,24 +78,32 @@ if {[llength $desc] != 4 || [llength $link] != 4 || [llength $ctx_enq] != 2 || [
 # They stand on the north edge in two facing pairs, backs abutted in the middle and
 # the east bank flush with the core edge.
 # MY turns the pins east, R0 leaves them west.
-set channel [expr {$channel_min + 0.5}]
+# Channels are 0.8 um over the minimum. At 0.5 um, the pins of u_desc1 lay 0.10 um inside a
+# 0.57 um global-route cell that was otherwise under the bank, and that cell overflowed.
+set channel [expr {$channel_min + 0.8}]
 set y [expr {$core_y1 - [macro_height [lindex $desc 0]]}]
 set x $core_x1
+set snap 1
 foreach inst [lreverse $desc] orient {R0 MY R0 MY} {
-  set x [place $inst [expr {$x - [macro_width $inst]}] $y $orient]
+  set x [place $inst [expr {$x - [macro_width $inst]}] $y $orient $snap]
+  set snap [expr {$orient eq "R0"}]
   if {$orient eq "R0"} {
     set x [expr {$x - $channel}]
   }
 }
 
 # Place the south row
-# Link banks and dequeue contexts stand round the chase logic. From the east edge: dequeue context 1 flush with the edge, then link banks 3 and 2,
-# 1 and 0, and dequeue context 0, each pair facing one channel and the pairs back to back.
-set south [list [lindex $ctx_deq 1] [lindex $link 3] [lindex $link 2] [lindex $link 1] \
+# Link banks and dequeue contexts stand round the chase logic. From the east edge: link
+# bank 3 flush with the edge facing dequeue context 1, link bank 2 facing link bank 1, and
+# link bank 0 facing dequeue context 0, the pairs back to back. Both context tables turn
+# their pins east, and the east one stands a channel nearer the chase logic than at the edge.
+set south [list [lindex $link 3] [lindex $ctx_deq 1] [lindex $link 2] [lindex $link 1] \
   [lindex $link 0] [lindex $ctx_deq 0]]
 set x $core_x1
+set snap 1
 foreach inst $south orient {R0 MY R0 MY R0 MY} {
-  set x [place $inst [expr {$x - [macro_width $inst]}] $core_y0 $orient]
+  set x [place $inst [expr {$x - [macro_width $inst]}] $core_y0 $orient $snap]
+  set snap [expr {$orient eq "R0"}]
   if {$orient eq "R0"} {
     set x [expr {$x - $channel}]
   }

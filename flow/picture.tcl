@@ -1,6 +1,6 @@
 # Layout picture
 
-# Read the placed design
+# Read the design
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -8,10 +8,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the placement
-# Cells show by their M1; macros, regions and pins are drawn, the grid is not.
+# Draw the layout
+# The layers named in PICTURE_HIDE are left out: for the placement every layer above M1, so
+# that cells show by their M1, and for the routed design the bump straps on M8 and M9.
+# Macros, regions and pins are drawn, the supply nets are not.
 set options {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+foreach layer $::env(PICTURE_HIDE) {
   lappend options -display_option [list Layers/$layer false]
 }
 foreach control {Nets/Power Nets/Ground} {

@@ -115,6 +115,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take in the column's glue
+# A flattened cell whose neighbours are mostly column cells or enqueue context tables joins
+# the column, because the region would otherwise pile it on its west edge by the channel.
+set inside [dict create]
+foreach inst $column {
+  dict set inside [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_ctx_enq* [$inst getName]]} {
+    dict set inside [$inst getName] 1
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_* $name] || [dict exists $inside $name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set near 0
+    set total 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          incr total
+          if {[dict exists $inside [[$other getInst] getName]]} {
+            incr near
+          }
+        }
+      }
+    }
+    if {$total > 0 && 2 * $near > $total} {
+      lappend column $inst
+      dict set inside $name 1
+      incr joined
+    }
+  }
+  puts "regions: round $round took $joined flattened cells into the enqueue column"
+}
+
 # Free area of a box
 proc free_area {x0 y0 x1 y1} {
   global halo

@@ -5,7 +5,7 @@ design = "design.json"
 # Flow results at 256 destination slots
 [vars]
 synthesis = "build/flow/synth-256"
-layout = "build/flow/layout-256/results/asap7/limmat_dcs/base"
+layout = "build/flow/limmat_dcs/results/asap7/limmat_dcs/base"
 
 [files]
 synth = "$synthesis/limmat_dcs.v"
