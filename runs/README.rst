@@ -1,11 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is the slow
-corner after detailed placement with ideal clocks (``make timing``), overflow
-is the global route of the placed design (``make congestion``), and area is the
-standard-cell area with taps, macros left out. No run has been routed in
-detail yet, so there is no DRC count. The inputs are the content hashes of
+Each row is one run of the flow that decided something. Up to run 11, timing
+is the slow corner after detailed placement with ideal clocks (``make
+timing``), overflow is the global route of the placed design (``make
+congestion``), and area is the standard-cell area with taps, macros left out.
+From run 12 on, setup is the worst slack at the slow corner and hold the worst
+at either corner, both at the stage reached, overflow is the global route of
+that run (after the clock tree, or the flow's own global route once the run
+reached it), DRC is the router's count after detailed routing, and area leaves
+out the 4,344 taps (126.7 um2) as well. The inputs are the content hashes of
 ``rtl/*.v`` and ``constraints/*.sdc`` (``sha256sum`` of the sorted files, then
 of that list); the flow's scripts are those that the record describes.
 
@@ -23,6 +27,13 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 9      pass_regions.rst       detailed placement  +75.1 ps    0         not read  1,251 tracks n/a  not read     134bb6bdbd58, afd93526
 10     pass_regions.rst       detailed placement  +54.5 ps    0         -7.7 ps   340 tracks   n/a  not read     134bb6bdbd58, afd93526
 11     all records            detailed placement  +111.5 ps   0         -7.9 ps   306 tracks   n/a  5,393.2 um2  134bb6bdbd58, afd93526
+12     clock_tree.rst         clock tree          +40.8 ps    0         +14.8 ps  369 tracks   n/a  5,785.3 um2  305300e6b565, afd93526
+13     route_congestion.rst   clock tree          +62.0 ps    0         +15.0 ps  5 tracks     n/a  5,745.7 um2  305300e6b565, afd93526
+14     clock_tree.rst         global route        +115.3 ps   0         +15.0 ps  21 tracks    n/a  5,655.4 um2  305300e6b565, afd93526
+15     route_drc.rst          detailed route      +113.6 ps   0         +15.0 ps  1 track      366  5,584.9 um2  305300e6b565, afd93526
+16     route_drc.rst          detailed route      +135.1 ps   0         +15.0 ps  1 track      0    5,618.0 um2  305300e6b565, afd93526
+17     route_drc.rst          detailed route      +64.4 ps    0         +15.0 ps  0            0    5,673.3 um2  305300e6b565, afd93526
+18     signoff_first.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -42,3 +53,16 @@ stitch, 2.4% of the global route's 513,061 um. The IR drop is 1.25% on VDD and
 sign-off run (``make early``) ends SIGNOFF PARTIAL with its five checks
 passed, and the netlist after global placement is proved equal to the RTL
 (``make equivalence``).
+
+Runs 12 to 18 take the design through the clock tree, routing and the GDS.
+Run 12 is the first tree, with the SRAMs tied straight to the nearest leaf and
+the placement regions kept through legalising. Run 13 releases the regions
+before legalising, places the pass-through's port cells at their bits and takes
+the flattened cells round the column into it. Run 14 frees the HB delay cells
+for hold repair. Run 15 is the first detailed route, run 16 the reordered south
+row with ties of their own on the reserved egress bits, and run 17 the macro
+channels of 18.8 um with M5 tracks kept off the context tables' pins. Run 18
+feeds each SRAM's clock buffer two levels above the leaves, and is the layout
+of the first full sign-off run. The hold buffers take 5.8% of the cell area
+there, SLVT 3.8% of the 39,971 cells, and setup and hold are those of the
+extracted design at both corners (``make final``).
