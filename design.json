@@ -75,6 +75,7 @@
       "+test=mbist",
       "+test=registers",
       "+test=model_cases",
+      "+test=rotation",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -664,12 +664,15 @@ only meet its recovery and removal times against tck.
      - Keeps passing
 
 After ``rst_n`` rises, the synchroniser releases the core two clk edges later,
-and the initialisation pass then takes 128 clk cycles. The initiator ports open
-a few cycles after the pass. AHB accesses get ERROR until the end of the pass
-has been synchronised into hclk, so poll the ID register until it answers OKAY.
-An access in the first hclk cycle after ``hresetn`` rises is held by the
-8-cycle hold-off and then completes normally. An instruction or data register
-scan can start in the first tck cycle after ``trst_n`` rises.
+and the initialisation pass then takes 128 clk cycles. ``initN_ready`` rises on
+the 131st rising edge of clk after the edge that first samples ``rst_n`` high.
+While SCAN_CTRL holds ``scan_mode`` at 1, the synchroniser is bypassed and
+``initN_ready`` rises two edges earlier, on the 129th. AHB accesses get ERROR
+until the end of the pass has been synchronised into hclk, so poll the ID
+register until it answers OKAY. An access in the first hclk cycle after
+``hresetn`` rises is held by the 8-cycle hold-off and then completes normally.
+An instruction or data register scan can start in the first tck cycle after
+``trst_n`` rises.
 
 After any reset, ``initN_ready``, ``egr_valid``, ``egr_header``,
 ``egr_last``, ``ahb_hreadyout``, ``ahb_hresp`` and ``tdo`` are known (0 or 1).

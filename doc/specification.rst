@@ -344,6 +344,8 @@ the batch. The cycle in which a token advances is its D4.
      - The scheduler picks one slot from the ready slots that are not in
        flight, rotating from the slot after the last pick. The winner is
        registered, its ready bit is cleared and its in-flight bit is set.
+       No pick is made while egress is disabled (CTRL bit 1), and after a
+       core reset or MBIST mode the rotation starts at slot 0.
    * - D1
      - The dequeue context of the winner is read once the next-batch
        register is free, or is emptied by a start in the same cycle.
@@ -395,7 +397,11 @@ entries). A token held in a stall reads its link again in each stall cycle in
 which that bank's write queue is empty, which keeps its link data and linked
 bit matched. If the queue holds a write, the token leaves the bank to the
 drain and reads its link once more when the stall ends, before it advances.
-Reading in each stall cycle would block the queue for the whole stall.
+Reading in each stall cycle would block the queue for the whole stall. A held
+token whose bank has no queued write advances in the first cycle after the
+hold falls. While no link write is queued, the beats of a batch therefore
+leave in consecutive cycles whenever ``egr_ready`` is high, also after a
+stall.
 
 Batch continuation
 ------------------

@@ -28,6 +28,10 @@ package dcs_ref_model_pkg;
   localparam bit [7:0] ID_VERSION = 8'h01;
   localparam bit [31:0] IDCODE_VALUE = 32'h1DC5_0001;
 
+  // Reset release, counted in clk edges after the edge that samples rst_n high
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int PORTS_OPEN_CYCLES = 131;
+
   // TAP instructions
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_MBIST = 4'b1000;

@@ -127,6 +127,9 @@ module limmat_dcs_tb;
   int egress_ready_percent = 100;
   longint egress_ready_period = 0;
   longint egress_ready_on = 1;
+  int stall_beats [$];
+  int stall_lengths [$];
+  longint stall_base = 0;
   bit dma_walking = 0;
 
   // Core-side monitor state
@@ -141,6 +144,11 @@ module limmat_dcs_tb;
   longint mbist_close_delay = 32;
   bit egress_stalled = 0;
   bit [257:0] stalled_beat = 0;
+  bit gap_check_on = 0;
+  int header_slots [$];
+  bit ports_opening = 0;
+  longint release_edge = 0;
+  longint ports_open_cycles = 0;
   bit [575:0] dma_history [2];
   int dma_history_count = 0;
 
@@ -307,7 +315,14 @@ module limmat_dcs_tb;
     for (int i = 0; i < 4; i++) begin
       drive_initiator(i);
     end
-    if (egress_ready_period > 0) begin
+    if (stall_beats.size() > 0 && egress_beat_count - stall_base >= longint'(stall_beats[0])) begin
+      egr_ready = 0;
+      stall_lengths[0]--;
+      if (stall_lengths[0] == 0) begin
+        void'(stall_beats.pop_front());
+        void'(stall_lengths.pop_front());
+      end
+    end else if (egress_ready_period > 0) begin
       egr_ready = clk_cycle % egress_ready_period < egress_ready_on;
     end else begin
       egr_ready = egress_ready_percent >= 100 || random_below(100) < egress_ready_percent;
@@ -339,6 +354,7 @@ module limmat_dcs_tb;
 
   function automatic void check_core_ports();
     string message;
+    longint expected_open;
 
     // Check ports closed in reset, MBIST and initialisation
     if ($isunknown(init_ready) || $isunknown(egr_valid)) begin
@@ -353,6 +369,16 @@ module limmat_dcs_tb;
       end
     end else if (clk_cycle <= init_quiet_until && init_ready !== 4'b0000) begin
       report_error($sformatf("init_ready %b during the initialisation pass", init_ready));
+    end
+
+    // Time the ports opening after reset
+    if (ports_opening && rst_n && init_ready !== 4'b0000) begin
+      ports_opening = 0;
+      ports_open_cycles = clk_cycle - release_edge;
+      expected_open = tap_model.scan_mode ? PORTS_OPEN_CYCLES - RESET_SYNC_EDGES : PORTS_OPEN_CYCLES;
+      if (ports_open_cycles != expected_open) begin
+        report_error($sformatf("initN_ready rose %0d cycles after the edge that sampled rst_n high, expected %0d with scan_mode %0d", ports_open_cycles, expected_open, tap_model.scan_mode));
+      end
     end
 
     // Take ingress transfers
@@ -377,6 +403,11 @@ module limmat_dcs_tb;
     egress_stalled = egr_valid === 1'b1 && !egr_ready;
     stalled_beat = {egr_header, egr_last, egr_data};
 
+    // Check for gaps inside a batch
+    if (gap_check_on && model.in_batch && egr_ready && egr_valid !== 1'b1) begin
+      report_error($sformatf("no beat offered inside the batch of slot %0d while egr_ready was high", model.batch_slot));
+    end
+
     // Score the beat taken
     if (egr_valid === 1'b1 && egr_ready) begin
       if ($isunknown({egr_header, egr_last, egr_data})) begin
@@ -387,6 +418,9 @@ module limmat_dcs_tb;
         report_error(message);
       end
       record_batch(egr_header, egr_last);
+      if (egr_header) begin
+        header_slots.push_back(int'(egr_data[7:0]));
+      end
       egress_beat_count++;
     end
 
@@ -781,6 +815,7 @@ module limmat_dcs_tb;
     rst_n = 0;
     model.reset_core();
     egress_stalled = 0;
+    ports_opening = 0;
   endtask
 
   task automatic core_reset_release();
@@ -788,6 +823,20 @@ module limmat_dcs_tb;
     #(clk_drive);
     rst_n = 1;
     init_quiet_until = clk_cycle + 128;
+    release_edge = clk_cycle + 1;
+    ports_opening = 1;
+  endtask
+
+  task automatic wait_ports_open();
+    int waited;
+    waited = 0;
+    while (ports_opening && waited < 2 * PORTS_OPEN_CYCLES) begin
+      wait_clk(1);
+      waited++;
+    end
+    if (ports_opening) begin
+      report_error($sformatf("initN_ready still low %0d cycles after the reset release", waited));
+    end
   endtask
 
   task automatic core_reset(int cycles);
@@ -865,6 +914,7 @@ module limmat_dcs_tb;
       mbist_rose_cycle = clk_cycle;
       model.reset_datapath();
       egress_stalled = 0;
+      ports_opening = 0;
     end
     if (mode_was && !tap_model.mbist_mode) begin
       init_quiet_until = clk_cycle + 128;
@@ -1340,9 +1390,12 @@ module limmat_dcs_tb;
     bit [31:0] value;
     bit [11:0] other;
     bit [31:0] ignored;
+    bit [31:0] captured;
     int kind;
 
     bring_up();
+    wait_ports_open();
+    progress($sformatf("ports opened %0d cycles after the reset release", ports_open_cycles));
     slot_mode = SLOTS_IN_RANGE;
     egress_ready_percent = 80;
     run_generated(1 << 30, 70);
@@ -1457,6 +1510,23 @@ module limmat_dcs_tb;
       expect_read(REG_SCRATCH);
     end
     progress("accesses after short AHB resets served once and correctly");
+    check_all_registers();
+
+    // Reset the core in scan mode
+    load_instruction(IR_SCAN_CTRL);
+    tap_scan_dr(1, 1, captured);
+    core_reset(16);
+    wait_ports_open();
+    progress($sformatf("scan_mode 1: ports opened %0d cycles after the reset release", ports_open_cycles));
+    tap_scan_dr(1, 0, captured);
+    if (captured[0] !== 1'b1) begin
+      report_error("SCAN_CTRL did not read back 1");
+    end
+    core_reset(16);
+    wait_ports_open();
+    progress($sformatf("scan_mode 0: ports opened %0d cycles after the reset release", ports_open_cycles));
+    wait_core_available();
+    traffic_burst(40);
     check_all_registers();
   endtask
 
@@ -1811,6 +1881,15 @@ module limmat_dcs_tb;
     check_all_registers();
   endtask
 
+  // Stall before beat p of batch p
+  function automatic void plan_batch_stalls(int length);
+    stall_base = egress_beat_count;
+    for (int position = 0; position <= BATCH_LIMIT; position++) begin
+      stall_beats.push_back((BATCH_LIMIT + 1) * position + position);
+      stall_lengths.push_back(length);
+    end
+  endfunction
+
   // Cases from the model checker
   task automatic single_slot_stalls(int slot, int percent, int ready_percent, int count);
     slot_pool.delete();
@@ -1862,6 +1941,38 @@ module limmat_dcs_tb;
     end
     progress("periodic egress stalls");
 
+    // Stall with every link written
+    for (int length = 1; length <= 6; length++) begin
+      expect_write(REG_CTRL, 32'h1);
+      for (int k = 0; k < (BATCH_LIMIT + 1) * BATCH_LIMIT; k++) begin
+        source_queue[k % 4].push_back(descriptor_for(slot_a));
+      end
+      wait_sources_idle(2000);
+      wait_clk(64);
+      plan_batch_stalls(length);
+      gap_check_on = 1;
+      expect_write(REG_CTRL, 32'h3);
+      drain(3000);
+      gap_check_on = 0;
+      stall_beats.delete();
+      stall_lengths.delete();
+    end
+    progress("stalls of 1 to 6 cycles before every beat of a batch, no gap after them");
+
+    // Stall against queued link writes
+    slot_pool.delete();
+    slot_pool.push_back(8'(slot_a));
+    slot_mode = SLOTS_FROM_POOL;
+    for (int length = 1; length <= 6; length++) begin
+      plan_batch_stalls(length);
+      run_generated(BATCH_LIMIT * 4, 100);
+      wait_sources_idle(4000);
+      drain(3000);
+      stall_beats.delete();
+      stall_lengths.delete();
+    end
+    progress("the same stalls against queued link writes");
+
     // More than a full batch linked before the slot is picked
     expect_write(REG_CTRL, 32'h1);
     for (int k = 0; k < 40; k++) begin
@@ -1895,6 +2006,229 @@ module limmat_dcs_tb;
     drain(1000);
     check_all_registers();
     progress("slots 0 and 1 right after initialisation");
+  endtask
+
+  // Compare the batches sent with the expected slot order
+  function automatic void check_header_order(int order [$], int last_pick);
+    foreach (order[k]) begin
+      if (k >= header_slots.size()) begin
+        report_error($sformatf("only %0d of %0d batches left, next expected for slot %0d", header_slots.size(), order.size(), order[k]));
+        return;
+      end
+      if (header_slots[k] != order[k]) begin
+        report_error($sformatf("batch %0d went to slot %0d, expected slot %0d next after slot %0d", k, header_slots[k], order[k], k == 0 ? last_pick : order[k - 1]));
+        return;
+      end
+    end
+    if (header_slots.size() > order.size()) begin
+      report_error($sformatf("%0d batches for %0d expected", header_slots.size(), order.size()));
+    end
+  endfunction
+
+  task automatic wait_all_sent(int slot, int limit);
+    int waited;
+    waited = 0;
+    while ((!sources_idle() || model.pending_total > 0 || model.in_batch) && waited < limit) begin
+      wait_clk(1);
+      waited++;
+    end
+    if (model.pending_total > 0 || model.in_batch) begin
+      report_error($sformatf("descriptors for slot %0d still held after %0d cycles", slot, limit));
+      drain(2000);
+    end
+  endtask
+
+  // Load slots, then check the rotation
+  task automatic rotation_round(input int counts [256], inout int last_pick);
+    bit [7:0] loaded [$];
+    bit [7:0] swap;
+    int order [$];
+    int other;
+    int slot;
+
+    // Shuffle the offers so that the order of arrival cannot set the order of picks.
+    expect_write(REG_CTRL, 32'h1);
+    for (slot = 0; slot < dest_slots; slot++) begin
+      for (int k = 0; k < counts[slot]; k++) begin
+        loaded.push_back(8'(slot));
+      end
+    end
+    for (int k = loaded.size() - 1; k > 0; k--) begin
+      other = random_below(k + 1);
+      swap = loaded[k];
+      loaded[k] = loaded[other];
+      loaded[other] = swap;
+    end
+    foreach (loaded[k]) begin
+      source_queue[k % 4].push_back(descriptor_for(int'(loaded[k])));
+    end
+    wait_sources_idle(2 * loaded.size() + 1000);
+    wait_clk(64);
+
+    // Build the expected order
+    for (int step = 1; step <= 256; step++) begin
+      slot = (last_pick + step) % 256;
+      if (slot < dest_slots && counts[slot] > 0) begin
+        order.push_back(slot);
+      end
+    end
+    header_slots.delete();
+    expect_write(REG_CTRL, 32'h3);
+    drain(8 * loaded.size() + 2000);
+    check_header_order(order, last_pick);
+    progress($sformatf("%0d descriptors to %0d slots left in rotation from slot %0d", loaded.size(), order.size(), (last_pick + 1) % 256));
+    if (order.size() > 0) begin
+      last_pick = order[order.size() - 1];
+    end
+  endtask
+
+  // Choose the slot set of a round
+  function automatic void rotation_pattern(int style, output int counts [256]);
+    for (int slot = 0; slot < 256; slot++) begin
+      counts[slot] = 0;
+    end
+    case (style)
+      0: begin
+        for (int slot = 0; slot < 256; slot++) begin
+          counts[slot] = 1;
+        end
+      end
+      1: begin
+        for (int group = 0; group < 16; group++) begin
+          if (group == 15 || random_below(2) == 0) begin
+            for (int offset = 0; offset < 16; offset++) begin
+              counts[16 * group + offset] = 1 + random_below(3);
+            end
+          end
+        end
+      end
+      2: begin
+        for (int slot = 0; slot < 256; slot++) begin
+          counts[slot] = random_below(2) == 0 ? 0 : 1 + random_below(2);
+        end
+      end
+      3: begin
+        for (int slot = 0; slot < 256; slot++) begin
+          counts[slot] = random_below(8) == 0 ? 1 + random_below(BATCH_LIMIT) : 0;
+        end
+      end
+      default: begin
+        for (int group = 0; group < 16; group++) begin
+          counts[16 * group] = random_below(2);
+          counts[16 * group + 1] = random_below(2);
+          counts[16 * group + random_below(16)] = 1;
+          counts[16 * group + random_below(16)] = 1 + random_below(4);
+        end
+      end
+    endcase
+  endfunction
+
+  // Fill one group of 16 and a few slots above it
+  function automatic void wrap_pattern(int group, output int counts [256]);
+    for (int slot = 0; slot < 256; slot++) begin
+      counts[slot] = 0;
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      counts[16 * group + offset] = 1;
+    end
+    if (group < 15) begin
+      for (int k = 0; k < 4; k++) begin
+        counts[16 * (group + 1) + random_below(256 - 16 * (group + 1))] = 1;
+      end
+    end
+  endfunction
+
+  // Scheduler rotation and slot release
+  task automatic test_rotation();
+    int counts [256];
+    int order [$];
+    int last_pick;
+    int window;
+    int top;
+    int slot;
+
+    bring_up();
+    set_offer_percent(100);
+    egress_ready_percent = 100;
+
+    // Rotate through varied slot sets
+    last_pick = 255;
+    rotation_pattern(0, counts);
+    rotation_round(counts, last_pick);
+    for (int round = 0; round < 14; round++) begin
+      rotation_pattern(1 + round % 4, counts);
+
+      // Clear a run of slots before the rotation point, so that the next round starts elsewhere.
+      window = 1 + random_below(160);
+      for (int k = 0; k < window; k++) begin
+        counts[(last_pick + 256 - k) % 256] = 0;
+      end
+      rotation_round(counts, last_pick);
+    end
+
+    // Wrap from the top slot into each full group in turn
+    foreach (counts[slot]) begin
+      counts[slot] = 0;
+    end
+    counts[dest_slots - 1] = 1;
+    rotation_round(counts, last_pick);
+    for (int group = 15; group >= 0; group--) begin
+      wrap_pattern(group, counts);
+      rotation_round(counts, last_pick);
+    end
+
+    // Wrap into each group while slot 0 is held in flight and the top slot waits
+    top = dest_slots - 1;
+    for (int group = 0; group < dest_slots / 16; group++) begin
+      header_slots.delete();
+      order.delete();
+      order.push_back(0);
+      order.push_back(top);
+      egress_ready_percent = 0;
+      for (int k = 0; k < BATCH_LIMIT; k++) begin
+        source_queue[k % 4].push_back(descriptor_for(0));
+      end
+      wait_clk(48);
+      source_queue[1].push_back(descriptor_for(top));
+      wait_clk(32);
+
+      // Stop picks while the group fills, so that its slots are all ready at the wrap.
+      expect_write(REG_CTRL, 32'h1);
+      for (int offset = 0; offset < 16; offset++) begin
+        slot = 16 * group + offset;
+        if (slot != 0 && slot != top) begin
+          source_queue[offset % 4].push_back(descriptor_for(slot));
+          order.push_back(slot);
+        end
+      end
+      wait_sources_idle(200);
+      wait_clk(32);
+      expect_write(REG_CTRL, 32'h3);
+      wait_clk(16);
+      egress_ready_percent = 100;
+      wait_all_sent(0, 1000);
+      check_header_order(order, top);
+    end
+    progress("wraps into every group with slot 0 in flight");
+
+    // Refill each slot while its batch is held, then send to it alone after its release
+    for (slot = 0; slot < dest_slots; slot++) begin
+      egress_ready_percent = 0;
+      for (int k = 0; k < 8; k++) begin
+        source_queue[k % 4].push_back(descriptor_for(slot));
+      end
+      wait_clk(40);
+      source_queue[0].push_back(descriptor_for(slot));
+      source_queue[1].push_back(descriptor_for(slot));
+      wait_clk(30);
+      egress_ready_percent = 100;
+      wait_all_sent(slot, 400);
+      source_queue[slot % 4].push_back(descriptor_for(slot));
+      wait_all_sent(slot, 400);
+    end
+    progress($sformatf("each of the %0d slots refilled in flight, then sent alone", dest_slots));
+    drain(1000);
+    check_all_registers();
   endtask
 
   // Random traffic with back-pressure and register activity
@@ -2014,6 +2348,7 @@ module limmat_dcs_tb;
       "registers": test_registers();
       "random": test_random();
       "model_cases": test_model_cases();
+      "rotation": test_rotation();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
