@@ -235,7 +235,7 @@ signoff: $(LAYOUT)/final.done
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory handoff picture-routed
 	timeout 2h signoff run signoff/limmat_dcs.toml --out build/signoff/full -j 8
-	$(MAKE) --no-print-directory -k check-scan check-xprop check-mbist check-targets
+	$(MAKE) --no-print-directory -k check-scan check-xprop check-mbist check-ramseq check-targets
 
 # Continuous integration
 ci:

@@ -13,7 +13,8 @@ Limmat-DCS specification.
 
 Testbench runs are named by their plusargs (``test=workload``,
 ``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
-``test=mbist``, ``test=registers`` and ``test=random``). Model runs are named
+``test=mbist``, ``test=registers``, ``test=model_cases``, ``test=rotation``
+and ``test=random``). Model runs are named
 as in the Limmat-DCS specification, section Queue manager models, and flow
 runs by their number in the table of the Runs document.
 
@@ -128,8 +129,9 @@ runs by their number in the table of the Runs document.
        well-founded grid designs stays listed as pending.
      - IR analysis on the floorplan grid with estimated currents, runs 6
        and 11. Run 11 is within the limit on both rails (Limmat-DCS
-       specification, section Power grid). Sign-off's ``ir`` check with
-       sources on the bump map has not been run.
+       specification, section Power grid). Sign-off's ``ir`` check on the
+       routed grid with sources on the bump map, run 19: 1.84% at the
+       workload, an estimate resting on the macros' power figures.
    * - R10
      - A 10 um channel between facing banks leaves 6 um rows after the
        halos. Such rows get no taps, yet about 1,400 hold buffers per
@@ -150,8 +152,8 @@ runs by their number in the table of the Runs document.
      - Pins on M3, M5 and M7 within the channel's span, and soft regions for
        the two stages that also take their port and clock buffers.
      - CI floorplan check (pin sides and layers), passed in run 11.
-       Sign-off's ``electrical`` check on the placed design has not been
-       run.
+       Sign-off's ``electrical`` check on the routed design, passed in
+       run 19.
    * - R12
      - Only the ready bitmap and the pick scale with ``DEST_SLOTS``, so 128
        slots save about 4% of the cells and no macro area.
@@ -183,9 +185,12 @@ runs by their number in the table of the Runs document.
        high. The test procedures specify RAM-sequential patterns that write
        known words in earlier scan loads and read differing words in
        successive core-speed capture cycles.
-     - The ``scan_en`` gating in the wrappers (structure) and the test
-       procedure in the Limmat-DCS integration notes. The RAM-sequential
-       pattern generation is not built yet, and no run covers this row.
+     - The ``scan_en`` gating in the wrappers and ``make check-ramseq``,
+       which applies RAM-sequential patterns for all twelve macros through
+       the chains of the routed netlist and finds every targeted bit known
+       and correct (Limmat-DCS integration notes, section RAM-sequential
+       patterns). The simulation has no timing, the patterns are not
+       written out for a tester, and they have no fault grading.
    * - S3
      - After a short AHB reset, a stale acknowledge of the interrupted
        access can complete the next read with wrong data.
@@ -205,9 +210,9 @@ runs by their number in the table of the Runs document.
        late, the bit seen in D4 matches the link read.
      - Murphi runs fault_linked_after_stall and fault_late_sample show the
        fault. The pipeline runs check the other fix, a linked bit registered
-       with the link read, and not the re-read. ``test=random`` and
-       ``test=bank_pressure`` stall egress, but no directed case for this
-       trace is written yet.
+       with the link read, and not the re-read. ``test=model_cases`` stalls
+       egress while the chase reads links whose writes are still queued,
+       and ``test=random`` and ``test=bank_pressure`` stall egress too.
    * - M2
      - The credit is registered one cycle ahead, and a count of E1, E2 and
        one more leaves out the descriptor accepted in the deciding cycle.
@@ -218,7 +223,8 @@ runs by their number in the table of the Runs document.
        deciding cycle and the next one, up to four, with both counts taken
        from that cycle's flops.
      - Cycle-level Murphi model with one-entry queues (run
-       fault_credit_lag). ``test=bank_pressure``.
+       fault_credit_lag). ``test=bank_pressure`` and ``test=model_cases``
+       (an allocation every cycle).
    * - M3
      - At two banks of two buffers, one descriptor moves slot 0's anchor into
        bank 1 and leaves both free buffers in bank 0. The worst-bank rule
@@ -263,4 +269,5 @@ runs by their number in the table of the Runs document.
      - Serious
      - ready[d] is set again on the edge where the batch ends.
      - Message-level Murphi model at two banks of three buffers (run
-       fault_no_ready). ``test=batches``.
+       fault_no_ready). ``test=batches`` and ``test=model_cases`` (slots
+       holding more than a full batch before their pick).

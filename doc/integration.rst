@@ -346,9 +346,61 @@ RAM-sequential patterns screen the logic behind the SRAM outputs. Earlier scan
 loads set up the functional write inputs of the macros, so that capture cycles
 write known words at chosen addresses. Later loads then read differing words in
 successive core-speed capture cycles, so that the read paths switch and the
-flops behind them capture known values. The pattern generation for this is not
-built yet. What is in place is the gating of the macro enables by ``scan_en``
-in the SRAM wrappers.
+flops behind them capture known values.
+
+Take the read data as unknown after every shift, because the enables are held
+low while ``scan_en`` is high. A read load therefore needs four clk pulses at
+1.176 ns:
+
+1. The first pulse reads the start word again. The load leaves the chase
+   token on the start word and marks it stale, which makes the dequeue side
+   read it once more.
+2. The second pulse launches. The token follows the start word, and the link
+   bank reads the other word at the successor address.
+3. The third pulse captures the other word's fields in the token flops and
+   reads the start word again.
+4. The fourth pulse captures the start word's fields, and the framer captures
+   both descriptor reads.
+
+Each bank is read in both directions, from the first word and from the second,
+so that every bit that the two words hold at different values rises once and
+falls once on its path. The enqueue context tables are read by three accepted
+descriptors in a row, whose tails go into the link write queues.
+
+``make check-ramseq`` applies such a pattern set to a netlist through the
+sixteen chains, without timing, and compares every targeted flop with the
+value expected from the words written. On the routed netlist it compares
+2,924 bits in 19 loads and 52 pulses. The table gives what it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Macros
+     - Bits and flops behind the read data
+     - Transitions at speed
+   * - Link banks
+     - Bits 27 to 0 into the chase token, bits 27 to 10 on into the framer
+     - Both directions on bits 27 to 10 and 7 to 0
+   * - Descriptor banks
+     - All 128 bits into the framer's beat registers
+     - Both directions on the second beat register
+   * - Dequeue context tables
+     - Bits 41 to 0 into the fetched context
+     - From unknown to the word only
+   * - Enqueue context tables
+     - Bits 9 to 0 into the link write queues
+     - Both directions
+
+The patterns leave out the following. Bits 9 and 8 of a link word hold the
+bank number, which is the same in both words. Bits 31 to 28 of a link word,
+bits 63 to 42 of a dequeue context word and bits 63 to 10 of an enqueue context
+word are not read by functional logic, so only MBIST reaches them. Two
+dequeue context reads cannot follow each other, so that path gets no
+controlled transition. Each bank is read at two addresses, which leaves
+address faults to MBIST. The patterns stand in the testbench
+(``tests/ramseq_tb.sv``) and are not written out in a tester format, and no
+fault grading of them has been run.
 
 MBIST
 -----

@@ -148,3 +148,33 @@ check-targets-bad:
 	@grep -q "^targets: FAIL SLVT" $(CHECKS_DIR)/targets-bad/targets.log \
 	  || { echo "check-targets-bad: FAIL, the run did not refuse the SLVT share"; exit 1; }
 	@echo "check-targets-bad: PASS, the SLVT layout was refused"
+
+# RAM-sequential patterns behind the SRAM outputs
+# $(1) netlist, $(2) macro models, $(3) work folder
+define ramseq_run
+tclsh scripts/ramseq_chains.tcl $(1) $(SCAN_CHAIN_ORDER) $(3) && \
+$(call file_list,$(3)/files.f,$(CHECK_CELLS) $(2) $(1) tests/ramseq_tb.sv) && \
+$(call simulate_cmd,$(3)/files.f,ramseq_tb,$(3)/simulation.log,+chains=$(abspath $(3)/chain_map.txt)) && \
+grep -q "^ramseq: PASS" $(3)/simulation.log
+endef
+
+.PHONY: check-ramseq check-ramseq-bad
+
+check-ramseq: $(CHECK_CELLS)
+	@$(call need_file,check-ramseq,$(CHECK_NETLIST))
+	@$(call need_file,check-ramseq,$(SCAN_CHAIN_ORDER))
+	@rm -rf $(CHECKS_DIR)/ramseq
+	@$(call ramseq_run,$(CHECK_NETLIST),$(MACRO_MODELS),$(CHECKS_DIR)/ramseq) \
+	  && echo "check-ramseq: PASS" || { echo "check-ramseq: FAIL"; exit 1; }
+
+# Bit 17 of one word of link bank 2 reads 1 in a copy of the link banks' model
+check-ramseq-bad: $(CHECK_CELLS)
+	@$(call need_file,check-ramseq-bad,$(CHECK_NETLIST))
+	@$(call need_file,check-ramseq-bad,$(SCAN_CHAIN_ORDER))
+	@rm -rf $(CHECKS_DIR)/ramseq-bad
+	@if $(call ramseq_run,$(CHECK_NETLIST),$(filter-out %/fakeram7_256x32.v,$(MACRO_MODELS)) \
+	    tests/cases/fakeram7_256x32_read_stuck.v,$(CHECKS_DIR)/ramseq-bad); then \
+	  echo "check-ramseq-bad: FAIL, the stuck bit passed"; exit 1; fi
+	@grep -q "^ramseq: link2 u_dequeue.token_sequence\[5\] expected 0, read 1, wrong" $(CHECKS_DIR)/ramseq-bad/simulation.log \
+	  || { echo "check-ramseq-bad: FAIL, the run did not find the stuck bit of link2"; exit 1; }
+	@echo "check-ramseq-bad: PASS, the stuck bit was refused"
