@@ -47,6 +47,9 @@ step flow make flow-ci
 # Equivalence of the placed netlist with the RTL
 step equivalence make equivalence
 
+# Scan shift and RAM-sequential patterns on the placed netlist
+step test-modes make --no-print-directory check-scan check-ramseq NETLIST=build/flow/limmat_dcs/3_3_place_gp.v
+
 # Early sign-off on the placed DEF
 step early verdict build/ci/early.log \
   timeout 40m signoff run "$CONFIG" --early build/flow/limmat_dcs/3_3_place_gp.def --out build/signoff/ci-early -j 8
