@@ -668,10 +668,30 @@ Outline
 -------
 
 The core is a rectangle 1.2 times as wide as it is high, sized so that cells
-and macros fill 53% of it at the first placement. The outline is fixed at RTL
-freeze. Until then the derivation below is repeated whenever the synthesised
-cell area moves by more than about 1%. The macros count by their outlines,
-which is the room they take in the floorplan.
+and macros fill 53% of it at the first placement. The macros count by their
+outlines, which is the room they take in the floorplan.
+
+The RTL is frozen at commit ``65aa621``, the last commit that changed
+``rtl/``, and the outline with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um²)
+   * - Die
+     - 178.146 x 149.040
+     - 26,551
+   * - Core
+     - 173.826 x 144.720
+     - 25,156
+
+The outline comes from a target utilisation of 53%, which the first placement
+met at 53.6%. The routed design fills 55.3% of the core. A later change to the
+RTL needs a reason from a report, a review or a failing test, and keeps this
+outline.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,8 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 16     route_drc.rst          detailed route      +135.1 ps   0         +15.0 ps  1 track      0    5,618.0 um2  305300e6b565, afd93526
 17     route_drc.rst          detailed route      +64.4 ps    0         +15.0 ps  0            0    5,673.3 um2  305300e6b565, afd93526
 18     signoff_first.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
+19     signoff_pass.rst       GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
+20     signoff_clean.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -66,3 +68,10 @@ feeds each SRAM's clock buffer two levels above the leaves, and is the layout
 of the first full sign-off run. The hold buffers take 5.8% of the cell area
 there, SLVT 3.8% of the 39,971 cells, and setup and hold are those of the
 extracted design at both corners (``make final``).
+
+Run 19 is the same layout signed off again with the extended bench, and gave
+SIGNOFF PASS (``signoff_pass.rst``).
+
+Run 20 rebuilt everything from a clean checkout with ``make signoff`` and
+gave the same layout, figure for figure, SIGNOFF PASS and passing own checks
+(``signoff_clean.rst``). ``runs/signoff.csv`` holds its figures.

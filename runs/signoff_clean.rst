@@ -1,0 +1,41 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` ran in a fresh clone of commit ``4cc301f`` with an empty
+build folder and an empty home. It synthesised the RTL, took the layout
+through floorplan, placement, clock tree, routing, fill and GDS, wrote the
+hand-off views and the routed picture, ran the whole sign-off command
+(``signoff run signoff/limmat_dcs.toml --out build/signoff/full -j 8``) and
+then the project's own checks on the routed netlist. It took 65 minutes, of
+which the layout took 3 and the sign-off command 62.
+
+Verdict::
+
+  PASS  timing, slack, corners, clocks, sdc, electrical, parasitics
+  PASS  bench, coverage, mutants, gatesim, equiv, rtl, crossings
+  PASS  placement, size, grid, structure, routing, macros, power, ir
+  PASS  drc, lvs, design, record
+  SIGNOFF PASS limmat_dcs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone stood outside the project's usual folder, where the locked limits
+that ``lock`` compares against are not found, so ``lock`` had nothing to
+compare there. It passes in the project's folder and in CI. Every figure of
+the run equals ``runs/signoff.csv`` to the digits stored (``record`` passed),
+because the layout flow repeats exactly with a pinned thread count: 39,971
+cells, +175.8 ps of setup slack at the slow corner and +7.4 ps of hold slack
+at the fast one, in every mode.
+
+Own checks on ``6_final.v``::
+
+  scan_shift: PASS, 16 chains
+  xprop: PASS, no control output unknown after reset
+  mbist_tap: PASS, twelve macros, done within 2908 core cycles
+  check-targets: PASS
+
+The RAM-sequential pattern check was added after this run. It passed on the
+same routed netlist (``ramseq: PASS, 2924 bits compared in 19 loads and 52
+pulses``) when run by hand.
+
+The sign-off command spent 25 minutes on each mode's exception audit at the
+slow corner, one thread each, and with eight jobs the ``mbist`` audit
+started only when an earlier one ended.
