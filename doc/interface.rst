@@ -440,7 +440,8 @@ queued.
 
 STATUS shows the free buffers and whether the block is empty, sampled when the
 access is served. Empty means that no accepted descriptor is held anywhere
-between the arbiter and the egress port. When the block is empty the free
+between the arbiter and the egress port. Descriptors still waiting in the
+ports' skid buffers, which the arbiter has not taken yet, do not count. When the block is empty the free
 count is 1024 - ``DEST_SLOTS`` (768 at 256 slots).
 
 The counters are 32 bits and wrap. A read returns the value before any
@@ -554,6 +555,12 @@ Test-Logic-Reset selects IDCODE and clears ``mbist_mode``, ``mbist_start`` and
 Every other code selects BYPASS. The IDCODE holds version 0x1 in [31:28], part
 number 0xDC50 in [27:12], manufacturer 0x000 in [11:1] and 1 in [0]. Data
 registers shift with the least significant bit first.
+
+The instruction register and the ``mbist_mode``, ``mbist_start`` and
+``scan_mode`` bits update on the rising tck edge that leaves Update-IR or
+Update-DR. IEEE 1149.1 updates on the falling edge within the Update state,
+half a cycle earlier. The difference is not visible at the ports, because
+no state that follows an Update state uses the new value before that edge.
 
 .. list-table:: MBIST data register
    :header-rows: 1
