@@ -173,6 +173,8 @@ module limmat_dcs_tb;
   typedef struct {
     bit error;
     bit [31:0] rdata;
+    int waits;
+    realtime ready_edge;
   } ahb_response_t;
 
   ahb_request_t ahb_requests [$];
@@ -181,6 +183,15 @@ module limmat_dcs_tb;
   bit ahb_active = 0;
   bit ahb_reset_seen = 0;
   longint ahb_transfer_count = 0;
+
+  // Counter totals sampled at each clk edge
+  typedef struct {
+    realtime edge_time;
+    longint unsigned total;
+  } count_sample_t;
+  count_sample_t count_samples [$];
+  bit count_sampling = 0;
+  int count_sampled_index = 0;
 
   // TAP monitor state
   bit tap_checks_on = 0;
@@ -433,6 +444,14 @@ module limmat_dcs_tb;
     dma_history_count++;
   endfunction
 
+  // A beat counted at the falling edge is taken on the next rising edge
+  function automatic void record_count_sample();
+    count_sample_t sample;
+    sample.edge_time = $realtime + clk_half;
+    sample.total = model.totals[count_sampled_index];
+    count_samples.push_back(sample);
+  endfunction
+
   function automatic int first_difference(bit [575:0] seen, bit [575:0] expected);
     for (int k = 0; k < 576; k++) begin
       if (seen[k] != expected[k]) begin
@@ -445,6 +464,9 @@ module limmat_dcs_tb;
   always @(negedge clk) begin
     if (core_checks_on) begin
       check_core_ports();
+      if (count_sampling) begin
+        record_count_sample();
+      end
     end
     if (error_count >= 40) begin
       finish_bench();
@@ -603,6 +625,7 @@ module limmat_dcs_tb;
     bit readyout_seen;
     bit resp_seen;
     bit [31:0] rdata_seen;
+    realtime ready_edge;
     int waits;
     int other_wait_left;
     ahb_response_t response;
@@ -627,6 +650,7 @@ module limmat_dcs_tb;
       readyout_seen = ahb_hreadyout;
       resp_seen = ahb_hresp;
       rdata_seen = ahb_hrdata;
+      ready_edge = $realtime - HCLK_PERIOD / 2.0;
 
       // Check the response of the data phase
       if (data_index >= 0 && request_is_ours(ahb_requests[data_index])) begin
@@ -664,6 +688,8 @@ module limmat_dcs_tb;
         if (data_index >= 0) begin
           response.error = request_is_ours(ahb_requests[data_index]) ? resp_seen : 1'b0;
           response.rdata = rdata_seen;
+          response.waits = waits;
+          response.ready_edge = ready_edge;
           ahb_responses.push_back(response);
           ahb_transfer_count++;
         end
@@ -741,12 +767,18 @@ module limmat_dcs_tb;
     end
   endtask
 
-  task automatic expect_error(input bit write, input bit [11:0] address, input bit [2:0] size, input string reason);
+  // Expect an ERROR, in the first data-phase cycle where no core access is made.
+  // Set core_busy only once the busy status has had time to cross into hclk.
+  task automatic expect_error(input bit write, input bit [11:0] address, input bit [2:0] size, input string reason, input bit core_busy = 0);
     bit error;
     bit [31:0] data;
+    bit no_access;
+    no_access = core_busy || size != 3'b010 || address[1:0] != 2'b00;
     ahb_single(write, address, random32(), size, error, data);
     if (error !== 1'b1) begin
       report_error($sformatf("%s %h (hsize %0d, %s) was answered with OKAY", write ? "write to" : "read of", address, size, reason));
+    end else if (no_access && ahb_responses[0].waits != 0) begin
+      report_error($sformatf("%s %h (hsize %0d, %s) got its ERROR after %0d wait states, expected in the first data-phase cycle", write ? "write to" : "read of", address, size, reason, ahb_responses[0].waits));
     end
   endtask
 
@@ -772,6 +804,37 @@ module limmat_dcs_tb;
       report_error($sformatf("read of counter %0d answered with ERROR", index));
     end else if (longint'(value) < low || longint'(value) > high) begin
       report_error($sformatf("counter at %h reads %0d, expected %0d to %0d", REG_ACCEPTED + 12'(index * 4), value, low, high));
+    end
+  endtask
+
+  // Read a counter while it counts. The access is served after the address phase and at
+  // least two hclk periods before the completing cycle, because the acknowledge crosses
+  // two hclk flops, so the value must lie between the totals at those two times.
+  task automatic check_counter_served(int index);
+    bit error;
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    realtime latest_serve;
+
+    low = model.totals[index] - model.clear_high[index];
+    count_sampled_index = index;
+    count_samples.delete();
+    count_sampling = 1;
+    register_read(REG_ACCEPTED + 12'(index * 4), value, error);
+    count_sampling = 0;
+
+    latest_serve = ahb_responses[0].ready_edge - 2.0 * HCLK_PERIOD;
+    high = low;
+    foreach (count_samples[k]) begin
+      if (count_samples[k].edge_time <= latest_serve) begin
+        high = count_samples[k].total - model.clear_high[index];
+      end
+    end
+    if (error) begin
+      report_error($sformatf("read of counter %0d answered with ERROR", index));
+    end else if (longint'(value) < longint'(low) || longint'(value) > longint'(high)) begin
+      report_error($sformatf("counter at %h reads %0d, expected %0d to %0d from its serve window", REG_ACCEPTED + 12'(index * 4), value, low, high));
     end
   endtask
 
@@ -1636,6 +1699,7 @@ module limmat_dcs_tb;
     longint beats_before;
     longint unsigned start_totals [4];
     int held;
+    int reads;
 
     bring_up(1);
 
@@ -1784,6 +1848,25 @@ module limmat_dcs_tb;
     drain(2000);
     check_all_registers();
 
+    // Counters read while egress streams
+    expect_write(REG_CTRL, 32'h1);
+    expect_write(REG_COUNTER_CLEAR, 32'h0);
+    choose_slot_pool(40);
+    slot_mode = SLOTS_FROM_POOL;
+    run_generated(100, 100);
+    wait_sources_idle(2000);
+    wait_clk(100);
+    egress_ready_percent = 100;
+    expect_write(REG_CTRL, 32'h3);
+    reads = 0;
+    while (model.pending_total > 16 && reads < 200) begin
+      check_counter_served(reads % 2 == 0 ? COUNT_SENT : COUNT_BATCHES);
+      reads++;
+    end
+    drain(2000);
+    check_all_registers();
+    progress($sformatf("%0d counter reads while egress streamed", reads));
+
     // Out-of-range slots
     if (dest_slots < 256) begin
       for (int k = 0; k < 64; k++) begin
@@ -1809,10 +1892,10 @@ module limmat_dcs_tb;
     // Accesses during core reset and initialisation
     core_reset_assert();
     wait_clk(10);
-    expect_error(0, REG_ID, 3'b010, "core in reset");
-    expect_error(1, REG_SCRATCH, 3'b010, "core in reset");
+    expect_error(0, REG_ID, 3'b010, "core in reset", 1);
+    expect_error(1, REG_SCRATCH, 3'b010, "core in reset", 1);
     core_reset_release();
-    expect_error(1, REG_SCRATCH, 3'b010, "core initialising");
+    expect_error(1, REG_SCRATCH, 3'b010, "core initialising", 1);
     wait_core_available();
     check_all_registers();
     progress("ERROR while the core is in reset or initialising");
@@ -1820,8 +1903,11 @@ module limmat_dcs_tb;
     // Accesses in MBIST mode
     expect_write(REG_SCRATCH, 32'h7777_1234);
     enter_mbist();
-    expect_error(0, REG_SCRATCH, 3'b010, "MBIST mode");
-    expect_error(1, REG_SCRATCH, 3'b010, "MBIST mode");
+
+    // Let the busy status cross into hclk
+    wait_clk(16);
+    expect_error(0, REG_SCRATCH, 3'b010, "MBIST mode", 1);
+    expect_error(1, REG_SCRATCH, 3'b010, "MBIST mode", 1);
     leave_mbist();
     wait_core_available();
     check_all_registers();
