@@ -36,6 +36,7 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 18     signoff_first.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 19     signoff_pass.rst       GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 20     signoff_clean.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
+21     signoff_clean.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -74,4 +75,6 @@ SIGNOFF PASS (``signoff_pass.rst``).
 
 Run 20 rebuilt everything from a clean checkout with ``make signoff`` and
 gave the same layout, figure for figure, SIGNOFF PASS and passing own checks
-(``signoff_clean.rst``). ``runs/signoff.csv`` holds its figures.
+(``signoff_clean.rst``). ``runs/signoff.csv`` holds its figures. Run 21 did
+the same from the commit that adds the RAM-sequential check to ``make
+signoff``, with the same result.

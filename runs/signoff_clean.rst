@@ -36,6 +36,21 @@ The RAM-sequential pattern check was added after this run. It passed on the
 same routed netlist (``ramseq: PASS, 2924 bits compared in 19 loads and 52
 pulses``) when run by hand.
 
+Run 21 repeated ``make signoff`` in a fresh clone of commit ``3efc576``, which
+adds the RAM-sequential check to the target, in the project's usual folder. It
+took 69 minutes and gave the same layout and figures::
+
+  PASS  lock         2 of 2 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS limmat_dcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  scan_shift: PASS, 16 chains
+  xprop: PASS, no control output unknown after reset
+  mbist_tap: PASS, twelve macros, done within 2908 core cycles
+  ramseq: PASS, 2924 bits compared in 19 loads and 52 pulses
+  targets: ok   SLVT at most 28% of instances            3.8%, 1524 of 39971
+  targets: ok   hold buffers under 8% of cell area       5.80%, 5251 buffers of 326.7 um2
+  targets: ok   scan stitch at most 3% of signal wire    2.93%, 10629 of 362395 um (routed wires)
+
 The sign-off command spent 25 minutes on each mode's exception audit at the
 slow corner, one thread each, and with eight jobs the ``mbist`` audit
 started only when an earlier one ended.
