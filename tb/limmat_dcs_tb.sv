@@ -1685,6 +1685,79 @@ module limmat_dcs_tb;
     check_all_registers();
   endtask
 
+  // MBIST with stuck cells
+  // The run's +macro_stuck must give exactly these four macros a stuck cell. Each cell sits
+  // at a high address, so only a March C- over the whole range reaches it.
+  task automatic test_mbist_fault();
+    string macro_names [12] = '{"desc0", "desc1", "desc2", "desc3", "link0", "link1", "link2", "link3",
+                                "ctx_enq0", "ctx_enq1", "ctx_deq0", "ctx_deq1"};
+    string faulty_macros [4] = '{"desc3", "link2", "ctx_enq1", "ctx_deq0"};
+    bit [11:0] expected_flags;
+    bit [15:0] captured;
+    longint start_cycle;
+    longint cycles;
+    int polls;
+
+    if (!$test$plusargs("macro_stuck=")) begin
+      report_error("test mbist_fault needs +macro_stuck");
+    end
+
+    // Mark the flags of the faulty macros
+    expected_flags = 0;
+    foreach (macro_names[flag]) begin
+      foreach (faulty_macros[fault]) begin
+        if (macro_names[flag] == faulty_macros[fault]) begin
+          expected_flags[flag] = 1;
+        end
+      end
+    end
+
+    bring_up();
+
+    // Start March C- and poll for done
+    enter_mbist();
+    mbist_register(1, 1, captured);
+    start_cycle = tap_update_cycle;
+    progress("MBIST started with stuck cells");
+    polls = 0;
+    captured = 0;
+    while (!captured[1] && polls < 40) begin
+      mbist_register(1, 1, captured);
+      polls++;
+      if (!captured[1] && captured[13:2] != 0) begin
+        report_error($sformatf("MBIST fail flags %b captured before done", captured[13:2]));
+      end
+    end
+    cycles = tap_capture_cycle - start_cycle;
+
+    // Check the run time and every fail flag
+    if (!captured[1]) begin
+      report_error("MBIST never reported done");
+    end else begin
+      if (cycles >= 5000) begin
+        report_error($sformatf("MBIST took %0d core cycles", cycles));
+      end else if (cycles < 2560) begin
+        report_error($sformatf("MBIST done after %0d core cycles, fewer than the 2560 accesses of March C-", cycles));
+      end
+      foreach (macro_names[flag]) begin
+        if (captured[2 + flag] !== expected_flags[flag]) begin
+          report_error($sformatf("MBIST fail flag of %s is %b, expected %b", macro_names[flag], captured[2 + flag], expected_flags[flag]));
+        end
+      end
+    end
+    progress($sformatf("MBIST done within %0d core cycles, fail flags %b (desc0..3, link0..3, ctx_enq0..1, ctx_deq0..1 from bit 0)", cycles, captured[13:2]));
+
+    // Leave MBIST mode and check done and the flags read 0
+    mbist_register(1, 0, captured);
+    leave_mbist();
+    mbist_register(0, 0, captured);
+    if (captured[13:1] !== 0) begin
+      report_error($sformatf("MBIST register captures %b after mbist_mode fell", captured));
+    end
+    wait_core_available();
+    progress("ports open after MBIST");
+  endtask
+
   // Register map, errors, enables and the TAP data registers
   task automatic test_registers();
     bit error;
@@ -2431,6 +2504,7 @@ module limmat_dcs_tb;
       "reuse": test_reuse();
       "resets": test_resets();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "registers": test_registers();
       "random": test_random();
       "model_cases": test_model_cases();
