@@ -27,3 +27,6 @@ destination slot and sends them in batches behind a connect header.
    * - `Limmat-DCS design review <design_review.html>`_
      - Failing cases found in the plan, their fixes and the tests that cover
        them
+   * - `Limmat-DCS verification <verification.html>`_
+     - Testbench runs, own checks on the netlists, coverage, mutants and the
+       known gaps

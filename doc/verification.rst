@@ -1,0 +1,210 @@
+=======================
+Limmat-DCS verification
+=======================
+
+Limmat-DCS is verified at its ports. A self-checking testbench drives the four
+initiator ports, the egress port, the pass-through bus, the AHB-Lite slave and
+the TAP, and compares everything the block returns with a reference model
+written from the Limmat-DCS specification and interface documents. The same
+bench runs on the RTL, on the synthesised netlist and on the routed netlist.
+Short simulations of the project's own cover what the bench cannot reach:
+the scan chains, unknown values after reset, MBIST on the routed netlist and
+the RAM-sequential patterns.
+
+Testbench
+=========
+
+The bench (``tb/limmat_dcs_tb.sv``) and its reference model
+(``tb/dcs_ref_model.sv``) know the block only through the specification. The
+model predicts the egress beats of each slot in order (header, descriptors,
+last flag, sequence numbers), the register contents, the counters and the
+free buffer count. Egress beats are compared bit for bit, and a register read
+is compared with the model, or with the window of values that the interface
+document allows where the read meets an increment. AHB and TAP protocol rules
+are checked by monitors in every cycle.
+
+Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and the count of errors. A watchdog stops a hung run. Runs
+that measure a figure print it as ``FIGURE name value``. The sign-off command
+runs every entry of ``bench.plusargs`` in ``design.json`` in Verilator, with
+the clk period of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - Four initiators offering at full rate to 12 slots with egress ready.
+       Measures ``cycles_per_ingress`` (1.0) and ``cycles_per_batch`` (17.0),
+       checks that the arbiter shares ingress evenly, and gives the activity
+       for power.
+   * - ``test=batches``
+     - Full batches with one and with two active slots, 160 descriptors each
+       held behind a stalled egress, and one slot fed at full rate.
+   * - ``test=bank_pressure``
+     - Tails aimed at one bank while the chase reads it, then a full store
+       with egress stalled and resumed under load. Ends with the free count
+       back at 1024 - ``DEST_SLOTS``.
+   * - ``test=reuse``
+     - Slots 0 and 1 from the first cycle after a core reset, then 2,000
+       walking-one and walking-zero descriptors through two slots.
+   * - ``test=resets``
+     - Each reset alone in mid-traffic with an offer and an access in the
+       first cycle after it, register read-back after odd and even access
+       counts, resets while a write waits, short AHB resets after a read
+       request, and the core reset in scan mode.
+   * - ``test=mbist``
+     - March C- through the TAP on all twelve macros, then traffic, done and
+       its clearing, and a TAP reset in mid-run followed by traffic.
+       Measures ``mbist_cycles``.
+   * - ``test=registers``
+     - The register map, ERROR responses and their timing, IDLE, BUSY and
+       pipelined transfers, counters and their clear, counters read while
+       egress streams, the ingress and egress enables, out-of-range slots,
+       the pass-through latency with walking bits, accesses in reset and
+       MBIST mode, and IDCODE, BYPASS and SCAN_CTRL.
+   * - ``test=model_cases``
+     - The counterexamples and seeded faults of the queue manager models:
+       egress stalls against late link writes, back-to-back descriptors to
+       one slot, periodic and per-beat stalls, slots holding more than a
+       full batch before their pick, and slots 0 and 1 as initialisation
+       ends.
+   * - ``test=rotation``
+     - The scheduler's rotation over varied slot sets, wraps into every group
+       with slot 0 in flight, and each slot refilled while its batch is
+       held.
+   * - ``test=random``, seeds 1 and 2
+     - Random offers, slots and back-pressure in phases, with register
+       activity and core resets.
+   * - ``test=mbist_fault``
+     - MBIST through the TAP with stuck cells in descriptor bank 3, link
+       bank 2 and both kinds of context table, given by ``+macro_stuck``.
+       Done must rise within 5,000 core cycles with the fail flags set for
+       exactly those four macros, and clear when ``mbist_mode`` falls.
+
+Results
+-------
+
+The figures below come from the sign-off run of the commit that the README
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - Limit
+     - Result
+   * - Bench runs on the RTL
+     - all pass
+     - 12 of 12 pass
+   * - Bench on the synthesised and routed netlists (gatesim)
+     - all pass
+     - all pass
+   * - Line and branch coverage
+     - 90% each
+     - 99.7%, 99.2%
+   * - Mutants caught, default draw, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+
+Mutants of other draws
+----------------------
+
+The sign-off command draws its mutants from the expressions' text, and
+``--seed`` gives another draw. Draws 2 and 3 were run as probes on the bench
+that adds ``test=mbist_fault`` (``signoff run signoff/limmat_dcs.toml --only
+mutants --seed N``), and each
+survivor was answered with a better test where the specification defines the
+behaviour it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Draw
+     - All, control
+     - Survivors and the tests that now catch them
+   * - 2
+     - 30 of 30, 19 of 20
+     - A core register read served in every cycle and the stuck MBIST
+       address and background bits are caught by ``test=registers`` and
+       ``test=mbist_fault``. The AHB read-data register that loads in every
+       cycle survives (see Known gaps).
+   * - 3
+     - 30 of 30, 20 of 20
+     - The AHB busy status held low is caught by the ERROR timing in
+       ``test=registers``, and two MBIST mutants that skip the context tables
+       by ``test=mbist_fault``.
+
+Before these tests, draw 2 caught 16 of 20 control mutants and draw 3 caught
+29 of 30 mutants and 18 of 20 in control logic.
+
+Own checks
+==========
+
+Each own check is a short simulation or script with a ``make`` target, and a
+``-bad`` twin that feeds it a broken input and passes only if the check
+refuses it. ``make signoff`` runs them on the routed netlist after the sign-off
+command, and CI runs the scan and RAM-sequential checks on the placed netlist.
+They run without timing. The cell models are the kit's, with 10 ps on flop
+outputs, and the macros are the project's models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it does
+     - Bad input
+   * - ``check-scan``
+     - Shifts patterns through all sixteen chains, with the inversion of
+       each chain, and compares what comes out.
+     - One flop's scan input tied low.
+   * - ``check-xprop``
+     - Four-state simulation from unknown state. No control output may be
+       unknown in 400 cycles after the resets are released, on the RTL and
+       on the netlist.
+     - The AHB reset held off, so that the slave's outputs stay unknown.
+   * - ``check-mbist``
+     - MBIST through the TAP on the netlist. All twelve macros must pass
+       within 5,000 core cycles.
+     - A macro model with a stuck bit.
+   * - ``check-ramseq``
+     - RAM-sequential patterns through the chains. Scan loads write two words
+       into each macro, four clk pulses at 1.176 ns read them back, and the
+       flops behind the read data must hold the expected bits.
+     - A link bank model with a stuck bit.
+   * - ``check-targets``
+     - SLVT share of instances, hold-buffer area and scan-stitch wirelength
+       on the routed design, and its utilisation. Skew at the port
+       registers is left to the sign-off command's clock check.
+     - A layout with every cell swapped to SLVT.
+   * - ``check-floorplan``
+     - Region fill, row segments beside macros, keep-outs, pin sides and
+       layers, macro orientation, chain balance and routing layers on the
+       placed design.
+     - A DEF with a bank turned R180, and settings that allow signals on
+       M9.
+
+Known gaps
+==========
+
+* ``ahb_hrdata`` has no defined value outside the last cycle of an OKAY read,
+  so a fault that changes it only there is not seen. A mutant of draw 2 in
+  the AHB read-data register survives for this reason.
+* The bench never reads inside the design, so a fault that changes only the
+  state of a macro that is written again before it is read cannot be seen.
+* The dequeue side re-reads the link of a token held in a stall. The
+  cycle-level Murphi model checked the other fix, a linked bit registered
+  with the link read (Limmat-DCS design review, row M1). The bench covers the
+  re-read with ``test=model_cases``.
+* STATUS empty does not count descriptors still in the ports' skid buffers
+  (Limmat-DCS interface, section Registers).
+* The own simulations have no timing. Setup and hold of every path, the
+  RAM read paths in capture mode among them, are left to static timing.
+* The RAM-sequential patterns leave some macro bits to MBIST (Limmat-DCS
+  integration notes, section RAM-sequential patterns), are not written out
+  in a tester format and have no fault grading.
