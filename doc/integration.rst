@@ -178,21 +178,27 @@ differently, the block's IR analysis must be run again with that plan.
      -
      -
      - 57.3 mW
-   * - Clock tree
-     -
-     -
-     - Not yet analysed
 
-The figures are estimates at the sustained full-rate workload. The macro figures
+The figures are estimates at the sustained full-rate workload, made before the
+clock tree was built. The macro figures
 are per-macro estimates, and the macro views behind them are abstract and
 typical-only. The cell figure comes from the placed design before the clock
 tree, from the typical Liberty at 850 MHz with an assumed toggle rate of 0.1
 per clock on data. The power and IR figures that rest on these are estimates
-as well. The static IR drop is limited to 2.4% per rail at the workload, which
-is the required 3% at 1.25 times the workload, and the drop on the floorplan
-grid is given in the Limmat-DCS specification, section Power grid. If the
-chip's grid above the block also drops voltage, the two drops add, and the
-chip must share the limit out between the levels.
+as well.
+
+The sign-off run of the routed design, with the activity of the workload run
+of the testbench, gives 85.8 mW in all (run 21 in the Runs document). The
+macros take 70.6 mW, from their Liberty views and the figures above. The
+flops take 7.1 mW, the combinational cells 5.2 mW and the clock tree 2.9 mW,
+and 1.6 mW of the total is leakage. This figure is an estimate too, because
+the macros' views are abstract.
+
+The static IR drop is limited to 2.4% per rail at the workload, which is the
+required 3% at 1.25 times the workload. The drop on the floorplan grid and on
+the routed grid is given in the Limmat-DCS specification, section Power
+grid. If the chip's grid above the block also drops voltage, the two drops
+add, and the chip must share the limit out between the levels.
 
 
 Clocks

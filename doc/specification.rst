@@ -878,6 +878,12 @@ clock tree, with the currents of the power estimate in the Limmat-DCS
 integration notes (section Power). They are estimates, because they rest on
 the macros' power figures and on an assumed activity of the cells.
 
+On the routed grid, the sign-off run (run 21 in the Runs document) gives
+1.84% (12.9 mV) on VDD and 1.45% (10.2 mV) on VSS at the workload's power of
+85.8 mW, both worst at dequeue context table 1 near the south edge. That is
+2.30% and 1.82% at 1.25 times the workload, inside the 3% required. These
+figures are estimates too, for the same reasons.
+
 Clocking
 --------
 
