@@ -37,6 +37,7 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 19     signoff_pass.rst       GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 20     signoff_clean.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 21     signoff_clean.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
+22     signoff_clean.rst      GDS                 +161.0 ps   0         +11.9 ps  0            0    5,635.2 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ===========  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -77,4 +78,5 @@ Run 20 rebuilt everything from a clean checkout with ``make signoff`` and
 gave the same layout, figure for figure, SIGNOFF PASS and passing own checks
 (``signoff_clean.rst``). ``runs/signoff.csv`` holds its figures. Run 21 did
 the same from the commit that adds the RAM-sequential check to ``make
-signoff``, with the same result.
+signoff``, with the same result, and run 22 from the commit whose bench
+runs MBIST against faulty macro models.

@@ -54,3 +54,21 @@ took 69 minutes and gave the same layout and figures::
 The sign-off command spent 25 minutes on each mode's exception audit at the
 slow corner, one thread each, and with eight jobs the ``mbist`` audit
 started only when an earlier one ended.
+
+Run 22 repeated it once more from commit ``d84ec9e``, whose bench has twelve
+runs with ``test=mbist_fault`` and whose macro models take stuck cells. RTL,
+constraints and layout scripts are unchanged, so the layout and its figures
+are those of runs 20 and 21. The bench passed on the RTL (17 of 17 items) and
+on the synthesised and routed netlists (gatesim, 24 of 24), and the mutant
+draw was caught in full (30 of 30, 20 of 20 in control logic)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS limmat_dcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  mbist_tap: PASS, twelve macros, done within 2908 core cycles
+  ramseq: PASS, 2924 bits compared in 19 loads and 52 pulses
+  scan_shift: PASS, 16 chains
+  xprop: PASS, no control output unknown after reset
