@@ -94,7 +94,7 @@ place: $(LAYOUT)/place.done
 
 # Clock tree and its repair
 $(LAYOUT)/cts.sha: $(LAYOUT)/place.sha FORCE
-	$(call stamp,$(LAYOUT)/place.sha flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/slack.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(LAYOUT)/place.sha flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_order.py flow/scan_common.tcl flow/slack.tcl flow/config.mk tools/tools.mk)
 
 $(LAYOUT)/cts.done: $(LAYOUT)/cts.sha $(LAYOUT)/place.done
 	@echo "clock tree"

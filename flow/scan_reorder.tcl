@@ -1,11 +1,11 @@
 # Scan chain reorder after the clock tree
 #
-# The stitch after global placement follows the placement alone, so most links step between
-# two leaves of the clock tree, and hold repair pads each such link for the skew between
-# its leaves. Once the tree is built, the chains are stitched again leaf by leaf: the
-# leaves are visited in a snake over their centres and each leaf's flops in a short run,
-# so that a link leaves its leaf only once per leaf. Chain count, balance, the scan ports
-# and the lockup latches keep the rules of the first stitch.
+# The stitch after global placement follows the placement alone. Once the tree is built, the
+# chains are ordered again by what the stitch measure counts for each link, with the padding
+# that hold repair would add where the capturing flop's clock arrives after the launching
+# flop's (flow/scan_order.py). Each chain takes a strip of the core from the south edge, and
+# its scan ports move to the south edge below it. Chain count, balance and the lockup latches
+# keep the rules of the first stitch.
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -14,12 +14,6 @@ set chain_count $::env(SCAN_CHAINS)
 
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc chain_sink {iterm} {
-  set master [[[$iterm getInst] getMaster] getName]
-  set pin [[$iterm getMTerm] getName]
-  return [expr {([string match SDF* $master] && $pin eq "SI") || ([regexp {^D[HL]Lx} $master] && $pin eq "D")}]
 }
 
 proc output_of {inst} {
@@ -31,65 +25,26 @@ proc output_of {inst} {
   return "NULL"
 }
 
-# Head of a chain: the net after the scan input's buffers that reaches the first link
-proc head_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[chain_sink $iterm]} {
-        return $net
-      }
-      if {[is_buffer [$iterm getInst]]} {
-        set next [output_of [$iterm getInst]]
-      }
-    }
-    set net $next
-  }
-  utl::error FLW 911 "scan_reorder: no chain link behind $port"
-}
-
-# Tail of a chain: the first pin on the last flop's output net on the way to the scan output
-# Returns the pin (an iterm, or the port itself) and the net it hangs on.
-proc tail_pin {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  set pin $bterm
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match SDF* [[$driver getMaster] getName]] || [regexp {^D[HL]Lx} [[$driver getMaster] getName]]} {
-      return [list $pin $net]
-    }
-    if {![is_buffer $driver]} {
-      break
-    }
-    set pin [$driver findITerm A]
-    set net [$pin getNet]
-  }
-  utl::error FLW 912 "scan_reorder: no chain end behind $port"
-}
-
 # Take the old stitch apart
+# The scan ports move, so the buffers between them and the chains go too.
 set heads {}
 set tails {}
-for {set i 0} {$i < $chain_count} {incr i} {
-  lappend heads [head_net "scan_in\[$i\]"]
-  lassign [tail_pin "scan_out\[$i\]"] pin net
-  $pin disconnect
-  lappend tails $pin
-}
 set old_nets {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  set bterm [$block findBTerm "scan_in\[$i\]"]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[is_buffer [$iterm getInst]]} {
+      lappend old_nets [[output_of [$iterm getInst]] getName]
+    }
+    $iterm disconnect
+  }
+  lappend heads $net
+  set bterm [$block findBTerm "scan_out\[$i\]"]
+  lappend old_nets [[$bterm getNet] getName]
+  $bterm disconnect
+  lappend tails $bterm
+}
 set removed_latches 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -117,13 +72,14 @@ foreach inst [$block getInsts] {
 }
 
 # Remove buffers left without a load
-# Placement repair buffered some long links; those buffers now drive nothing.
+# Placement repair buffered some long links, and hold repair padded some; those buffers now
+# drive nothing.
 set removed_buffers 0
 set todo [lsort -unique $old_nets]
 while {[llength $todo] > 0} {
   set todo [lassign $todo name]
   set net [$block findNet $name]
-  if {$net eq "NULL" || [lsearch -exact $heads $net] >= 0 || [llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     continue
   }
   set loads 0
@@ -148,65 +104,189 @@ while {[llength $todo] > 0} {
 }
 puts "scan_reorder: old stitch removed, $removed_latches lockup latches and $removed_buffers buffers left without a load"
 
-# Order each clock group leaf by leaf
-# Leaves are visited in a snake over their centres, in bands about one and a half leaf
-# spacings high. Within a leaf the run starts at the flop nearest the last one placed and
-# goes to the nearest flop left each time.
-proc leaf_order {members band} {
-  set leaves [dict create]
-  foreach flop $members {
-    dict lappend leaves [lindex $flop 6] $flop
-  }
-  set centres {}
-  dict for {leaf flops} $leaves {
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 3}]] / [llength $flops]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 4}]] / [llength $flops]}]
-    lappend centres [list $leaf $x $y]
-  }
-  set route [untangle [snake $centres $band 1 2] 1 2]
-  set order {}
-  set last ""
-  foreach centre $route {
-    set left [dict get $leaves [lindex $centre 0]]
-    if {$last eq ""} {
-      set last [list [lindex $centre 1] [lindex $centre 2]]
+# Free places for the scan ports
+# Every other track of M5 and M7 on the south edge, outside the macros' halos and at least
+# 1 um from the pins that keep their places.
+proc south_slots {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [ord::microns_to_dbu $::env(SCAN_PORT_MACRO_GAP_UM)]
+  set keep_off [ord::microns_to_dbu 1.0]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] <= [$core yMin] + $halo} {
+      lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
     }
-    set run {}
-    while {[llength $left] > 0} {
-      lassign $last lx ly
-      set best 0
-      set best_distance ""
-      set k 0
-      foreach flop $left {
-        set distance [expr {abs([lindex $flop 3] - $lx) + abs([lindex $flop 4] - $ly)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-        incr k
+  }
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMin] == 0} {
+        lappend taken [list [expr {[$box xMin] - $keep_off}] [expr {[$box xMax] + $keep_off}]]
       }
-      set flop [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend run $flop
-      set last [list [lindex $flop 3] [lindex $flop 4]]
     }
-    lappend order {*}[untangle $run]
   }
-  return [list $order [dict size $leaves]]
+  set slots {}
+  foreach name {M5 M7} {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set k 0
+    foreach x [$grid getGridX] {
+      if {[incr k] % 2 || $x < [$core xMin] || $x > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend slots [list $name [ord::dbu_to_microns $x]]
+      }
+    }
+  }
+  return $slots
+}
+
+# Write what the order needs
+# Each flop gives its SI, its early and late clock arrival at the fast corner, its clock
+# leaf and the pins of its QN net, the QN pin first. Each leaf gives the tree buffers above
+# it with their arrivals, from which the order takes the part of the tree that two flops
+# share and that the timer's pessimism removal credits back.
+proc pin_centre {object} {
+  set box [$object getBBox]
+  return [format "%.3f %.3f" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc fast_arrival {inst direction} {
+  set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == $direction"]
+  if {$direction eq "input"} {
+    set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "name == CLK"]
+  }
+  with_output_to_variable text {report_arrival -scene fast $pin}
+  if {![regexp {r ([-\d.]+):([-\d.]+)} $text unused early late]} {
+    utl::error FLW 913 "scan_reorder: no clock arrival at [$inst getName]"
+  }
+  return [list $early $late]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tree_above {net} {
+  set levels {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    lappend levels "[$driver getName]:[join [fast_arrival $driver output] :]"
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return [join $levels " "]
 }
 
 set flops [scan_flops]
-set total [llength $flops]
-set leaf_count [llength [lsort -unique [lmap flop $flops {lindex $flop 6}]]]
-set core [$block getCoreArea]
-set band [expr {int(1.4 * sqrt(double([$core dx]) * [$core dy] / max($leaf_count, 1)))}]
-set snakes {}
-foreach members [clock_groups $flops] {
-  lassign [leaf_order $members $band] order count
-  lappend snakes $order
+set work [file dirname $::env(SCAN_CHAIN_FILE)]
+set order_in [file join $work scan_order_in.txt]
+set order_out [file join $work scan_order_out.txt]
+set out [open $order_in w]
+puts $out "chains $chain_count"
+puts $out "balance $::env(SCAN_BALANCE_MAX)"
+puts $out "region_chains $::env(SCAN_REGION_CHAINS)"
+foreach slot [south_slots] {
+  puts $out "slot $slot"
 }
-set chains [cut_chains $snakes $chain_count]
-puts "scan_reorder: $total scan flops under $leaf_count clock leaves"
+foreach flop $flops {
+  lassign $flop inst clock edge x y first leaf
+  set qn [$inst findITerm QN]
+  set pins [list [pin_centre $qn]]
+  set net [$qn getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $qn} {
+        lappend pins [pin_centre $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [pin_centre $bterm]
+    }
+  }
+  puts $out [format "flop %s %s/%s %s %d %s %.2f %.2f %d %d %s" [$inst getName] $clock $edge $leaf $first \
+    [pin_centre [$inst findITerm SI]] {*}[fast_arrival $inst input] [expr {[llength $pins] > 1}] \
+    [llength $pins] [join $pins " "]]
+}
+foreach leaf [lsort -unique [lmap flop $flops {lindex $flop 6}]] {
+  puts $out "tree $leaf [tree_above [$block findNet $leaf]]"
+}
+close $out
+
+# Order the chains
+set python [auto_execok python3]
+if {$python eq ""} {
+  utl::error FLW 914 "scan_reorder: python3 not found"
+}
+if {[catch {exec env PYTHONHASHSEED=0 {*}$python [file join $::env(DESIGN_DIR) scan_order.py] $order_in $order_out} message]} {
+  utl::error FLW 915 "scan_reorder: $message"
+}
+puts $message
+
+# Read the order and the port places
+set by_name [dict create]
+foreach flop $flops {
+  dict set by_name [[lindex $flop 0] getName] $flop
+}
+set chains [lrepeat $chain_count {}]
+set places {}
+set in [open $order_out]
+while {[gets $in line] >= 0} {
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    link {
+      set i [lindex $fields 1]
+      lset chains $i [concat [lindex $chains $i] [list [dict get $by_name [lindex $fields 2]]]]
+    }
+    port {
+      lappend places [lrange $fields 1 end]
+    }
+    estimate {
+      puts [format "scan_reorder: estimate %-22s %5d links %9.1f um" {*}[lrange $fields 1 end]]
+    }
+  }
+}
+close $in
+if {[tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]] != [llength $flops]} {
+  utl::error FLW 916 "scan_reorder: the order holds [tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]] of [llength $flops] flops"
+}
+
+# Move the scan ports
+foreach place $places {
+  lassign $place kind i layer x
+  place_pin -pin_name "${kind}\[$i\]" -layer $layer -location [list $x 0] -force_to_die_boundary
+}
+puts "scan_reorder: [llength $places] scan ports placed on the south edge"
 
 # Stitch the chains again
 set latches 0
