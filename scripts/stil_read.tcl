@@ -301,6 +301,7 @@ if {$version ne "STIL" || [next_value] ne "1.0"} {
 expect_mark ";"
 set patterns_run {}
 set bursts [dict create]
+set chain_names {}
 while {$cursor < $token_count} {
   set token [next_token]
   if {[lindex $token 0] eq "note"} {
@@ -645,12 +646,17 @@ if {$chain_order ne ""} {
 if {$problems > 0} {
   fail "$problems problems in the scan structures"
 }
-puts "stil_read: [llength $chain_names] chains agree"
+if {[llength $chain_names] > 0} {
+  puts "stil_read: [llength $chain_names] chains agree"
+} else {
+  puts "stil_read: the file has no scan chains"
+}
 
 # Write the vectors
 # The header lists the signals. Each cycle line "p PERIOD" is followed by the drives
-# "d TIME SIGNAL VALUE" and the strobes "e TIME SIGNAL VALUE CELL" in time order, and "n TEXT"
-# lines carry the pattern's annotations.
+# "d TIME SIGNAL VALUE" and the strobes "e TIME SIGNAL VALUE NAME" in time order, and "n TEXT"
+# lines carry the pattern's annotations. A strobe names its scan cell in a shift and the
+# label of its vector elsewhere.
 file mkdir [file dirname $vector_file]
 set output [open $vector_file w]
 puts $output "signals [llength $signal_names]"
@@ -692,7 +698,7 @@ proc run_statements {statements context} {
       }
       V {
         assign [lindex $statement 1]
-        emit_cycle
+        emit_cycle [lindex $statement 2]
       }
       Call - Macro {
         lassign $statement kind name arguments
@@ -807,7 +813,7 @@ proc assign {assignments} {
 # Write one cycle
 # Only signals whose character changed, or whose waveform has more than one drive or a
 # strobe, need a look, unless the table changed.
-proc emit_cycle {} {
+proc emit_cycle {label} {
   global table table_changed period waveform wfc changed dynamic driven output signal_names signal_index
   global cycles strobes shift_iteration chain_of_out chain_length chain_cells
   if {$table eq ""} {
@@ -843,7 +849,7 @@ proc emit_cycle {} {
         }
         L - H - T {
           set moving 1
-          set cell "-"
+          set cell [expr {$label eq "" ? "-" : $label}]
           if {$shift_iteration >= 0 && [info exists chain_of_out($signal)]} {
             set chain $chain_of_out($signal)
             set index [expr {$chain_length($chain) - 1 - $shift_iteration}]

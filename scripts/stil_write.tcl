@@ -174,18 +174,18 @@ proc repeat {count wfc} {
   return [expr {$count == 1 ? $wfc : "\\r$count $wfc"}]
 }
 
-# Write the part that both files share
-proc write_common {out title {more_procedures ""}} {
-  global netlist chain_order inputs outputs data_inputs data_outputs scan_inputs scan_outputs
-  global chains length cells latches clocks longest quiet
+# Write the header, signals, groups and waveform tables
+proc write_definitions {out title sources} {
+  global inputs outputs data_inputs data_outputs scan_inputs scan_outputs
 
   puts $out "STIL 1.0;"
-  puts $out "// Written by scripts/stil_write.tcl from the chain order and netlist below. Do not edit."
+  puts $out "// Written by scripts/stil_write.tcl from the [join [dict keys $sources] " and "] below. Do not edit."
   puts $out ""
   puts $out "Header {"
   puts $out "  Title [quote $title];"
-  puts $out "  Source [quote $chain_order];"
-  puts $out "  Source [quote $netlist];"
+  foreach source [dict values $sources] {
+    puts $out "  Source [quote $source];"
+  }
   puts $out "}"
   puts $out ""
 
@@ -235,6 +235,14 @@ proc write_common {out title {more_procedures ""}} {
   }
   puts $out "}"
   puts $out ""
+}
+
+# Write the part that the scan files share
+proc write_common {out title {more_procedures ""}} {
+  global netlist chain_order inputs outputs data_inputs data_outputs scan_inputs scan_outputs
+  global chains length cells latches clocks longest quiet
+
+  write_definitions $out $title [dict create "chain order" $chain_order netlist $netlist]
 
   # Chains
   puts $out "ScanStructures {"
@@ -809,3 +817,99 @@ shift_and_capture unload "" 0
 puts $ramseq_out "}"
 close $ramseq_out
 puts "stil_write: wrote $ramseq_file, $ramseq_bits bits compared in $ramseq_loads loads and $ramseq_pulses pulses"
+
+# MBIST through the TAP
+# Only the TAP scans pulse tck and only the reset and the run pulse clk. The mode, start and
+# done levels cross between the two through synchronisers and are held, so a stopped clock
+# only delays their crossing.
+set mbist_fields {mode done desc0 desc1 desc2 desc3 link0 link1 link2 link3
+  ctx_enq0 ctx_enq1 ctx_deq0 ctx_deq1 unused14 unused15}
+set mbist_strobes 0
+
+# Scan the MBIST data register from Run-Test/Idle and back
+proc mbist_scan {out name data expected} {
+  global mbist_fields mbist_strobes
+  puts $out "  [quote ${name}_select_dr]: V { \"tms\" = 1; }"
+  puts $out "  [quote ${name}_capture_dr]: V { \"tms\" = 0; }"
+  puts $out "  [quote ${name}_shift_dr]: V { \"tms\" = 0; }"
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set tdo [expr {($expected >> $bit) & 1 ? "H" : "L"}]
+    puts $out "  [quote ${name}_[lindex $mbist_fields $bit]]: V { \"tms\" = [expr {$bit == 15}];\
+               \"tdi\" = [expr {($data >> $bit) & 1}]; \"tdo\" = $tdo; }"
+    incr mbist_strobes
+  }
+  puts $out "  [quote ${name}_update_dr]: V { \"tms\" = 1; \"tdi\" = 0; \"tdo\" = X; }"
+  puts $out "  [quote ${name}_run_test_idle]: V { \"tms\" = 0; }"
+}
+
+# Drive both resets low and the other data inputs as between patterns
+set reset_inputs ""
+foreach signal $data_inputs character [split $quiet ""] {
+  append reset_inputs [expr {$signal in {rst_n hresetn} ? 0 : $character}]
+}
+
+# The run takes 2,565 clk cycles from the update that starts it to done (specification,
+# section Test), and the wait adds about 5%.
+set reset_cycles 20
+set initialise_cycles 200
+set run_cycles 2700
+
+set mbist_file [file join $output_dir limmat_dcs_mbist.stil]
+set out [open $mbist_file w]
+write_definitions $out "limmat_dcs MBIST through the TAP" [dict create netlist $netlist]
+puts $out "PatternBurst \"mbist_burst\" {"
+puts $out "  PatList { \"mbist\"; }"
+puts $out "}"
+puts $out ""
+puts $out "PatternExec {"
+puts $out "  PatternBurst \"mbist_burst\";"
+puts $out "}"
+puts $out ""
+puts $out "Pattern \"mbist\" {"
+
+# Reset the core and the TAP, then let the initialisation pass end
+puts $out "  W \"slow_10ns\";"
+puts $out "  Ann {* rst_n, hresetn and trst_n low for $reset_cycles cycles of clk and hclk *}"
+puts $out "  \"reset\": V { \"data_inputs\" = $reset_inputs; \"scan_inputs\" = [repeat [llength $scan_inputs] 0];\
+           \"scan_en\" = 0; \"tck\" = 0; \"tap_inputs\" = 010; \"clk\" = P; \"hclk\" = P;\
+           \"all_outputs\" = [repeat [llength $outputs] X]; }"
+puts $out "  Loop [expr {$reset_cycles - 1}] { V { \"clk\" = P; \"hclk\" = P; } }"
+puts $out "  Ann {* resets released, $initialise_cycles cycles of clk and hclk for the initialisation pass *}"
+puts $out "  \"release\": Loop $initialise_cycles { V { \"rst_n\" = 1; \"hresetn\" = 1; \"trst_n\" = 1; } }"
+
+# Select MBIST
+# The instruction register captures 4'b0001, which is strobed as it shifts out.
+puts $out "  W \"tck_20ns\";"
+puts $out "  Ann {* TAP to Test-Logic-Reset with tms high, then the instruction MBIST (4'b1000) *}"
+puts $out "  \"test_logic_reset\": Loop 5 { V { \"clk\" = 0; \"hclk\" = 0; \"tms\" = 1; \"tck\" = P; } }"
+puts $out "  \"run_test_idle\": V { \"tms\" = 0; }"
+puts $out "  \"select_dr\": V { \"tms\" = 1; }"
+puts $out "  \"select_ir\": V { \"tms\" = 1; }"
+puts $out "  \"capture_ir\": V { \"tms\" = 0; }"
+puts $out "  \"shift_ir\": V { \"tms\" = 0; }"
+foreach bit {0 1 2 3} tdi {0 0 0 1} tdo {H L L L} {
+  puts $out "  \"ir_$bit\": V { \"tms\" = [expr {$bit == 3}]; \"tdi\" = $tdi; \"tdo\" = $tdo; }"
+  incr mbist_strobes
+}
+puts $out "  \"update_ir\": V { \"tms\" = 1; \"tdi\" = 0; \"tdo\" = X; }"
+puts $out "  \"ir_run_test_idle\": V { \"tms\" = 0; }"
+
+# Set mbist_mode and mbist_start in one update
+puts $out "  Ann {* start, 16'h0003 sets mbist_mode and mbist_start, 16'h0000 shifts out *}"
+mbist_scan $out start 0x0003 0x0000
+
+# Run on clk
+puts $out "  W \"clk_1176ps\";"
+puts $out "  Ann {* MBIST run, $run_cycles clk cycles at 1.176 ns with tck stopped *}"
+puts $out "  \"run\": Loop $run_cycles { V { \"tck\" = 0; \"clk\" = P; } }"
+
+# Read the result
+# Two tck cycles in Run-Test/Idle bring done across into the TAP. The scan shifts 16'h0003
+# in again, so that mbist_start stays high and the result is kept.
+puts $out "  W \"tck_20ns\";"
+puts $out "  Ann {* result read, mbist_mode and done 1 and every fail flag 0 *}"
+puts $out "  \"done_crossing\": Loop 2 { V { \"clk\" = 0; \"tck\" = P; \"tms\" = 0; } }"
+mbist_scan $out result 0x0003 0x0003
+puts $out "}"
+close $out
+puts "stil_write: wrote $mbist_file, a run of $run_cycles clk cycles and $mbist_strobes tdo strobes"

@@ -266,7 +266,7 @@ module stil_tb;
           if (read !== (value == "1" ? 1'b1 : value == "0" ? 1'b0 : 1'bz)) begin
             wrong++;
             if (wrong <= REPORT_LIMIT)
-              $display("stil: cycle %0d at %0t ps, %s, %s cell %s expected %s, read %b, wrong", cycles, $time,
+              $display("stil: cycle %0d at %0t ps, %s, %s (%s) expected %s, read %b, wrong", cycles, $time,
                        note, signal_name[index], cell_name, value, read);
           end
         end
