@@ -1,6 +1,6 @@
 # STIL test procedures and their checks
 
-.PHONY: stil check-stil check-stil-ramseq check-stil-bad
+.PHONY: stil check-stil check-stil-ramseq check-stil-bad check-stil-mbist check-stil-mbist-bad
 
 STIL_DIR ?= build/handoff/stil
 STIL_NETLIST ?= $(CHECK_NETLIST)
@@ -12,10 +12,10 @@ stil:
 	@timeout 5m tclsh scripts/stil_write.tcl $(STIL_NETLIST) $(SCAN_CHAIN_ORDER) $(STIL_DIR)
 
 # Expand one STIL file into vectors and apply them to a netlist
-# $(1) STIL file, $(2) netlist, $(3) work folder
+# $(1) STIL file, $(2) netlist, $(3) work folder, $(4) macro models, $(5) chain order to compare
 define stil_run
-timeout 5m tclsh scripts/stil_read.tcl $(1) $(3)/vectors.txt $(SCAN_CHAIN_ORDER) && \
-$(call file_list,$(3)/files.f,$(CHECK_CELLS) $(MACRO_MODELS) $(2) tests/stil_tb.sv) && \
+timeout 5m tclsh scripts/stil_read.tcl $(1) $(3)/vectors.txt $(5) && \
+$(call file_list,$(3)/files.f,$(CHECK_CELLS) $(4) $(2) tests/stil_tb.sv) && \
 $(call simulate_cmd,$(3)/files.f,stil_tb,$(3)/simulation.log,+vectors=$(abspath $(3)/vectors.txt)) && \
 grep -q "^stil: PASS" $(3)/simulation.log
 endef
@@ -23,14 +23,40 @@ endef
 check-stil: stil $(CHECK_CELLS)
 	@$(call need_file,check-stil,$(CHECK_NETLIST))
 	@rm -rf $(CHECKS_DIR)/stil
-	@$(call stil_run,$(STIL_DIR)/limmat_dcs.stil,$(CHECK_NETLIST),$(CHECKS_DIR)/stil) \
+	@$(call stil_run,$(STIL_DIR)/limmat_dcs.stil,$(CHECK_NETLIST),$(CHECKS_DIR)/stil,$(MACRO_MODELS),$(SCAN_CHAIN_ORDER)) \
 	  && echo "check-stil: PASS" || { echo "check-stil: FAIL"; exit 1; }
 
 check-stil-ramseq: stil $(CHECK_CELLS)
 	@$(call need_file,check-stil-ramseq,$(CHECK_NETLIST))
 	@rm -rf $(CHECKS_DIR)/stil-ramseq
-	@$(call stil_run,$(STIL_DIR)/limmat_dcs_ramseq.stil,$(CHECK_NETLIST),$(CHECKS_DIR)/stil-ramseq) \
+	@$(call stil_run,$(STIL_DIR)/limmat_dcs_ramseq.stil,$(CHECK_NETLIST),$(CHECKS_DIR)/stil-ramseq,$(MACRO_MODELS),$(SCAN_CHAIN_ORDER)) \
 	  && echo "check-stil-ramseq: PASS" || { echo "check-stil-ramseq: FAIL"; exit 1; }
+
+# MBIST through the TAP, judged on its tdo strobes
+# The file has no chains, so the reader is given no chain order.
+check-stil-mbist: stil $(CHECK_CELLS)
+	@$(call need_file,check-stil-mbist,$(CHECK_NETLIST))
+	@rm -rf $(CHECKS_DIR)/stil-mbist
+	@$(call stil_run,$(STIL_DIR)/limmat_dcs_mbist.stil,$(CHECK_NETLIST),$(CHECKS_DIR)/stil-mbist,$(MACRO_MODELS),) \
+	  && echo "check-stil-mbist: PASS, $$(sed -n 's/^stil: PASS, \([0-9]*\) strobes.*/\1/p' \
+	    $(CHECKS_DIR)/stil-mbist/simulation.log) tdo strobes compared" \
+	  || { echo "check-stil-mbist: FAIL"; exit 1; }
+
+# The link banks' model has a stuck bit, and exactly their four fail flags must read wrong
+STIL_MBIST_STUCK = result_link0 result_link1 result_link2 result_link3
+check-stil-mbist-bad: stil $(CHECK_CELLS)
+	@$(call need_file,check-stil-mbist-bad,$(CHECK_NETLIST))
+	@rm -rf $(CHECKS_DIR)/stil-mbist-bad
+	@if $(call stil_run,$(STIL_DIR)/limmat_dcs_mbist.stil,$(CHECK_NETLIST),$(CHECKS_DIR)/stil-mbist-bad,\
+	    $(filter-out %/fakeram7_256x32.v,$(MACRO_MODELS)) tests/cases/fakeram7_256x32_stuck.v,); then \
+	  echo "check-stil-mbist-bad: FAIL, the stuck bit passed"; exit 1; fi
+	@grep -q "stil: FAIL, $(words $(STIL_MBIST_STUCK)) of [0-9]* strobes wrong" $(CHECKS_DIR)/stil-mbist-bad/simulation.log \
+	  || { echo "check-stil-mbist-bad: FAIL, the run did not end with $(words $(STIL_MBIST_STUCK)) wrong strobes"; exit 1; }
+	@wrong="$$(sed -n 's/^stil: cycle .*, tdo (\([a-z0-9_]*\)) expected .*, wrong$$/\1/p' \
+	    $(CHECKS_DIR)/stil-mbist-bad/simulation.log | sort | xargs)"; \
+	  [ "$$wrong" = "$(STIL_MBIST_STUCK)" ] \
+	  || { echo "check-stil-mbist-bad: FAIL, wrong strobes ($${wrong:-none}), expected $(STIL_MBIST_STUCK)"; exit 1; }
+	@echo "check-stil-mbist-bad: PASS, the stuck bit failed the strobes $(STIL_MBIST_STUCK)"
 
 # Chain 5 is given a ScanLength of 480 in a copy of the procedures
 check-stil-bad: stil
