@@ -233,7 +233,7 @@ picture-routed: $(LAYOUT)/final.done
 # ECO stage on its test list. SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-targets check-stil check-stil-ramseq \
-	check-sdc eco-test
+	check-stil-mbist check-sdc eco-test
 signoff: $(LAYOUT)/final.done
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory handoff picture-routed

@@ -102,7 +102,7 @@ handoff: $(LAYOUT)/final.done $(HANDOFF_PARTS)
 	$(call view_copy,$(LAYOUT)/scan_chains.txt,$(HANDOFF)/limmat_dcs.chains,#)
 	@echo "handoff: views in $(HANDOFF)"
 	$(MAKE) --no-print-directory stil
-	@for file in limmat_dcs.stil limmat_dcs_ramseq.stil; do \
+	@for file in limmat_dcs.stil limmat_dcs_ramseq.stil limmat_dcs_mbist.stil; do \
 	  test -s $(HANDOFF)/stil/$$file || { echo "handoff: FAIL, make stil wrote no $(HANDOFF)/stil/$$file"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory handoff-manifest
@@ -153,10 +153,10 @@ check-sdc-bad:
 	@echo "check-sdc-bad: PASS, the changed budget was refused"
 
 # Committed views
-# LEF, Liberty, constraints, chain order and the STIL procedures.
+# LEF, Liberty, constraints, chain order and the STIL files.
 views:
 	@for file in limmat_dcs.lef limmat_dcs_slow.lib limmat_dcs_fast.lib limmat_dcs.chains \
-	    stil/limmat_dcs.stil stil/limmat_dcs_ramseq.stil $(foreach view,$(SDC_VIEWS),sdc/$(view).sdc); do \
+	    stil/limmat_dcs.stil stil/limmat_dcs_ramseq.stil stil/limmat_dcs_mbist.stil $(foreach view,$(SDC_VIEWS),sdc/$(view).sdc); do \
 	  test -s $(HANDOFF)/$$file || { echo "views: FAIL, $(HANDOFF)/$$file is missing"; exit 1; }; \
 	done
 	rm -rf views/sdc && mkdir -p views/sdc

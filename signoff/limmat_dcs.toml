@@ -163,6 +163,16 @@ says = "check-mbist: FAIL"
 needs = ["build/flow/limmat_dcs/results/asap7/limmat_dcs/base/6_final.v"]
 
 [[fault]]
+name = "stil_mbist_stuck_cell"
+build = "cp tests/cases/fakeram7_256x32_stuck.v models/fakeram7_256x32.v"
+command = "make --no-print-directory check-stil-mbist"
+says = "check-stil-mbist: FAIL"
+needs = [
+  "build/flow/limmat_dcs/results/asap7/limmat_dcs/base/6_final.v",
+  "build/flow/limmat_dcs/scan_chains.txt",
+]
+
+[[fault]]
 name = "ramseq_read_stuck"
 build = "cp tests/cases/fakeram7_256x32_read_stuck.v models/fakeram7_256x32.v"
 command = "make --no-print-directory check-ramseq"
