@@ -316,12 +316,11 @@ Limmat-DCS interface document, section Resets.
 Test procedures
 ===============
 
-The shift, capture and RAM-sequential procedures are handed over in STIL, as
-defined in IEEE 1450-1999 Standard Test Interface Language. ``make stil``
-writes two files from the chain order and the netlist of the routed layout,
-and both are self-contained. The procedures below describe what they do.
-MBIST has no STIL form and is given as a TAP sequence at the end of this
-section.
+The shift, capture and RAM-sequential procedures and the MBIST run are handed
+over in STIL, as defined in IEEE 1450-1999 Standard Test Interface Language.
+``make stil`` writes three files from the chain order and the netlist of the
+routed layout, and each is self-contained. The procedures below describe what
+they do, and the MBIST pattern is described at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -336,10 +335,13 @@ section.
    * - ``build/handoff/stil/limmat_dcs_ramseq.stil``
      - The same definitions, the RAM-sequential capture procedures and the
        RAM-sequential patterns
+   * - ``build/handoff/stil/limmat_dcs_mbist.stil``
+     - The signals, groups and waveform tables, and the pattern ``mbist``,
+       which runs MBIST through the TAP and reads its result on ``tdo``
 
-Every file names the chain order and netlist that it was written from. If the
-layout changes, write the files again, because the chain order changes with
-it.
+Every file names the chain order and netlist that it was written from (the
+MBIST file only the netlist, because it uses no chain). If the layout changes,
+write the files again, because the chain order changes with it.
 
 STIL files
 ----------
@@ -532,8 +534,9 @@ Checks of the procedures
 ------------------------
 
 Each check reads the STIL file itself, compares its chains with the chain
-order of the layout, expands it into cycles and applies them to the routed
-netlist without timing. The testbench holds no procedure of its own.
+order of the layout (the MBIST file has none), expands it into cycles and
+applies them to the routed netlist without timing. The testbench holds no
+procedure of its own.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +553,11 @@ netlist without timing. The testbench holds no procedure of its own.
    * - ``make check-stil-bad``
      - A copy of the procedures with a ScanLength of 480 on chain 5 is
        refused
+   * - ``make check-stil-mbist``
+     - The MBIST pattern with the macro models, 36 strobes in 2,980 cycles
+   * - ``make check-stil-mbist-bad``
+     - The same with a stuck bit in the link banks' model, whose four fail
+       flags must be exactly the strobes that read wrong
    * - ``make check-ramseq``
      - The same RAM-sequential patterns applied by their own testbench
 
@@ -612,6 +620,47 @@ section Test, and the two tck cycles that done needs to cross. From step 4 to
 the end of step 6 the procedure takes about 3,100 clk cycles, below the 5,000
 allowed.
 
+MBIST pattern
+-------------
+
+``limmat_dcs_mbist.stil`` holds steps 1 to 6 as the single pattern ``mbist``,
+with a fixed wait in place of the polling. Apply it on its own, from power-up
+or after any other pattern, because it resets the core and the TAP itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Part
+     - Table
+     - Vectors
+   * - Reset
+     - ``slow_10ns``
+     - ``rst_n``, ``hresetn`` and ``trst_n`` low for 20 cycles of clk and
+       hclk, then 200 cycles with the resets released for the
+       initialisation pass
+   * - Start
+     - ``tck_20ns``
+     - Five tck cycles with ``tms`` high, the instruction MBIST and one
+       update of 16'h0003. The instruction register's capture (4'b0001) and
+       the data register before the run (16'h0000) are strobed.
+   * - Run
+     - ``clk_1176ps``
+     - 2,700 cycles of clk with tck stopped
+   * - Result
+     - ``tck_20ns``
+     - Two tck cycles in Run-Test/Idle for done to cross, then the data
+       register with 16'h0003 expected on ``tdo``
+
+The run needs 2,565 clk cycles, so the wait leaves 135 cycles of margin. From
+the starting update to the last strobe the pattern takes 2,700 clk and 23 tck
+cycles (3.64 us, about 3,090 clk periods). The pattern pulses clk only in the
+reset and the run, and tck only in the TAP vectors. Each data register bit is
+strobed in a vector labelled after the scan and the bit, so a failing macro
+shows as a wrong ``H`` or ``L`` in a vector such as ``result_link2``. The
+pattern ends with ``mbist_mode`` set. Clear it as in step 7, or with the TAP
+reset that ``test_setup`` begins with.
+
 
 Hand-off views
 ==============
@@ -660,9 +709,10 @@ flow.
    * - ``limmat_dcs.chains``
      - yes
      - The sixteen chains in shift order
-   * - ``stil/limmat_dcs.stil``, ``stil/limmat_dcs_ramseq.stil``
+   * - ``stil/limmat_dcs.stil``, ``stil/limmat_dcs_ramseq.stil``,
+       ``stil/limmat_dcs_mbist.stil``
      - yes
-     - Scan and RAM-sequential test procedures
+     - Scan and RAM-sequential test procedures and the MBIST pattern
 
 Timing the block flat
 ---------------------

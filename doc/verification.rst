@@ -184,10 +184,12 @@ outputs, and the macros are the project's models.
        left to the sign-off command's clock check. The stitch misses its
        limit (specification, section Test) and the check fails.
      - A layout with every cell swapped to SLVT.
-   * - ``check-stil``, ``check-stil-ramseq``
-     - The STIL procedures and RAM-sequential patterns, read from the hand-off
-       files and applied to the routed netlist cycle by cycle.
-     - A procedure file with a wrong chain length (``check-stil-bad``).
+   * - ``check-stil``, ``check-stil-ramseq``, ``check-stil-mbist``
+     - The STIL procedures, RAM-sequential patterns and MBIST pattern, read
+       from the hand-off files and applied to the routed netlist cycle by
+       cycle.
+     - A procedure file with a wrong chain length (``check-stil-bad``). A
+       link bank model with a stuck bit (``check-stil-mbist-bad``).
    * - ``check-sdc``
      - The stand-alone constraints of each mode and corner, read back on the
        hand-off netlist and SPEF, against sign-off's worst setup and hold
