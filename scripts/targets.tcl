@@ -189,6 +189,7 @@ proc follow_link {net pin} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set others [other_pins $net $pin]
     lassign [driver_pin $net] driver_box driver
+    set ::link_driver $driver
     if {[llength $others] > 0} {
       return [list $length $depth $net $pin]
     }
@@ -207,6 +208,46 @@ proc follow_link {net pin} {
   return [list $length $depth "" ""]
 }
 
+# Class of a link
+# By the flops at its two ends: on one clock leaf or on two, with or without hold buffers
+# between them, or a link to a scan port or through a lockup latch.
+proc clock_net {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$iterm getNet] getName]
+}
+
+proc link_class {pin driver depth} {
+  if {[string match *dbBTerm* $pin]} {
+    return "to scan_out"
+  }
+  if {$driver eq ""} {
+    return "from scan_in"
+  }
+  set sink [$pin getInst]
+  if {[regexp {^D[HL]Lx} [[$sink getMaster] getName]] || [regexp {^D[HL]Lx} [[$driver getMaster] getName]]} {
+    return "lockup latch"
+  }
+  if {[clock_net $driver] eq [clock_net $sink]} {
+    return "within one clock leaf"
+  }
+  if {$depth > 0} {
+    return "between leaves, hold buffers"
+  }
+  return "between leaves, direct"
+}
+
+set ::class_wire [dict create]
+proc add_to_class {class length links} {
+  if {![dict exists $::class_wire $class]} {
+    dict set ::class_wire $class [list 0 0.0]
+  }
+  lassign [dict get $::class_wire $class] count wire
+  dict set ::class_wire $class [list [expr {$count + $links}] [expr {$wire + $length}]]
+}
+
 # Measure the stitch
 # Nets that carry a link alone count whole. On a net that also feeds logic, the link
 # counts the distance from its pin to the nearest other pin of the net, which bounds the
@@ -215,6 +256,7 @@ set dedicated_length 0.0
 set links 0
 set buffered 0
 set shared [dict create]
+set link_classes [dict create]
 set link_file [open [file join $::env(TARGETS_DIR) stitch_links.txt] w]
 puts $link_file "# chain pin, wire on nets of the link alone (um), buffers passed, shared net"
 foreach net [$block getNets] {
@@ -234,6 +276,11 @@ foreach net [$block getNets] {
   }
   foreach {pin name} $pins {
     lassign [follow_link $net $pin] length depth end_net end_pin
+    set class [link_class $pin $::link_driver $depth]
+    if {$end_pin ne ""} {
+      dict set link_classes $end_pin $class
+    }
+    add_to_class $class $length 1
     set dedicated_length [expr {$dedicated_length + $length}]
     incr links
     incr buffered [expr {$depth > 0}]
@@ -262,10 +309,21 @@ dict for {name chain_pins} $shared {
     }
   }
   foreach pin $chain_pins {
-    set shared_length [expr {$shared_length + [um [nearest [centre [$pin getBBox]] $kept]]}]
+    set distance [um [nearest [centre [$pin getBBox]] $kept]]
+    set shared_length [expr {$shared_length + $distance}]
+    add_to_class [dict get $link_classes $pin] $distance 0
   }
 }
 set stitch_length [expr {$dedicated_length + $shared_length}]
+foreach class {"within one clock leaf" "between leaves, direct" "between leaves, hold buffers" \
+    "from scan_in" "to scan_out" "lockup latch"} {
+  if {[dict exists $::class_wire $class]} {
+    lassign [dict get $::class_wire $class] count wire
+  } else {
+    lassign {0 0.0} count wire
+  }
+  puts [format "targets: stitch class %-30s %5d links %8.0f um" $class $count $wire]
+}
 puts [format "targets: %d chain links, %d of them through buffers, %d hang on nets that also feed logic" \
   $links $buffered [tcl::mathop::+ 0 {*}[lmap {k v} $shared {llength $v}]]]
 puts [format "targets: stitch %.0f um on nets of the chains alone, %.0f um on shared nets" \
