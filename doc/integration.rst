@@ -65,10 +65,15 @@ Pin map
      - M5, M7
      - x = 2.2 to 16.7
    * - South
-     - ``scan_en``, ``scan_in`` and ``scan_out``
-     - 33
+     - ``scan_in`` and ``scan_out``
+     - 32
      - M5, M7
-     - x = 50.5 to 68.2
+     - x = 37.6 to 153.5, each chain's pair below its strip (table below)
+   * - South
+     - ``scan_en``
+     - 1
+     - M5
+     - x = 50.9
    * - South
      - ``clk``
      - 1
@@ -78,6 +83,87 @@ Pin map
 The block has 2,060 signal pins. Positions are measured from the lower-left
 corner of the die and come from the current layout. The block's LEF gives the
 exact pin shapes.
+
+Each scan chain covers a strip of the core from the south edge to the north
+edge, and its two ports stand on the south edge below it, so the chains are
+numbered from west to east. The first six chains cover the west third of the
+core, whose south edge holds the pass-through and control pins, and their
+ports share the free stretch at x = 37.6 to 38.1 um. The flow places these
+ports after the clock tree, so a new layout can move them. The positions below
+are those of run 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - Flops
+   * - 0
+     - 37.584 (M7)
+     - 37.596 (M5)
+     - 479
+   * - 1
+     - 37.692 (M5)
+     - 37.712 (M7)
+     - 484
+   * - 2
+     - 37.788 (M5)
+     - 37.840 (M7)
+     - 488
+   * - 3
+     - 37.884 (M5)
+     - 37.968 (M7)
+     - 482
+   * - 4
+     - 37.980 (M5)
+     - 38.076 (M5)
+     - 484
+   * - 5
+     - 38.096 (M7)
+     - 51.996 (M5)
+     - 483
+   * - 6
+     - 52.048 (M7)
+     - 52.092 (M5)
+     - 487
+   * - 7
+     - 55.504 (M7)
+     - 55.548 (M5)
+     - 479
+   * - 8
+     - 62.652 (M5)
+     - 62.672 (M7)
+     - 487
+   * - 9
+     - 67.152 (M7)
+     - 67.164 (M5)
+     - 488
+   * - 10
+     - 90.960 (M7)
+     - 90.972 (M5)
+     - 479
+   * - 11
+     - 94.288 (M7)
+     - 94.332 (M5)
+     - 479
+   * - 12
+     - 94.416 (M7)
+     - 94.428 (M5)
+     - 484
+   * - 13
+     - 122.320 (M7)
+     - 122.364 (M5)
+     - 482
+   * - 14
+     - 129.948 (M5)
+     - 130.000 (M7)
+     - 488
+   * - 15
+     - 153.424 (M7)
+     - 153.468 (M5)
+     - 479
+
 
 
 Port timing
@@ -390,7 +476,7 @@ above allows.
 ``ScanStructures`` gives each chain ``chainN`` with its ``ScanLength``,
 ``ScanIn`` ``scan_in[N]``, ``ScanOut`` ``scan_out[N]``, its master clocks and
 its cells in shift order, named as the instances of the routed netlist. The
-chains hold 483 or 484 flops. Chain 0 is clocked by clk and hclk, and every
+chains hold 479 to 488 flops. Chain 1 is clocked by clk and hclk, and every
 other chain by clk alone.
 
 ASAP7's SDFH scan flops have only a QN output, so each flop passes its bit on
@@ -401,10 +487,10 @@ at position p holds the bit shifted in, inverted p times. ``ScanInversion`` is
 inverted at ``scan_out``. A pattern tool that reads the ``!`` marks and
 ``ScanInversion`` needs no other rule.
 
-The hclk flops sit inside chain 0 between two negative-level lockup latches
+The hclk flops sit inside chain 1 between two negative-level lockup latches
 (``DLLx1_ASAP7_75t_R``, which do not invert). Each latch holds the bit for
 half a cycle and absorbs the skew between the two clock trees, and it holds
-no bit of its own, so it is not a scan cell. An annotation in chain 0 gives
+no bit of its own, so it is not a scan cell. An annotation in chain 1 gives
 the cells between which each latch sits.
 
 .. list-table::

@@ -271,6 +271,11 @@ Scan
 While ``scan_en`` is high the macros are disabled and the clock gates are open,
 so it must stay low in functional operation.
 
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are numbered
+from west to east, and each chain's two pins stand on the south edge below the
+strip of the core that it covers, so the pin order along the edge follows the
+chain number (Limmat-DCS integration notes, Pin map).
+
 
 Initiator transfers
 ===================

@@ -587,16 +587,20 @@ Every flop on clk and hclk is a scan flop, including the pass-through stages
 and the synchronisers. The TAP with its data registers and the first two flops
 of the core reset synchroniser are not scanned, because they hold the test
 setup and the reset state during scan. Sixteen chains run from
-``scan_in[15:0]`` to ``scan_out[15:0]`` and hold the 7,732 scan flops, 483 to
-484 flops each, within the ten flops of balance allowed. They are stitched in
-placement order after global placement, and stitched again once the clock tree
-is built: the leaves of the tree are taken in a snake over their centres, and
-each leaf's flops in a short run, so that a chain leaves a leaf once. A link
-between two leaves needs hold padding for their skew and the derate on the
-clock path they do not share; one within a leaf needs none. The 87 hclk flops sit inside chain 0
-between two negative-level lockup latches (``DLLx1_ASAP7_75t_R``), one where
-the chain enters hclk and one where it returns to clk. Each chain therefore
-starts and ends on a clk flop, and the scan ports are timed against clk alone.
+``scan_in[15:0]`` to ``scan_out[15:0]`` and hold the 7,732 scan flops, 479 to
+488 flops each, within the ten flops of balance allowed. They are stitched in
+placement order after global placement, and ordered again once the clock tree
+is built. Each chain then takes a strip of the core that reaches from the south
+edge to the north edge, and its ``scan_in`` and ``scan_out`` stand on the south
+edge below it. The order follows the placement and counts for each link what
+the stitch measure below counts, with a cost for a link that hold repair would
+pad: one whose capturing clock arrives more than 6 ps after the launching clock
+at FF, with the derate on the part of the tree the two flops do not share. A
+link within one leaf of the tree needs no padding. The 86 hclk flops sit
+inside chain 1 between two negative-level lockup latches (``DLLx1_ASAP7_75t_R``),
+one where the chain enters hclk and one where it returns to clk. Each chain
+therefore starts and ends on a clk flop, and the scan ports are timed against
+clk alone.
 ASAP7's scan flops (SDFH) have only a QN output, so each flop inverts the bit
 that it passes on, and the shift simulation expects that.
 
@@ -607,11 +611,11 @@ also feed logic, and on such a net the link counts the distance from its pin to
 the nearest other pin of the net, because that bounds the wire that the chain
 adds to the net's tree, while the rest of the tree serves the logic.
 ``make check-targets`` gives the share of the routed signal wire and of a
-global route of the database after global routing. By this measure the stitch
-is 4.98% routed and 5.09% at global route, above the 3% required: the 7,716
-links between flops need about 12 mm at this placement's density before any
-port link, 3.3% of the signal wire (Runs document, Scan stitch). The miss is
-listed as open.
+global route of the database after global routing, and splits it by link
+class. Because a link that follows the design's own connections costs only the
+distance from ``SI`` to a pin already on the net, the stitch is not bounded by
+the distance between neighbouring flops. By this measure it is 2.78% routed
+and 2.94% at global route in run 28, against 3% (Runs document, Scan stitch).
 
 The TAP's SCAN_CTRL register drives ``scan_mode`` and its MBIST register drives
 ``mbist_mode``, each through a ``dcs_test_buf``. ``scan_mode`` bypasses the core

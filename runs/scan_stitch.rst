@@ -2,7 +2,10 @@ Scan stitch
 ===========
 
 The specification limits the scan-stitch wire to 3% of the routed signal
-wire. Run 22 reported 2.93%, and 3.44% of the global route.
+wire. Run 22 reported 2.93%, and 3.44% of the global route. Release 1.0 (runs
+23 to 26) missed it at 4.98%. Run 28 meets it at 2.78% routed and 2.94% at
+global route, with chains ordered by the measure's own link cost and the scan
+ports moved under them (attempt 4 below).
 
 The measure
 -----------
@@ -30,6 +33,8 @@ Layout                     Routed                       Global route
 Run 22, old measure        2.93%, 10,629 of 362,395 um  3.44% (run 22's record)
 Run 22, this measure       4.09%, 14,828 of 362,395 um  not run
 Run 23 and 25              4.98%, 18,295 of 367,550 um  5.09%, 18,547 of 364,473 um
+Run 27, attempt 4, first   2.91%, 10,482 of 359,999 um  3.24%, 11,563 of 357,020 um
+Run 28, attempt 4          2.78%, 9,956 of 358,488 um   2.94%, 10,450 of 355,672 um
 =========================  ===========================  ===========================
 
 Where the wire goes
@@ -72,12 +77,92 @@ Attempts
    nearest pin of the previous flop's net, gave about 17,200 um with their
    port links, about 4.7%.
 
-None reaches 3%. The flop-to-flop links alone need about 12 mm at this
-density, 3.3% of the 367 mm of signal wire, before the 32 port links, so no
-order of the chains in the placement meets the limit by this measure. The
-miss stands in ``signoff/pending`` under ``scan_stitch`` with its figure.
-Leaf order is kept, because it removes two thirds of the hold buffers and
-raises hold slack at sign-off from +7.4 ps to +13.3 ps, for 3.5 mm more stitch.
-Moving the scan ports along the south edge under the chains' ends, and
-ordering the chains as sectors from them, would recover about 2 mm; that was
-not tried in a layout.
+None of the first three reaches 3%. That record argued that the flop-to-flop
+links alone need about 12 mm at this density, so that no order could meet the
+limit. The argument counted the distance from flop to flop, which is not what
+the measure counts. On a ``QN`` net that also feeds logic, a link counts only
+the distance from its ``SI`` to the nearest pin of that net, and a flop whose
+``SI`` sits beside a gate that the previous flop drives costs a fraction of a
+micron. Nor did it count the port links, which the port places set.
+
+Attempt 4: order by the measure's cost
+--------------------------------------
+
+After the clock tree, ``flow/scan_reorder.tcl`` writes for every scan flop
+its ``SI``, the pins of its ``QN`` net, its clock leaf and its early and late
+clock arrival at FF, and for every leaf the tree buffers above it with their
+arrivals. ``flow/scan_order.py`` then orders the chains:
+
+* A step from flop A to flop B costs what the measure counts for it: the
+  distance from B's ``SI`` to the nearest pin of A's ``QN`` net when that net
+  feeds logic, or the distance from ``QN`` to ``SI`` otherwise.
+* A step costs 2.5 um more when hold repair would pad it: when B's late clock
+  arrival at FF, less A's early arrival, less the pessimism that the timer
+  removes on the part of the tree the two share, exceeds 6 ps. The threshold
+  comes from run 27 (table below). Within a leaf the figure is 0 to 1 ps.
+* The flops are cut by x into sixteen strips of 483 or 484 flops that reach
+  from the south edge to the north edge. The hclk flops form one run with its
+  own order and join the strip that holds their centre, entered and left
+  through lockup latches. A strip starts northward through its west half and
+  comes back through its east half.
+* Four neighbouring chains form one path from the first chain's ``scan_in`` to
+  the last chain's ``scan_out``, and each cut between two chains stands for a
+  ``scan_out`` and a ``scan_in`` on the south edge. The path is improved by
+  2-opt within 100 links and by moving runs of 1 to 12 flops, reversed or
+  not, beside one of their 16 cheapest neighbours, as long as every chain keeps
+  479 to 488 flops (at most nine apart).
+* ``scan_in[i]`` and ``scan_out[i]`` take free M5 and M7 tracks on the south
+  edge nearest the middle of strip i, in chain order from west to east, 1 um
+  clear of the pins that keep their places. The chains of the west third end
+  at x = 37.6 to 38.1 um, the only free stretch between the pass-through pins
+  and the enqueue context macros.
+
+The script takes about three minutes and gives the same order from the same
+placement. It prints its estimate by link class (``4_1_cts.log``). Run 27 used
+a first form of the hold rule, the mean clock arrival of the two flops with no
+derate, and predicted 183 padded links where hold repair padded 1,667. Its
+hold buffers reached 4,734 (5.26% of the cell area), and its stitch 3.24% at
+global route. The table sorts its 2,677 links between leaves by the skew with
+derate, from its database after the clock tree and the timer at FF, in an
+analysis run once and not kept in the flow:
+
+===================  ======  ========================================
+Skew with derate     Links   Padded by hold repair (run 27)
+===================  ======  ========================================
+up to 6 ps           674     2
+7 to 8 ps            87      27
+9 to 12 ps           1,436   1,170
+above 12 ps          480     451
+===================  ======  ========================================
+
+Run 28 uses the rule with the derate. Its estimate, the measure of its routed
+DEF and of its global route, and release 1.0's routed measure, by link class:
+
+==============================  ==============  ==============  ==============  ==============
+Links                           Script          Run 28 routed   Run 28 global   Release 1.0
+                                (placement)                     route           routed
+==============================  ==============  ==============  ==============  ==============
+Within one clock leaf           6,047, 6,931    6,056, 6,893    6,893           7,395, 12,906
+Between leaves, direct          910, 1,144      1,109, 1,599    1,640           173, 1,519
+Between leaves, hold buffers    672, 1,083 [1]  549, 1,007      1,405           148, 597
+From ``scan_in``                16, 301         16, 322         367             16, 983
+To ``scan_out``                 16, 303         16, 128         136             16, 2,288
+Lockup latches                  2, 2            4, 7            8               2, 1
+Total                           9,764 um        9,956 um        10,450 um       18,295 um
+Share of the signal wire        --              2.78%           2.94%           4.98%
+==============================  ==============  ==============  ==============  ==============
+
+Each cell gives links and micrometres. [1] The script's 2,763 um less the
+2.5 um it adds to each of the 672 steps that it expects to be padded. The
+script counts a lockup latch as one step in and one out of the hclk run, the
+measure as the two nets of each latch.
+
+The links within a leaf fall from 1.75 to 1.14 um on average, and the 32 port
+links from 3,271 to 450 um. Hold repair padded 549 links with 780 buffers
+(48.8 um²), against 191 buffers in release 1.0, so the hold buffers rise from
+3,284 (3.78% of the cell area) to 3,705 (4.24%), inside the 4.5% allowed
+(``hold_buffers.rst``). Hold slack at FF in the flow's final report is
++13.1 ps, on a scan link (``u_dequeue.g_linked[3].bits[176]`` ``SI``); setup
+at SS is +229.8 ps. The global route counts the short nets of padded links
+at about twice their routed length, so the global-route figure stays the
+higher one, with 0.06 points of margin.
