@@ -47,7 +47,7 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 (1) The synthesis estimate of the layout, before any placement.
 
 Run 4 timed the scan swap and the chain ends before the fixes in
-``placed_timing.rst``. Run 5 had the enqueue contexts against dequeue context
+*Placed timing at the slow corner*. Run 5 had the enqueue contexts against dequeue context
 0, and run 6 had M5 core stripes at a 5.4 um pitch; each is compared in its
 record with a run of the same inputs. Runs 7 to 10 cross the two placements of
 the enqueue contexts with the two fills of the pass-through stages on the
@@ -76,25 +76,25 @@ there, SLVT 3.8% of the 39,971 cells, and setup and hold are those of the
 extracted design at both corners (``make final``).
 
 Run 19 is the same layout signed off again with the extended bench, and gave
-SIGNOFF PASS (``signoff_pass.rst``).
+SIGNOFF PASS (*Full sign-off run with the extended bench*).
 
 Run 20 rebuilt everything from a clean checkout with ``make signoff`` and
 gave the same layout, figure for figure, SIGNOFF PASS and passing own checks
-(``signoff_clean.rst``). ``runs/signoff.csv`` holds its figures. Run 21 did
+(*Sign-off from a clean checkout*). ``runs/signoff.csv`` holds its figures. Run 21 did
 the same from the commit that adds the RAM-sequential check to ``make
 signoff``, with the same result, and run 22 from the commit whose bench
 runs MBIST against faulty macro models.
 
 Runs 23 to 26 follow the closure of the routed design. Run 23 stitches the
 chains again after the clock tree, leaf by leaf, which takes 2,123 hold
-buffers off the scan links (``hold_buffers.rst``); sign-off's slack check gave
+buffers off the scan links (*Hold buffers by endpoint*); sign-off's slack check gave
 +227.6 ps of setup at SS and +13.3 ps of hold at FF on it. Run 24 repaired hold
 to a margin of 5 ps instead of 15, and was not kept. Run 25 rebuilt the layout
 of run 23 from a clean clone of commit ``f5e0473`` with ``make signoff`` and
 gave SIGNOFF PASS, the same layout figure for figure, and ``runs/signoff.csv``
-(``closure.rst``). Run 26 is ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone of commit ``dbd4951``, the release 1.0 (``signoff_clean.rst``).
+(*Closure of the final layout*). Run 26 is ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of commit ``dbd4951``, the release 1.0 (*Sign-off from a clean checkout*).
 The scan stitch misses its limit in runs 23 to 26 by a measure that counts
 every buffer string of a link; the same measure gives 4.09% for run 22
-(``scan_stitch.rst``). The ECO stage and the STIL files have records of their
-own (``eco_test.rst``, ``stil.rst``).
+(*Scan stitch*). The ECO stage and the STIL files have records of their
+own (*ECO test run*, *STIL test procedures*).

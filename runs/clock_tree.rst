@@ -77,6 +77,6 @@ Hold buffers           3.47%            5.80%            5.80%
 
 The worst setup path after extraction ends at a clock gate's ``SE`` pin, which
 ``scan_en`` drives in the flow's constraints. Sign-off's own figures are in
-``signoff_first.rst``.
+*First full sign-off run*.
 
 Not tried: a tree with useful skew, and a hold margin below 15 ps.

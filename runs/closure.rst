@@ -21,7 +21,7 @@ Verdict
 
 ``record`` had nothing to compare, because the run wrote ``runs/signoff.csv``
 (``--record``). Every other check passed. The own checks after it passed but
-``check-targets``, which fails on the scan stitch (``scan_stitch.rst``).
+``check-targets``, which fails on the scan stitch (*Scan stitch*).
 
 Worst setup, slow corner
 ------------------------

@@ -35,5 +35,5 @@ Placed setup WNS, clk        +118.8 ps                +61.1 ps
 Setup still meets with margin, and its worst path (the scheduler's pick loop)
 moved by less than a tenth of the period. On later RTL the comparison reversed
 while the pass-through stages were packed at 0.45 of their rows, and
-``pass_regions.rst`` gives the runs that settled both choices. Detailed routing
+*Pass-through stage regions* gives the runs that settled both choices. Detailed routing
 was not run, so the effect on router violations is not known yet.

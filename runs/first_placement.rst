@@ -2,7 +2,7 @@ First placements and the outline
 ================================
 
 These runs were made while the RTL was still being written, so their cell
-counts differ a little from those in ``synthesis.rst``. Each ran ``make place``
+counts differ a little from those in *Synthesis at 128 and 256 slots, and the outline*. Each ran ``make place``
 or ``make flow-ci`` on the netlist of that moment.
 
 Enqueue column over its fill limit
@@ -30,7 +30,7 @@ Scan twins (0.0729 um2 more per flop), port buffers and taps add about 830 um2
 before the first placement, so the outline is now derived from the cells as
 the first placement holds them. The second derivation took the macros at their
 Liberty area instead of their outlines (8,146.0 um2) and came out 1% small;
-the third is the one in ``synthesis.rst``.
+the third is the one in *Synthesis at 128 and 256 slots, and the outline*.
 
 ==========================  ==================  ==================  ==================
 Figure                      166.86 x 139.05 um  172.91 x 144.18 um  173.83 x 144.72 um

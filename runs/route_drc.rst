@@ -43,7 +43,7 @@ each constant output a tie of its own beside its pin (101 ties).
 M5 tracks on the context tables' pins
 -------------------------------------
 
-Widening the macro channels to 18.8 um (``route_congestion.rst``) moved
+Widening the macro channels to 18.8 um (*Global route overflow*) moved
 ``u_ctx_deq1`` to a pin edge at x = 148.81 um, where an M5 track crossed its
 signal pins, and the router again dropped vias onto them (318 markers on M4,
 the pins' neighbours VDD and VSS). ``flow/macro_place.tcl`` now moves each bank

@@ -67,7 +67,7 @@ Attempts
    between flops by placement, 4.09% by this measure.
 2. Leaf order (runs 23 and 25, ``flow/scan_reorder.tcl``): chains stitched
    again after the clock tree, leaf by leaf, which took 2,123 hold buffers off
-   the scan links (``hold_buffers.rst``). 15,120 um between flops by
+   the scan links (*Hold buffers by endpoint*). 15,120 um between flops by
    placement, 4.98%.
 3. Orders tried on the placement of run 23 by script, not laid out: a local
    search on wire alone from the placement order (2-opt and single moves in a
@@ -160,8 +160,8 @@ measure as the two nets of each latch.
 The links within a leaf fall from 1.75 to 1.14 um on average, and the 32 port
 links from 3,271 to 450 um. Hold repair padded 549 links with 780 buffers
 (48.8 um²), against 191 buffers in release 1.0, so the hold buffers rise from
-3,284 (3.78% of the cell area) to 3,705 (4.24%), inside the 4.5% allowed
-(``hold_buffers.rst``). Hold slack at FF in the flow's final report is
+3,284 (3.78% of the cell area) to 3,705 (4.24%), inside the 4.5% that release 1.1 allows
+(section Hold buffers by endpoint). Hold slack at FF in the flow's final report is
 +13.1 ps, on a scan link (``u_dequeue.g_linked[3].bits[176]`` ``SI``); setup
 at SS is +229.8 ps. The global route counts the short nets of padded links
 at about twice their routed length, so the global-route figure stays the

@@ -103,7 +103,7 @@ and corner at a time on one thread, most of the rest. The layout equals run
 ``record`` is not applicable in a run that writes the record; the figures went
 into ``runs/signoff.csv`` in commit ``dbd4951``. ``make signoff`` ended with
 exit status 2, because ``check-targets`` failed on the stitch, the one miss
-(``scan_stitch.rst``).
+(*Scan stitch*).
 
 Run 26 is the release run: ``make signoff SIGNOFF_ARGS=--release`` from a clean
 clone of commit ``dbd4951`` (release 1.0), which adds the port-skew report and
@@ -127,4 +127,4 @@ checks fails, and ``record`` compared the run with run 25's figures. It took 87 
 ``check-targets`` failed on the scan stitch alone, as in run 25; the row
 ``scan_stitch`` in ``signoff/pending`` is the project's own and is not one of
 the command's checks, so the release verdict does not see it. The design is
-released with that miss listed (``scan_stitch.rst``).
+released with that miss listed (*Scan stitch*).

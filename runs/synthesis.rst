@@ -61,4 +61,4 @@ fills 53.6% of it (``make flow-ci``).
 
 The outline is fixed at RTL freeze; until then this derivation is repeated
 when the synthesized area moves by more than a percent or so.
-``first_placement.rst`` records the two outlines tried before this one.
+*First placements and the outline* records the two outlines tried before this one.
