@@ -81,6 +81,7 @@ export SCAN_CHAINS           = 16
 export SCAN_BALANCE_MAX      = 10
 export SCAN_PORT_MACRO_GAP_UM = 2
 export SCAN_REGION_CHAINS    = 4
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 # The stitch after global placement writes its order here; the chains are stitched again
 # after the clock tree, and that final order goes to SCAN_CHAIN_FILE.
 export SCAN_PLACED_CHAIN_FILE = $(WORK_HOME)/scan_chains_placed.txt

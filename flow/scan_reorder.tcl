@@ -282,11 +282,29 @@ if {[tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]] != [llength $flops
 }
 
 # Move the scan ports
+# Each port gets a buffer of its own beside its pin, because a port may not meet logic
+# directly and the old port buffers went with the old stitch.
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set core_bottom [[$block getCoreArea] yMin]
 foreach place $places {
   lassign $place kind i layer x
   place_pin -pin_name "${kind}\[$i\]" -layer $layer -location [list $x 0] -force_to_die_boundary
+  set buffer [odb::dbInst_create $block $port_buffer "${kind}_buffer_$i"]
+  $buffer setLocation [ord::microns_to_dbu $x] $core_bottom
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${kind}_buffered_$i"]
+  if {$kind eq "scan_in"} {
+    [$buffer findITerm A] connect [lindex $heads $i]
+    [$buffer findITerm Y] connect $net
+    lset heads $i $net
+  } else {
+    set bterm [lindex $tails $i]
+    [$buffer findITerm Y] connect $net
+    $bterm connect $net
+    lset tails $i [$buffer findITerm A]
+  }
 }
-puts "scan_reorder: [llength $places] scan ports placed on the south edge"
+puts "scan_reorder: [llength $places] scan ports placed on the south edge, each with a buffer"
 
 # Stitch the chains again
 set latches 0
