@@ -90,7 +90,7 @@ numbered from west to east. The first six chains cover the west third of the
 core, whose south edge holds the pass-through and control pins, and their
 ports share the free stretch at x = 37.6 to 38.1 um. The flow places these
 ports after the clock tree, so a new layout can move them. The positions below
-are those of run 28.
+are those of run 31.
 
 .. list-table::
    :header-rows: 1
@@ -799,6 +799,17 @@ flow.
        ``stil/limmat_dcs_mbist.stil``
      - yes
      - Scan and RAM-sequential test procedures and the MBIST pattern
+
+Release 1.1 changes these views against release 1.0 as follows:
+
+* The 32 scan pins stand on the south edge below their chains (section Pin
+  map), so the LEF and the chain order are new. The chains hold 479 to 488
+  flops, and the hclk flops sit in chain 1.
+* Every view of the routed layout is new: the netlist, SPEF, timing models
+  and constraints come from the layout of release 1.1. The port budgets and
+  the modes are unchanged.
+* ``stil/limmat_dcs_mbist.stil`` is new (section MBIST pattern). The scan
+  procedures and the RAM-sequential patterns follow the new chains.
 
 Timing the block flat
 ---------------------

@@ -614,8 +614,8 @@ adds to the net's tree, while the rest of the tree serves the logic.
 global route of the database after global routing, and splits it by link
 class. Because a link that follows the design's own connections costs only the
 distance from ``SI`` to a pin already on the net, the stitch is not bounded by
-the distance between neighbouring flops. By this measure it is 2.78% routed
-and 2.94% at global route in run 28, against 3% (Runs document, Scan stitch).
+the distance between neighbouring flops. By this measure it is 2.83% routed
+and 2.99% at global route in run 31, against 3% (Runs document, Scan stitch).
 
 The TAP's SCAN_CTRL register drives ``scan_mode`` and its MBIST register drives
 ``mbist_mode``, each through a ``dcs_test_buf``. ``scan_mode`` bypasses the core

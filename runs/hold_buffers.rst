@@ -123,28 +123,28 @@ is the whole ``make signoff`` of the same layout from a clean clone.
 Release 1.1: chains ordered by the stitch measure
 -------------------------------------------------
 
-Run 28 orders the chains by the stitch measure's link cost (section Scan stitch),
-which lets a chain step between leaves wherever the capturing clock is not
-more than 6 ps later than the launching one at FF, with the derate on the
-unshared part of the tree. The script expected 672 such steps to need padding.
-Hold repair padded 549 links with 780 buffers, against 191 buffers on the leaf
-order of release 1.0. Run 27 had used the mean clock arrival without the
-derate and let 1,667 padded links through, 4,734 buffers in all (5.26%); it
-was not kept. By ``make hold-classes`` on run 28:
+Run 31 orders the chains by the stitch measure's link cost (section Scan
+stitch), which lets a chain step between leaves wherever the capturing clock
+is not more than 6 ps later than the launching one at FF, with the derate on
+the unshared part of the tree. The script expected 672 such steps to need
+padding. Hold repair padded 557 links with 772 buffers, against 191 buffers on
+the leaf order of release 1.0. Run 27 had used the mean clock arrival without
+the derate and let 1,667 padded links through, 4,734 buffers in all (5.26%);
+it was not kept. By ``make hold-classes`` on run 31:
 
 ==========================  ==================  ==================
-Class                       Run 25 (1.0)        Run 28
+Class                       Run 25 (1.0)        Run 31
 ==========================  ==================  ==================
-Scan input, another leaf    191 (11.6 um²)      780 (48.8 um²)
+Scan input, another leaf    191 (11.6 um²)      771 (48.1 um²)
 Scan input, same leaf       0                   1 (0.1 um²)
-Pass-through first stage    1,542 (100.7 um²)   1,484 (96.4 um²)
-Port, other inputs          1,228 (76.2 um²)    1,159 (72.2 um²)
-Macro input                 154 (9.3 um²)       105 (6.5 um²)
-Register to register        91 (5.3 um²)        90 (5.2 um²)
-Other                       75 (4.8 um²)        81 (5.3 um²)
-Mixed                       3 (0.2 um²)         5 (0.3 um²)
-Total                       3,284 (208.1 um²)   3,705 (234.7 um²)
-Share of cell area          3.78%               4.24%
+Pass-through first stage    1,542 (100.7 um²)   1,511 (98.1 um²)
+Port, other inputs          1,228 (76.2 um²)    1,230 (76.3 um²)
+Macro input                 154 (9.3 um²)       90 (5.6 um²)
+Register to register        91 (5.3 um²)        85 (5.0 um²)
+Other                       75 (4.8 um²)        60 (4.0 um²)
+Mixed                       3 (0.2 um²)         4 (0.3 um²)
+Total                       3,284 (208.1 um²)   3,752 (237.4 um²)
+Share of cell area          3.78%               4.27%
 ==========================  ==================  ==================
 
 The specification allows 8%. Release 1.1 keeps them under 4.5%, so that the

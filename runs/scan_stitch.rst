@@ -3,7 +3,7 @@ Scan stitch
 
 The specification limits the scan-stitch wire to 3% of the routed signal
 wire. Run 22 reported 2.93%, and 3.44% of the global route. Release 1.0 (runs
-23 to 26) missed it at 4.98%. Run 28 meets it at 2.78% routed and 2.94% at
+23 to 26) missed it at 4.98%. Run 31 meets it at 2.83% routed and 2.99% at
 global route, with chains ordered by the measure's own link cost and the scan
 ports moved under them (attempt 4 below).
 
@@ -35,6 +35,8 @@ Run 22, this measure       4.09%, 14,828 of 362,395 um  not run
 Run 23 and 25              4.98%, 18,295 of 367,550 um  5.09%, 18,547 of 364,473 um
 Run 27, attempt 4, first   2.91%, 10,482 of 359,999 um  3.24%, 11,563 of 357,020 um
 Run 28, attempt 4          2.78%, 9,956 of 358,488 um   2.94%, 10,450 of 355,672 um
+Run 30, attempt 4          2.81%, 10,095 of 358,668 um  2.99%, 10,630 of 355,776 um
+Run 31, attempt 4, kept    2.83%, 10,151 of 358,644 um  2.99%, 10,653 of 355,899 um
 =========================  ===========================  ===========================
 
 Where the wire goes
@@ -135,21 +137,27 @@ up to 6 ps           674     2
 above 12 ps          480     451
 ===================  ======  ========================================
 
-Run 28 uses the rule with the derate. Its estimate, the measure of its routed
-DEF and of its global route, and release 1.0's routed measure, by link class:
+Run 28 uses the rule with the derate. Its scan ports had no buffers, and
+sign-off's electrical check failed on it in run 29 (a clean-clone ``make
+signoff``): three ``scan_out`` pins met logic directly. Run 31 adds a buffer
+beside every moved scan pin and is otherwise run 28. Run 30 ordered all sixteen
+chains as one path instead of four: the script's estimate came out 38 um
+higher, the global route again at 2.99%, and the hold buffers at 4.43%, so it
+was not kept. The script's estimate, the measure of run 31's routed DEF and of
+its global route, and release 1.0's routed measure, by link class:
 
 ==============================  ==============  ==============  ==============  ==============
-Links                           Script          Run 28 routed   Run 28 global   Release 1.0
+Links                           Script          Run 31 routed   Run 31 global   Release 1.0
                                 (placement)                     route           routed
 ==============================  ==============  ==============  ==============  ==============
-Within one clock leaf           6,047, 6,931    6,056, 6,893    6,893           7,395, 12,906
-Between leaves, direct          910, 1,144      1,109, 1,599    1,640           173, 1,519
-Between leaves, hold buffers    672, 1,083 [1]  549, 1,007      1,405           148, 597
-From ``scan_in``                16, 301         16, 322         367             16, 983
-To ``scan_out``                 16, 303         16, 128         136             16, 2,288
+Within one clock leaf           6,047, 6,931    6,056, 6,889    6,890           7,395, 12,906
+Between leaves, direct          910, 1,144      1,101, 1,614    1,649           173, 1,519
+Between leaves, hold buffers    672, 1,083 [1]  557, 1,022      1,422           148, 597
+From ``scan_in``                16, 301         16, 316         366             16, 983
+To ``scan_out``                 16, 303         16, 304         318             16, 2,288
 Lockup latches                  2, 2            4, 7            8               2, 1
-Total                           9,764 um        9,956 um        10,450 um       18,295 um
-Share of the signal wire        --              2.78%           2.94%           4.98%
+Total                           9,764 um        10,151 um       10,653 um       18,295 um
+Share of the signal wire        --              2.83%           2.99%           4.98%
 ==============================  ==============  ==============  ==============  ==============
 
 Each cell gives links and micrometres. [1] The script's 2,763 um less the
@@ -158,11 +166,11 @@ script counts a lockup latch as one step in and one out of the hclk run, the
 measure as the two nets of each latch.
 
 The links within a leaf fall from 1.75 to 1.14 um on average, and the 32 port
-links from 3,271 to 450 um. Hold repair padded 549 links with 780 buffers
-(48.8 um²), against 191 buffers in release 1.0, so the hold buffers rise from
-3,284 (3.78% of the cell area) to 3,705 (4.24%), inside the 4.5% that release 1.1 allows
-(section Hold buffers by endpoint). Hold slack at FF in the flow's final report is
-+13.1 ps, on a scan link (``u_dequeue.g_linked[3].bits[176]`` ``SI``); setup
-at SS is +229.8 ps. The global route counts the short nets of padded links
-at about twice their routed length, so the global-route figure stays the
-higher one, with 0.06 points of margin.
+links from 3,271 to 620 um. Hold repair padded 557 links with 772 buffers
+(48.2 um²), against 191 buffers in release 1.0, so the hold buffers rise from
+3,284 (3.78% of the cell area) to 3,752 (4.27%), inside the 4.5% that release
+1.1 allows (section Hold buffers by endpoint). The global route counts the
+short nets of a padded link at about 2.6 um, against 1.8 um routed, and the
+global-route figure is the one with the least margin (0.01 points). The
+order repeats exactly: runs 28 and 31 give the same order and the same
+estimate from the same placement.
