@@ -267,7 +267,7 @@ differently, the block's IR analysis must be run again with that plan.
    * - Combinational cells
      -
      -
-     - 5.1 mW
+     - 5.2 mW
    * - Clock tree
      -
      -
@@ -275,9 +275,9 @@ differently, the block's IR analysis must be run again with that plan.
    * - Total
      -
      -
-     - 85.7 mW
+     - 85.8 mW
 
-The table gives sign-off's power of the routed design (run 25 in the Runs
+The table gives sign-off's power of the routed design (run 32 in the Runs
 document), with the parasitics of the layout and the activity of the workload
 run of the testbench, at the typical corner; leakage is 1.6 mW of the total.
 Sign-off takes each macro's power from two sources and adds them. The first is
@@ -758,7 +758,7 @@ naming the target that wrote it. ``build/handoff/MANIFEST`` gives the sha256
 checksum and the size of every file in the package. Two builds from the
 same layout gave the same views byte for byte, and sign-off's ``rebuilt``
 check, which compares ``views/`` with ``build/handoff``, passed on this
-layout (14 of 14 items, run 25). The views have not yet been read in a chip-level
+layout (15 of 15 items, run 32). The views have not yet been read in a chip-level
 flow.
 
 .. list-table::
@@ -847,7 +847,7 @@ budget of ``egr_last`` from 470 ps to 1,470 ps in a copy of
 ``func_slow.sdc``, and the check refuses it (setup -529.4 ps against
 175.8 ps).
 
-The table gives the figures of ``make check-sdc`` in run 25 of the Runs
+The table gives the figures of ``make check-sdc`` in run 32 of the Runs
 document, against the report of the whole sign-off run before it on the same
 layout. Every figure agrees within 0.001 ps. Three drivers have no
 parasitics, all without a load: the unread input ``ahb_htrans[0]`` and two
@@ -863,36 +863,36 @@ repair inverters whose outputs drive nothing.
      - Worst hold slack (ps)
    * - func
      - slow
-     - 227.581
-     - 39.452
+     - 145.276
+     - 33.348
    * - func
      - fast
-     - 447.080
-     - 13.271
+     - 455.682
+     - 11.659
    * - shift
      - slow
-     - 1,863.873
-     - 39.452
+     - 1,844.996
+     - 33.348
    * - shift
      - fast
-     - 1,915.206
-     - 13.271
+     - 1,911.288
+     - 11.659
    * - capture
      - slow
-     - 227.581
-     - 39.452
+     - 145.276
+     - 33.348
    * - capture
      - fast
-     - 447.080
-     - 13.271
+     - 455.682
+     - 11.659
    * - mbist
      - slow
-     - 227.581
-     - 39.452
+     - 145.276
+     - 33.348
    * - mbist
      - fast
-     - 447.080
-     - 13.271
+     - 455.682
+     - 11.659
 
 Parasitics
 ----------

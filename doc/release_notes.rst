@@ -2,6 +2,82 @@
 Limmat-DCS release notes
 =========================
 
+Release 1.1
+===========
+
+:Commit: tagged ``release-1.1``, which adds the record of run 32 and these
+         notes to ``fe0a530``
+:RTL: frozen at ``65aa621``
+:Sign-off: run 32, ``make signoff`` from a clean clone of ``fe0a530``, and
+           run 33, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+           of the tagged commit; both are recorded in the Runs document
+           (Sign-off from a clean checkout)
+:Status: every target met, the scan stitch included
+
+What changed
+------------
+
+* The scan chains are ordered after the clock tree by what the stitch measure
+  counts for each link, with a cost for links that hold repair would pad, and
+  each chain's ``scan_in`` and ``scan_out`` stand on the south edge below it.
+  The stitch falls from 4.98% to 2.83% of the routed signal wire (2.99% at
+  global route); the hold buffers rise from 3.78% to 4.27% of the cell area
+  (Runs document, Scan stitch).
+* ``make check-targets`` splits the stitch by link class.
+* The MBIST run through the TAP is handed over as a STIL pattern
+  (``stil/limmat_dcs_mbist.stil``), simulated on the routed netlist from the
+  file by ``make check-stil-mbist``, and a stuck SRAM cell fails it (a planted
+  fault of sign-off's ``faults`` check).
+* The scan pins moved, the chains hold 479 to 488 flops and the hclk flops sit
+  in chain 1; every view is rebuilt (integration notes, Hand-off views).
+
+Figures against the targets
+---------------------------
+
+From run 32 unless a row says otherwise.
+
+==============================================  ======================  ============================
+Target                                          Limit                   Release 1.1
+==============================================  ======================  ============================
+Die area                                        26,550 to 26,551.5 um²  26,550.9 um²
+Setup, every mode, SS, extracted                0 ps slack              +145.3 ps
+Hold, every mode, FF, extracted                 0 ps slack              +11.7 ps
+Skew at the port registers                      30 ps                   21.4 ps
+Descriptors in per cycle, workload              1.0                     1.0
+Cycles per batch of 16, workload                17.0                    17.0
+MBIST through the TAP                           under 5,000 cycles      2,908 (routed netlist)
+Scan shift, 16 chains                           all pass                pass
+Control outputs known after reset               none unknown            none unknown
+SLVT share of instances                         at most 28%             3.3%
+Hold-buffer area                                under 8% of cells       4.27%
+Scan-stitch wirelength                          at most 3%              2.83% (2.99% at global route)
+Static IR drop, worst rail, workload            2.4%                    1.84% (estimate)
+Power at the workload                           none                    85.8 mW (estimate)
+DRC, LVS, routing                               no violation            0
+Coverage, lines and branches                    90%                     99.7%, 99.2%
+Mutants, all and control                        85%, 70%                100%, 100%
+==============================================  ======================  ============================
+
+Known gaps
+----------
+
+* No transition-fault grading: no tool on this machine grades transition
+  faults at this size. Some SRAM bits are reached by MBIST only.
+* Power, IR drop and the paths through the SRAMs rest on abstract,
+  typical-only SRAM views; sign-off adds the specification's per-macro power
+  to the kit's placeholder Liberty power, so the macros count about twice.
+* The own simulations run without timing; at-speed capture through the SRAM
+  read paths is timed only by static timing. The MBIST pattern has been read
+  by the project's own STIL reader only.
+* A mutant of the second draw survives in the AHB read-data register, where
+  the interface leaves ``ahb_hrdata`` undefined.
+* The SPEF of the two RC corners come from the kit's one set of extraction
+  rules, so the fast corner has no RC spread of its own.
+* The views have not been read in a chip-level flow, and no functional ECO
+  has been taken.
+* The stitch at global route has 0.01 points of margin, so a new layout can
+  cross the limit there before it does routed.
+
 Release 1.0
 ===========
 

@@ -845,12 +845,13 @@ beside it would be too short.
 
 The plan expected about five hold buffers on each of the 1,040 macro inputs
 that carry signals. With each macro on a clock buffer of its own two levels
-above the register leaves (section Clocking), the routed layout has 154 on
-macro inputs. Of its 3,284 hold buffers (208.1 um², 3.78% of the cell area,
-against the limit of 8%), 1,542 are on the pass-through inputs and 1,228 on
-the other input ports, whose minimum input delay is 0 ps after the mean clock
-arrival; 191 are on scan links between clock leaves. The Runs document
-(Hold buffers by endpoint) gives the count by class.
+above the register leaves (section Clocking), the routed layout of run 31 has
+90 on macro inputs. Of its 3,752 hold buffers (237.4 um², 4.27% of the cell
+area, against the limit of 8%), 1,511 are on the pass-through inputs and 1,230
+on the other input ports, whose minimum input delay is 0 ps after the mean
+clock arrival; 772 are on scan links between clock leaves, where the chain
+order trades padding for stitch wire (section Test). The Runs document (Hold
+buffers by endpoint) gives the count by class.
 
 Pins
 ----
@@ -907,9 +908,9 @@ clock tree, with the currents of the power estimate in the Limmat-DCS
 integration notes (section Power). They are estimates, because they rest on
 the macros' power figures and on an assumed activity of the cells.
 
-On the routed grid, the sign-off run of the final layout (run 25 in the Runs
+On the routed grid, the sign-off run of the final layout (run 32 in the Runs
 document) gives 1.84% (12.9 mV) on VDD and 1.45% (10.2 mV) on VSS at the
-workload's power of 85.7 mW, both worst at dequeue context table 1 near the
+workload's power of 85.8 mW, both worst at dequeue context table 1 near the
 south edge. That is 2.30% and 1.82% at 1.25 times the workload, inside the 3%
 required. Of that power, 70.6 mW is the macros': 38.6 mW from the kit's
 Liberty of the macros and the 32 mW of the estimates above, which sign-off
@@ -978,7 +979,7 @@ with the slot count. 128 slots save 8.1% of the cells and no macro area, and
 ``DEST_SLOTS`` therefore stays at 256. The block has about 30,000 cells after
 synthesis rather than the 48,000 first estimated, because the logic between
 the registers is lighter than the estimate: sign-off counted 30,395 cells in the
-synthesised netlist of run 25, and the routed layout of that run has 38,085
+synthesised netlist of run 25, and the routed layout of run 31 has 38,579
 cells without taps and fill (``make check-targets``). The register count is close to the
 7,500 planned. The sign-off limits keep their ceiling of 96,000 cells.
 

@@ -42,6 +42,12 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 24     hold_buffers.rst       GDS                 +159.2 ps   0         +6.9 ps   0             0    5,471.5 um2  305300e6b565, afd93526
 25     closure.rst            GDS                 +225.6 ps   0         +13.5 ps  0             0    5,509.4 um2  305300e6b565, afd93526
 26     signoff_clean.rst      GDS                 +225.6 ps   0         +13.5 ps  0             0    5,509.4 um2  305300e6b565, afd93526
+27     scan_stitch.rst        GDS                 +223.5 ps   0         +10.9 ps  0             0    5,592.0 um2  305300e6b565, afd93526
+28     scan_stitch.rst        GDS                 +229.8 ps   0         +13.1 ps  0             0    5,536.7 um2  305300e6b565, afd93526
+29     signoff_clean.rst      GDS                 +229.8 ps   0         +13.1 ps  0             0    5,536.7 um2  305300e6b565, afd93526
+30     scan_stitch.rst        GDS                 +172.0 ps   0         +13.5 ps  0             0    5,536.9 um2  305300e6b565, afd93526
+31     scan_stitch.rst        GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
+32     signoff_clean.rst      GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -98,3 +104,14 @@ The scan stitch misses its limit in runs 23 to 26 by a measure that counts
 every buffer string of a link; the same measure gives 4.09% for run 22
 (*Scan stitch*). The ECO stage and the STIL files have records of their
 own (*ECO test run*, *STIL test procedures*).
+
+Runs 27 to 32 make release 1.1 (*Scan stitch*). From run 27 on, the chains are
+ordered after the clock tree by the stitch measure's own link cost and the
+scan ports move under them. Run 27 judged hold padding by the mean clock
+arrival and let 1,667 links be padded (4,734 hold buffers), so it was not
+kept. Run 28 judges it with the derate on the unshared tree, and met the stitch
+limit; run 29, ``make signoff`` of it from a clean clone, failed sign-off's
+electrical check on three ``scan_out`` pins without a buffer. Run 30 ordered
+the sixteen chains as one path and was not kept. Run 31 gives every moved scan
+pin a buffer, and run 32 is ``make signoff SIGNOFF_ARGS=--record`` of it from
+a clean clone of commit ``fe0a530`` (*Sign-off from a clean checkout*).

@@ -128,3 +128,59 @@ checks fails, and ``record`` compared the run with run 25's figures. It took 87 
 ``scan_stitch`` in ``signoff/pending`` is the project's own and is not one of
 the command's checks, so the release verdict does not see it. The design is
 released with that miss listed (*Scan stitch*).
+
+Release 1.1
+-----------
+
+Run 29 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+``2404a04``, the first layout with the chains ordered by the stitch measure
+(run 28). The clone stood outside the project's folder, so ``lock`` had
+nothing to compare. Sign-off failed on one item::
+
+  FAIL  electrical   24 of 25 items passed
+        fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[10], scan_out[13], scan_out[15]
+  PASS  faults       5 of 5 items passed
+  SIGNOFF FAIL limmat_dcs (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, levels, record
+
+The reorder had removed the old scan port buffers with the old stitch and
+added none, so three ``scan_out`` pins hung directly on a ``QN`` net that also
+feeds logic. The other checks passed, with +243.1 ps of setup at SS and
++12.8 ps of hold at FF (on ``u_ingress.g_port[2].entry0_data[14]`` ``SI``, a
+scan link). Commit ``74a8d08``
+gives every moved scan pin a buffer of its own (run 31). ``make`` stopped at
+the failed command, so the own checks did not run in run 29.
+
+Run 32 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+``fe0a530`` in the project's folder, the layout of run 31 with a buffer on
+every moved scan pin. It took 86 minutes. The layout equals run 31's figure
+for figure (38,579 cells, 3,752 hold buffers, the same chain order)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  rebuilt      15 of 15 items passed
+  PASS  electrical   25 of 25 items passed
+  PASS  slack        96 of 96 items passed
+  PASS  goals        4 of 4 items passed
+  PASS  faults       5 of 5 items passed
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS limmat_dcs: 30 passed; not applicable: frozen, antenna, levels, record
+  scan_shift: PASS, 16 chains
+  xprop: PASS, no control output unknown after reset
+  mbist_tap: PASS, twelve macros, done within 2908 core cycles
+  ramseq: PASS, 2924 bits compared in 19 loads and 52 pulses
+  targets: ok   hold buffers under 8% of cell area       4.27%, 3752 buffers of 237.4 um2
+  targets: ok   scan stitch at most 3% of signal wire    2.83%, 10151 of 358644 um (routed wires)
+  targets: ok   scan stitch at most 3% of signal wire    2.99%, 10653 of 355899 um (global-route estimate, no routed DEF)
+  check-stil: PASS
+  check-stil-ramseq: PASS
+  check-stil-mbist: PASS, 36 tdo strobes compared
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  eco-test: PASS
+
+Setup is +145.3 ps at SS in ``func``, ``capture`` and ``mbist`` (to
+``u_alloc.other_free[2][9]``) and +1,845.0 ps in ``shift``. Hold at FF is
++11.7 ps, a removal check from ``trst_n`` to the TAP's ``ir_shift[2]``; the
+worst hold on a data pin is +13.0 ps on a scan link between two gated
+branches of link queue 3 (``g_entry[6].word[38]`` to ``g_entry[4].word[38]``
+``SI``), which the order took as needing no padding and which needed none.
+The figures went into ``runs/signoff.csv`` in the release commit, tagged
+``release-1.1``.

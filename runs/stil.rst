@@ -109,8 +109,8 @@ fail flags read 1::
 
 The same model copied over ``models/fakeram7_256x32.v``, as the sign-off
 fault ``stil_mbist_stuck_cell`` plants it, made ``make check-stil-mbist``
-print ``check-stil-mbist: FAIL``. The sign-off command itself has not run the
-new fault yet.
+print ``check-stil-mbist: FAIL``. Sign-off's ``faults`` check then ran it
+with the other four planted faults in run 29 (5 of 5 items passed).
 
 The run needs 2,565 clk cycles from the update to done (specification, section
 Test). With the wait cut by hand in a copy of the file, 2,564 cycles left only
