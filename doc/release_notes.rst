@@ -42,7 +42,7 @@ Target                                          Limit                   Release 
 Die area                                        26,550 to 26,551.5 um²  26,550.9 um²
 Setup, every mode, SS, extracted                0 ps slack              +145.3 ps
 Hold, every mode, FF, extracted                 0 ps slack              +11.7 ps
-Skew at the port registers                      30 ps                   21.4 ps
+Skew at the port registers                      5% of the period        clk 11.5 ps (shift 21.4 ps)
 Descriptors in per cycle, workload              1.0                     1.0
 Cycles per batch of 16, workload                17.0                    17.0
 MBIST through the TAP                           under 5,000 cycles      2,908 (routed netlist)
@@ -116,7 +116,7 @@ Target                                          Limit                   Release 
 Die area                                        26,550 to 26,551.5 um²  26,550.9 um²
 Setup, every mode, SS, extracted                0 ps slack              +227.6 ps
 Hold, every mode, FF, extracted                 0 ps slack              +13.3 ps
-Skew at the port registers                      30 ps                   17.2 ps
+Skew at the port registers                      5% of the period        17.2 ps
 Descriptors in per cycle, workload              1.0                     1.0
 Cycles per batch of 16, workload                17.0                    17.0
 MBIST through the TAP                           under 5,000 cycles      2,908 (routed netlist)
