@@ -116,3 +116,27 @@ down: setup, hold, slew and capacitance (``electrical``, 25 of 25), DRC
 stitch target, for which no ECO applies. The ECO stage (``make eco``) exists and
 its test ran in the same ``make signoff``, but the frozen design needed no
 change.
+
+Release 1.1
+-----------
+
+The chains ordered by the stitch measure (run 31, signed off in run 32) move
+the worst paths without a miss. Sign-off's slack check on run 32:
+
+===========================  ==========  ======================================================
+Check                        Slack       Path
+===========================  ==========  ======================================================
+Setup, func, capture, mbist  +145.3 ps   ``u_ctx_enq1.u_macro`` to ``u_alloc.other_free[2][9]``
+Setup, shift                 +1,845.0 ps ``tdo``
+Hold, every mode, FF         +11.7 ps    ``trst_n`` to ``u_tap.ir_shift[2]``, removal
+Hold on a data pin, FF       +13.0 ps    ``u_link_queue3.g_entry[6].word[38]`` to
+                                         ``g_entry[4].word[38]`` ``SI``
+===========================  ==========  ======================================================
+
+The worst data-pin hold is a scan link between two gated branches of link
+queue 3, whose capturing clock arrives 16.5 ps after the launching one; the
+order's hold rule counted it as free of padding, and sign-off agrees with
+13.0 ps to spare against the 8 ps uncertainty. The setup figure fell from
++227.6 ps in release 1.0, because the repair after the new scan port buffers
+settled on another solution (3.3% SLVT instead of 5.0%); it was not chased.
+No sign-off check failed on run 32.
