@@ -133,10 +133,10 @@ Hold on a data pin, FF       +13.0 ps    ``u_link_queue3.g_entry[6].word[38]`` t
                                          ``g_entry[4].word[38]`` ``SI``
 ===========================  ==========  ======================================================
 
-The worst data-pin hold is a scan link between two gated branches of link
-queue 3, whose capturing clock arrives 16.5 ps after the launching one; the
-order's hold rule counted it as free of padding, and sign-off agrees with
-13.0 ps to spare against the 8 ps uncertainty. The setup figure fell from
+The worst data-pin hold is an unpadded scan link between two gated branches
+of link queue 3. Its capturing clock arrives 16.5 ps after the launching one
+(11.2 ps after the 5.3 ps of pessimism removal), and the flop's clock-to-output
+still leaves 13.0 ps. The setup figure fell from
 +227.6 ps in release 1.0, because the repair after the new scan port buffers
 settled on another solution (3.3% SLVT instead of 5.0%); it was not chased.
 No sign-off check failed on run 32.
