@@ -48,6 +48,7 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 30     scan_stitch.rst        GDS                 +172.0 ps   0         +13.5 ps  0             0    5,536.9 um2  305300e6b565, afd93526
 31     scan_stitch.rst        GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
 32     signoff_clean.rst      GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
+33     signoff_clean.rst      GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -114,4 +115,5 @@ limit; run 29, ``make signoff`` of it from a clean clone, failed sign-off's
 electrical check on three ``scan_out`` pins without a buffer. Run 30 ordered
 the sixteen chains as one path and was not kept. Run 31 gives every moved scan
 pin a buffer, and run 32 is ``make signoff SIGNOFF_ARGS=--record`` of it from
-a clean clone of commit ``fe0a530`` (*Sign-off from a clean checkout*).
+a clean clone of commit ``fe0a530`` (*Sign-off from a clean checkout*). Run 33 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit ``332f9a3``, the release 1.1.

@@ -184,3 +184,28 @@ branches of link queue 3 (``g_entry[6].word[38]`` to ``g_entry[4].word[38]``
 ``SI``), which the order took as needing no padding and which needed none.
 The figures went into ``runs/signoff.csv`` in the release commit, tagged
 ``release-1.1``.
+
+Run 33 is the release run: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of commit ``332f9a3`` (tag ``release-1.1``), which adds run 32's record
+and the release documents to ``fe0a530``; the layout is the same. ``record``
+compared the run with run 32's figures::
+
+  PASS  record       18 of 18 items passed
+  PASS  faults       5 of 5 items passed
+  PASS  goals        4 of 4 items passed
+  SIGNOFF PASS limmat_dcs: 31 passed; not applicable: frozen, antenna, levels
+  check-scan: PASS
+  check-xprop: PASS
+  check-mbist: PASS
+  check-ramseq: PASS
+  check-targets: PASS
+  check-stil: PASS
+  check-stil-ramseq: PASS
+  check-stil-mbist: PASS, 36 tdo strobes compared
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  eco-test: PASS
+
+The run took 84 minutes and repeated run 32's layout figure for figure (the
+stitch at 2.83% routed and 2.99% at global route, 3,752 hold buffers). Every
+own check passed, so release 1.1 meets every target with SIGNOFF PASS under
+the release bars.
