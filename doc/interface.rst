@@ -443,11 +443,18 @@ most one more header beat can follow after the write has completed. Then no
 header beat follows until you set the bit again, and the descriptors stay
 queued.
 
-STATUS shows the free buffers and whether the block is empty, sampled when the
-access is served. Empty means that no accepted descriptor is held anywhere
-between the arbiter and the egress port. Descriptors still waiting in the
-ports' skid buffers, which the arbiter has not taken yet, do not count. When the block is empty the free
-count is 1024 - ``DEST_SLOTS`` (768 at 256 slots).
+STATUS shows the free buffers and whether the block is empty. A descriptor is
+held from the clk edge on which it is transferred at its port until its beat
+is taken at egress or it is dropped, and it counts wherever it waits, in a
+skid buffer, in the arbiter's output register or in the store. The empty bit
+is 1 only when no descriptor is held. It is a register, so a read shows the
+block as it was one clk cycle before the edge that serves the access (see
+AHB-Lite transfers for when that edge can fall). When the block is empty the
+free count is 1024 - ``DEST_SLOTS`` (768 at 256 slots).
+
+To stop traffic before a core reset, clear the ingress enable and poll STATUS.
+Once a read returns empty = 1, every descriptor taken at a port has left
+egress or been dropped, so the reset loses none.
 
 The counters are 32 bits and wrap. A read returns the value before any
 increment in the cycle that serves it, and that increment is not lost. A clear
@@ -516,6 +523,12 @@ which adds about three or four.
      - 2 to 3 hclk
    * - Response
      - 1 hclk
+
+The access is performed on a single rising edge of clk, and a read returns
+the register as it was before that edge. The edge is the third rising clk edge
+after the hclk edge that ends the first cycle of the data phase, or a later
+one, and it comes more than two hclk periods before the hclk edge on which
+``ahb_hreadyout`` rises to complete the transfer.
 
 While ``hresetn`` is low the slave takes no transfer and drives
 ``ahb_hreadyout`` high and ``ahb_hresp`` low. After ``hresetn`` is released the
@@ -750,7 +763,12 @@ correct.
        follows. Then egress stays idle until the bit is set again.
    * - Ingress enable cleared while descriptors wait
      - The ports close. Descriptors already in the skid buffers are accepted
-       and sent.
+       and sent, and STATUS reads empty = 0 until every one of them has left
+       egress.
+   * - STATUS read while a descriptor is transferred at a port
+     - The descriptor is held from its transfer edge. A read served on the
+       next clk edge or later shows empty = 0, and a read served on that same
+       edge may show 1.
    * - Descriptor with slot ``DEST_SLOTS`` or more
      - Accepted, given its sequence number, counted in ACCEPTED and DROPPED,
        and not sent.
