@@ -20,8 +20,8 @@ model predicts the egress beats of each slot in order (header, descriptors,
 last flag, sequence numbers), the register contents, the counters and the
 free buffer count. Egress beats are compared bit for bit, and a register read
 is compared with the model, or with the window of values that the interface
-document allows where the read meets an increment. AHB and TAP protocol rules
-are checked by monitors in every cycle.
+document allows where the read meets an increment or a transfer. AHB and TAP
+protocol rules are checked by monitors in every cycle.
 
 Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and the count of errors. A watchdog stops a hung run. Runs
@@ -83,6 +83,13 @@ the clk period of the specification.
        bank 2 and both kinds of context table, given by ``+macro_stuck``.
        Done must rise within 5,000 core cycles with the fail flags set for
        exactly those four macros, and clear when ``mbist_mode`` falls.
+   * - ``test=status_empty``
+     - STATUS read while single descriptors arrive on each port in turn, their
+       transfer edge swept cycle by cycle across the read's serve window, and
+       polled until empty after the ingress enable is cleared in traffic. A
+       read of empty = 1 fails if the bench's own count of held descriptors
+       was above 0 at every edge that the read can show, and every drained
+       block must read empty = 1 with 1024 - ``DEST_SLOTS`` free buffers.
 
 Results
 -------
@@ -224,8 +231,6 @@ Known gaps
   cycle-level Murphi model checked the other fix, a linked bit registered
   with the link read (Limmat-DCS design review, row M1). The bench covers the
   re-read with ``test=model_cases``.
-* STATUS empty does not count descriptors still in the ports' skid buffers
-  (Limmat-DCS interface, section Registers).
 * The own simulations have no timing. Setup and hold of every path, the
   RAM read paths in capture mode among them, are left to static timing.
 * The RAM-sequential patterns leave some macro bits to MBIST (Limmat-DCS
