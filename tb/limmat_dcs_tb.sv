@@ -174,6 +174,7 @@ module limmat_dcs_tb;
     bit error;
     bit [31:0] rdata;
     int waits;
+    realtime address_edge;
     realtime ready_edge;
   } ahb_response_t;
 
@@ -183,6 +184,8 @@ module limmat_dcs_tb;
   bit ahb_active = 0;
   bit ahb_reset_seen = 0;
   longint ahb_transfer_count = 0;
+  realtime ahb_address_edge = 0;
+  event ahb_address_taken;
 
   // Counter totals sampled at each clk edge
   typedef struct {
@@ -192,6 +195,16 @@ module limmat_dcs_tb;
   count_sample_t count_samples [$];
   bit count_sampling = 0;
   int count_sampled_index = 0;
+
+  // Held descriptors sampled at each clk edge
+  typedef struct {
+    realtime edge_time;
+    longint edge_cycle;
+    int held;
+  } held_sample_t;
+  held_sample_t held_samples [$];
+  bit held_sampling = 0;
+  longint port_transfer_edge [4];
 
   // TAP monitor state
   bit tap_checks_on = 0;
@@ -400,6 +413,7 @@ module limmat_dcs_tb;
         transfer_count++;
         port_transfers[i]++;
         last_transfer_cycle = clk_cycle;
+        port_transfer_edge[i] = clk_cycle + 1;
       end
     end
 
@@ -452,6 +466,15 @@ module limmat_dcs_tb;
     count_samples.push_back(sample);
   endfunction
 
+  // Transfers and beats seen at the falling edge take effect on the next rising edge
+  function automatic void record_held_sample();
+    held_sample_t sample;
+    sample.edge_time = $realtime + clk_half;
+    sample.edge_cycle = clk_cycle + 1;
+    sample.held = model.pending_total;
+    held_samples.push_back(sample);
+  endfunction
+
   function automatic int first_difference(bit [575:0] seen, bit [575:0] expected);
     for (int k = 0; k < 576; k++) begin
       if (seen[k] != expected[k]) begin
@@ -466,6 +489,9 @@ module limmat_dcs_tb;
       check_core_ports();
       if (count_sampling) begin
         record_count_sample();
+      end
+      if (held_sampling) begin
+        record_held_sample();
       end
     end
     if (error_count >= 40) begin
@@ -626,6 +652,7 @@ module limmat_dcs_tb;
     bit resp_seen;
     bit [31:0] rdata_seen;
     realtime ready_edge;
+    realtime address_edge;
     int waits;
     int other_wait_left;
     ahb_response_t response;
@@ -637,6 +664,7 @@ module limmat_dcs_tb;
     first_error_cycle = 0;
     waits = 0;
     other_wait_left = 0;
+    address_edge = 0;
     ahb_active = 1;
     if (!aligned) begin
       @(posedge hclk);
@@ -689,11 +717,17 @@ module limmat_dcs_tb;
           response.error = request_is_ours(ahb_requests[data_index]) ? resp_seen : 1'b0;
           response.rdata = rdata_seen;
           response.waits = waits;
+          response.address_edge = address_edge;
           response.ready_edge = ready_edge;
           ahb_responses.push_back(response);
           ahb_transfer_count++;
         end
         data_index = address_index < count ? address_index : -1;
+        address_edge = $realtime - HCLK_DRIVE;
+        if (data_index >= 0) begin
+          ahb_address_edge = address_edge;
+          -> ahb_address_taken;
+        end
         first_error_cycle = 0;
         waits = 0;
         if (address_index < count) begin
@@ -835,6 +869,88 @@ module limmat_dcs_tb;
       report_error($sformatf("read of counter %0d answered with ERROR", index));
     end else if (longint'(value) < longint'(low) || longint'(value) > longint'(high)) begin
       report_error($sformatf("counter at %h reads %0d, expected %0d to %0d from its serve window", REG_ACCEPTED + 12'(index * 4), value, low, high));
+    end
+  endtask
+
+  // Read STATUS while descriptors move. The core serves the read on the third clk edge after the
+  // request can first rise, which is one hclk period after the address phase, or on a later edge,
+  // and more than two hclk periods before hreadyout rises. The empty bit shows the block one edge
+  // before the serve, so empty is wrong only if a descriptor was held at every edge from the one
+  // before the earliest serve to the one before the latest.
+  task automatic check_status_served(output bit [31:0] value, output bit held_throughout, output longint first_edge);
+    bit error;
+    realtime request_edge;
+    realtime latest_serve;
+    int edges_after_request;
+    int first_index;
+    int last_index;
+    int last_port;
+
+    held_samples.delete();
+    held_sampling = 1;
+    register_read(REG_STATUS, value, error);
+    held_sampling = 0;
+
+    // Find the edges the read can show
+    request_edge = ahb_responses[0].address_edge + HCLK_PERIOD;
+    latest_serve = ahb_responses[0].ready_edge - 2.0 * HCLK_PERIOD;
+    edges_after_request = 0;
+    first_index = -1;
+    last_index = -1;
+    foreach (held_samples[k]) begin
+      if (held_samples[k].edge_time > request_edge) begin
+        edges_after_request++;
+        if (edges_after_request >= 3 && held_samples[k].edge_time < latest_serve) begin
+          if (first_index < 0) begin
+            first_index = k - 1;
+          end
+          last_index = k - 1;
+        end
+      end
+    end
+    held_throughout = first_index >= 0;
+    for (int k = first_index; k >= 0 && k <= last_index; k++) begin
+      if (held_samples[k].held == 0) begin
+        held_throughout = 0;
+      end
+    end
+    first_edge = first_index >= 0 ? held_samples[first_index].edge_cycle : -1;
+
+    // Name the port that took the latest descriptor
+    last_port = 0;
+    for (int i = 1; i < 4; i++) begin
+      if (port_transfer_edge[i] > port_transfer_edge[last_port]) begin
+        last_port = i;
+      end
+    end
+
+    if (error) begin
+      report_error("STATUS read answered with ERROR");
+    end else if (first_index < 0) begin
+      report_error($sformatf("STATUS read completed at %0.3f ns with no clk edge between its request at %0.3f ns and %0.3f ns", ahb_responses[0].ready_edge, request_edge, latest_serve));
+    end else if (value[31:17] != 0 || value[15:11] != 0 || value[10:0] > 11'(STORE_BUFFERS - dest_slots)) begin
+      report_error($sformatf("STATUS reads %h, with bits outside its fields or more than %0d free buffers", value, STORE_BUFFERS - dest_slots));
+    end else if (value[16] && held_throughout) begin
+      report_error($sformatf("STATUS reads %h, empty, with descriptors held at every clk edge %0d to %0d that the read can show (%0d at the first); port %0d took the latest on edge %0d",
+                             value, held_samples[first_index].edge_cycle, held_samples[last_index].edge_cycle, held_samples[first_index].held, last_port, port_transfer_edge[last_port]));
+    end else if (value[16] && value[10:0] != 11'(STORE_BUFFERS - dest_slots)) begin
+      report_error($sformatf("STATUS reads %h, empty with %0d free buffers, expected %0d", value, value[10:0], STORE_BUFFERS - dest_slots));
+    end
+  endtask
+
+  // Poll STATUS until it reads empty, as software does before a core reset
+  task automatic wait_status_empty(input int limit, output int reads);
+    bit [31:0] value;
+    bit held_throughout;
+    longint first_edge;
+    value = 0;
+    reads = 0;
+    while (!value[16] && reads < limit) begin
+      check_status_served(value, held_throughout, first_edge);
+      reads++;
+    end
+    if (!value[16]) begin
+      report_error($sformatf("STATUS reads %h after %0d polls, not empty, with %0d descriptors held", value, reads, model.pending_total));
     end
   endtask
 
@@ -2469,6 +2585,114 @@ module limmat_dcs_tb;
     check_all_registers();
   endtask
 
+  // STATUS empty against single descriptors and the ingress enable
+  function automatic void offer_one(int port);
+    init_data[port] = descriptor_for(random_below(dest_slots));
+    init_valid[port] = 1;
+  endfunction
+
+  // Offer one descriptor for transfer on a given clk edge after the read's request can first rise
+  task automatic offer_against_request(int port, int edge_number);
+    realtime request_edge;
+    @(ahb_address_taken);
+    request_edge = ahb_address_edge + HCLK_PERIOD;
+    @(posedge clk);
+    while ($realtime + clk_period < request_edge) begin
+      @(posedge clk);
+    end
+    repeat (edge_number - 1) begin
+      @(posedge clk);
+    end
+    #(clk_drive);
+    offer_one(port);
+  endtask
+
+  task automatic status_sweep(int port, int offsets);
+    bit [31:0] value;
+    bit held_throughout;
+    longint first_edge;
+    int reads;
+    int taken_before;
+    int taken_on;
+    int polls;
+
+    reads = 0;
+    taken_before = 0;
+    taken_on = 0;
+    for (int step = 0; step < 8 + offsets; step++) begin
+
+      // Place the transfer on edges 1 to 4 after the request, twice each, then sweep it from the read's start
+      fork
+        check_status_served(value, held_throughout, first_edge);
+        if (step < 8) begin
+          offer_against_request(port, 1 + step / 2);
+        end else begin
+          wait_clk(step - 7);
+          offer_one(port);
+        end
+      join
+      reads++;
+
+      // Count reads that can show the descriptor within one edge of its transfer
+      if (held_throughout && port_transfer_edge[port] == first_edge - 1) begin
+        taken_before++;
+      end
+      if (held_throughout && port_transfer_edge[port] == first_edge) begin
+        taken_on++;
+      end
+
+      drain(400);
+      wait_status_empty(50, polls);
+    end
+    progress($sformatf("port %0d: %0d reads, %0d showed the descriptor one edge after its transfer and %0d on it", port, reads, taken_before, taken_on));
+    if (taken_before == 0 || taken_on == 0) begin
+      report_error($sformatf("port %0d: the sweep missed a read showing the descriptor on or one edge after its transfer", port));
+    end
+  endtask
+
+  task automatic test_status_empty();
+    bit [31:0] value;
+    bit held_throughout;
+    longint first_edge;
+    int polls;
+    longint taken;
+
+    bring_up();
+    wait_status_empty(50, polls);
+    progress($sformatf("STATUS empty after bring-up, %0d polls", polls));
+
+    // Sweep one descriptor on each port across the read's serve window
+    for (int port = 0; port < 4; port++) begin
+      status_sweep(port, 16);
+    end
+
+    // Clear the ingress enable with egress running, then with egress held
+    slot_mode = SLOTS_IN_RANGE;
+    for (int round = 0; round < 2; round++) begin
+      taken = transfer_count;
+      run_generated(1 << 20, 100);
+      if (round == 1) begin
+        expect_write(REG_CTRL, 32'h1);
+      end
+      wait_clk(round == 0 ? 300 : 1200);
+      expect_write(REG_CTRL, round == 0 ? 32'h2 : 32'h0);
+      stop_sources();
+      if (round == 1) begin
+        for (int k = 0; k < 4; k++) begin
+          check_status_served(value, held_throughout, first_edge);
+        end
+        progress($sformatf("%0d descriptors held with both enables clear, STATUS %h", model.pending_total, value));
+        expect_write(REG_CTRL, 32'h2);
+      end
+      wait_status_empty(4000, polls);
+      progress($sformatf("ingress enable cleared after %0d descriptors, STATUS empty after %0d polls", transfer_count - taken, polls));
+      expect_write(REG_CTRL, 32'h3);
+      drain(3000);
+      wait_status_empty(50, polls);
+    end
+    check_all_registers();
+  endtask
+
   // Watchdog
   task automatic watchdog(real limit_ns);
     #(limit_ns);
@@ -2484,6 +2708,7 @@ module limmat_dcs_tb;
       offer_percent[i] = 100;
       offer_taken[i] = 0;
       port_transfers[i] = 0;
+      port_transfer_edge[i] = -1;
     end
     dma_history[0] = 0;
     dma_history[1] = 0;
@@ -2509,6 +2734,7 @@ module limmat_dcs_tb;
       "random": test_random();
       "model_cases": test_model_cases();
       "rotation": test_rotation();
+      "status_empty": test_status_empty();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
