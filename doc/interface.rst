@@ -763,12 +763,12 @@ correct.
        follows. Then egress stays idle until the bit is set again.
    * - Ingress enable cleared while descriptors wait
      - The ports close. Descriptors already in the skid buffers are accepted
-       and sent, and STATUS reads empty = 0 until every one of them has left
-       egress.
+       and sent, and STATUS reads empty = 0 until each of them has left
+       egress or been dropped.
    * - STATUS read while a descriptor is transferred at a port
      - The descriptor is held from its transfer edge. A read served on the
-       next clk edge or later shows empty = 0, and a read served on that same
-       edge may show 1.
+       next clk edge or later shows empty = 0 while it is held, and a read
+       served on that same edge may show 1.
    * - Descriptor with slot ``DEST_SLOTS`` or more
      - Accepted, given its sequence number, counted in ACCEPTED and DROPPED,
        and not sent.
