@@ -7,10 +7,10 @@ THREADS  ?= 4
 KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
 # Synthesis
-# $(1) result folder, $(2) destination slots
+# $(1) result folder, $(2) destination slots, $(3) RTL files
 define synth_cmd
 	PLATFORM_DIR=$(KIT_DIR) timeout 30m $(GATESYN) tools/synth.tcl $(abspath $(1)) $(2) \
-	  $(abspath $(SYNTH_SDC)) /opt/signoff $(abspath $(RTL_FILES)) > $(1)/synth.log 2>&1 \
+	  $(abspath $(SYNTH_SDC)) /opt/signoff $(abspath $(3)) > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log
 	! grep -E "SDC-002.*(nothing is named|names nothing)" $(1)/synth.log
@@ -53,17 +53,18 @@ define sdc_match_check
 endef
 
 # Equivalence of the placed netlist with the RTL
+# $(1) work folder, $(2) netlist, $(3) RTL files, $(4) synthesis folder
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real folder with its inputs one level down.
 define equivalence_cmd
 	rm -rf $(1) && mkdir -p $(1)/in
 	PLATFORM_DIR=$(KIT_DIR) timeout 20m $(GATESYN) ref --top limmat_dcs -G DEST_SLOTS=$(DEST_SLOTS) \
 	  $(foreach f,$(EQCHECK_LIB_FILES),--lib $(f)) \
-	  --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/ref.found $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
+	  --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/ref.found $(abspath $(3)) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	perl -0777 -pe 's/\boutput(\s*\[15:0\]\s*scan_out\s*;)/wire$$1/; s/(module limmat_dcs\s*\(.*?)\s*,?\s*\bscan_out\b\s*(,?)/$$1$$2/s' \
 	  $(2) > $(1)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	cp -r $(4)/stages $(1)/in/stages
 	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|' tools/eqcheck.yaml > $(1)/job.yaml
 	cd $(1) && timeout 50m $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -15 eqcheck.log; exit $$status
