@@ -10,8 +10,13 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 FLOW_SDC  ?= constraints/flow.sdc
 SYNTH_SDC ?= $(FLOW_SDC)
 
+# The layout is built from the base, the RTL of release 1.1 kept in base/rtl. Changes to rtl/
+# reach the layout through the ECO stage, from a netlist of their own.
+BASE_RTL_FILES := $(sort $(wildcard base/rtl/*.v))
 SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)
 NETLIST   := $(SYNTH_DIR)/limmat_dcs.v
+RTL_SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)-rtl
+RTL_NETLIST   := $(RTL_SYNTH_DIR)/limmat_dcs.v
 LAYOUT    := build/flow/limmat_dcs$(if $(filter 256,$(DEST_SLOTS)),,-$(DEST_SLOTS))
 RESULTS   := $(LAYOUT)/results/asap7/limmat_dcs/base
 OBJECTS   := $(LAYOUT)/objects/asap7/limmat_dcs/base
@@ -20,7 +25,7 @@ REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff hold-classes port-skew \
+.PHONY: all synth synth-rtl check-base-rtl floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff hold-classes port-skew \
 	check-floorplan check-floorplan-bad timing congestion ir FORCE
 all: place
 
@@ -39,20 +44,41 @@ define stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# Synthesis
+# Synthesis of the base
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,slots $(DEST_SLOTS))
+	$(call stamp,$(BASE_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,slots $(DEST_SLOTS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
-	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
-	@echo "synth: DEST_SLOTS=$(DEST_SLOTS)"
-	$(call synth_cmd,$(SYNTH_DIR),$(DEST_SLOTS))
+	@test -n "$(BASE_RTL_FILES)" || { echo "synth: no RTL in base/rtl/"; exit 1; }
+	@echo "synth: base, DEST_SLOTS=$(DEST_SLOTS)"
+	$(call synth_cmd,$(SYNTH_DIR),$(DEST_SLOTS),$(BASE_RTL_FILES))
 
 synth: $(NETLIST)
 
+# Synthesis of the RTL in rtl/
+$(RTL_SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,slots $(DEST_SLOTS))
+
+$(RTL_NETLIST): $(RTL_SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@echo "synth: rtl/, DEST_SLOTS=$(DEST_SLOTS)"
+	$(call synth_cmd,$(RTL_SYNTH_DIR),$(DEST_SLOTS),$(RTL_FILES))
+
+synth-rtl: $(RTL_NETLIST)
+
+# The base's RTL against release 1.1 in the history
+# A clone without that commit cannot run the check, which then fails.
+BASE_COMMIT := 65aa621
+check-base-rtl:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "check-base-rtl: FAIL, commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf build/base-rtl && mkdir -p build/base-rtl && git archive $(BASE_COMMIT) rtl | tar -x -C build/base-rtl
+	@diff -r build/base-rtl/rtl base/rtl && echo "check-base-rtl: PASS, base/rtl equals rtl/ of $(BASE_COMMIT), $(words $(BASE_RTL_FILES)) files" \
+	  || { echo "check-base-rtl: FAIL, base/rtl differs from rtl/ of $(BASE_COMMIT)"; exit 1; }
+
 # Floorplan, macros, pins, regions, taps and grid
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
-	flow/clock_trace.tcl flow/macro_place.tcl flow/io_place.tcl flow/regions.tcl flow/pdn.tcl flow/export.tcl tools/tools.mk
+	flow/clock_trace.tcl flow/macro_place.tcl flow/io_place.tcl flow/regions.tcl flow/pdn.tcl flow/spares.tcl \
+	flow/export.tcl tools/tools.mk
 
 $(LAYOUT)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(MAKEOVERRIDES))
@@ -156,9 +182,9 @@ flow-ci: $(LAYOUT)/global_place.done
 	$(call sdc_match_check,$(LOGS)/ci_check.log)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 
-# Equivalence of the CI netlist with the RTL
+# Equivalence of the CI netlist with the base's RTL
 equivalence: $(LAYOUT)/global_place.done
-	$(call equivalence_cmd,$(realpath build)/flow/equivalence-$(DEST_SLOTS),$(LAYOUT)/3_3_place_gp.v)
+	$(call equivalence_cmd,$(realpath build)/flow/equivalence-$(DEST_SLOTS),$(LAYOUT)/3_3_place_gp.v,$(BASE_RTL_FILES),$(SYNTH_DIR))
 
 # Floorplan and scan targets on a placed DEF
 CHECK_DEF ?= $(LAYOUT)/3_place.def
