@@ -61,6 +61,17 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export BUMP_PITCH_UM = 50
 export BUMP_PAD_UM   = 16
 
+# Spare cells
+# Groups on a staggered grid of 24 um over the standard-cell area; the kit has no mux, so the
+# AO22 and the inverter of a group make one.
+export POST_PDN_TCL = $(DESIGN_DIR)/spares.tcl
+export SPARE_PITCH_UM = 24
+export SPARE_MACRO_CLEARANCE_UM = 2
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS = inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R and2 AND2x2_ASAP7_75t_R \
+	nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R nand3 NAND3x1_ASAP7_75t_R nor3 NOR3x1_ASAP7_75t_R \
+	aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R
+
 # Drop at the workload, 3% at 1.25 times it
 export IR_DROP_LIMIT_PCT = 2.4
 
@@ -121,3 +132,4 @@ export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_figures.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
