@@ -8,13 +8,14 @@ cases through the plan and reported only faults it could show. Rows R1 to R12
 come from the first review and S1 to S3 from the second. Rows starting with M
 are counterexamples found by the Murphi models of the queue manager. M1 to M3
 are faults of the plan, and M4 to M7 come from models with one rule of the plan
-taken out, which show that the rule is needed. Each fix is part of the
-Limmat-DCS specification.
+taken out, which show that the rule is needed. Row C1 is a change after
+release 1.1, taken from the known gaps of the verification document. Each fix
+is part of the Limmat-DCS specification.
 
 Testbench runs are named by their plusargs (``test=workload``,
 ``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
 ``test=mbist``, ``test=registers``, ``test=model_cases``, ``test=rotation``
-and ``test=random``). Model runs are named
+``test=random`` and ``test=status_empty``). Model runs are named
 as in the Limmat-DCS specification, section Queue manager models, and flow
 runs by their number in the table of the Runs document.
 
@@ -271,3 +272,16 @@ runs by their number in the table of the Runs document.
      - Message-level Murphi model at two banks of three buffers (run
        fault_no_ready). ``test=batches`` and ``test=model_cases`` (slots
        holding more than a full batch before their pick).
+   * - C1
+     - A descriptor waits in a port's skid buffer, or is transferred at a
+       port, while the rest of the block is empty. STATUS reads empty = 1,
+       so software that polls for empty before a core reset loses it
+       (release 1.1, RTL 65aa621: ``test=status_empty`` fails on all four
+       ports).
+     - Serious
+     - Empty also requires every skid entry empty and no transfer at a port
+       on the edge. Taken into the layout by a metal-only ECO on spare
+       cells.
+     - ``test=status_empty`` on the RTL and, by ``make check-status``, on
+       the routed netlist after the ECO. Runs document, STATUS empty and the
+       skid buffers.

@@ -91,6 +91,13 @@ the clk period of the specification.
        was above 0 at every edge that the read can show, and every drained
        block must read empty = 1 with 1024 - ``DEST_SLOTS`` free buffers.
 
+Release 1.1 counted only the queue manager, the dequeue side and the framer
+in STATUS empty, and this document listed the skid buffers as a known gap.
+``test=status_empty`` was added first and fails on the RTL of release 1.1 on
+all four ports (Limmat-DCS runs, STATUS empty and the skid buffers). The RTL
+change that followed makes it pass, and it runs with the others in the
+mutant runs.
+
 Results
 -------
 

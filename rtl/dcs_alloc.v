@@ -16,6 +16,7 @@ module dcs_alloc #(
   input             enqueue_idle,
   input             dequeue_idle,
   input             framer_idle,
+  input             ingress_idle,
   output     [3:0]  taken,
   output     [9:0]  take_buffer,
   output     [31:0] candidate_index,
@@ -218,7 +219,7 @@ module dcs_alloc #(
       qm_empty     <= 1'b0;
     end else begin
       accept_allow <= init_done & room;
-      qm_empty     <= init_done & enqueue_idle & dequeue_idle & framer_idle & (total_free == EMPTY_FREE);
+      qm_empty     <= init_done & ingress_idle & enqueue_idle & dequeue_idle & framer_idle & (total_free == EMPTY_FREE);
     end
   end
 

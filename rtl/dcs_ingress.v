@@ -12,6 +12,7 @@ module dcs_ingress (
   output [127:0] acc_data,
   output [1:0]   acc_initiator,
   output [15:0]  acc_sequence,
+  output         skid_empty,
   input          scan_en
 );
 
@@ -20,6 +21,7 @@ module dcs_ingress (
   wire [3:0]   head_valid;
   wire [511:0] head_data;
   wire [63:0]  sequence_count;
+  wire [3:0]   held;
 
   wire [3:0]   request;
   wire [3:0]   upper_request;
@@ -113,6 +115,7 @@ module dcs_ingress (
       end
 
       assign ready[port]                    = not_full;
+      assign held[port]                     = |entry_valid;
       assign head_valid[port]               = read_pointer ? entry_valid[1] : entry_valid[0];
       assign head_data[port*128 +: 128]     = read_pointer ? entry1_data : entry0_data;
       assign sequence_count[port*16 +: 16]  = count;
@@ -167,6 +170,8 @@ module dcs_ingress (
     initiator_q <= {grant[3] | grant[2], grant[3] | grant[1]};
     sequence_q  <= selected_sequence;
   end
+
+  assign skid_empty = ~|held;
 
   assign acc_valid     = valid_q;
   assign acc_data      = data_q;

@@ -79,6 +79,8 @@ module limmat_dcs #(
   wire [27:0]   push_link;
   wire [7:0]    push_slot;
   wire          enqueue_idle;
+  wire          skid_empty;
+  wire          ingress_idle;
   wire [10:0]   free_count;
   wire          qm_empty;
 
@@ -199,6 +201,10 @@ module limmat_dcs #(
   assign init3_ready = ingress_ready[3] & running & rst_sync_n;
   assign egr_valid   = framer_valid & running & rst_sync_n;
 
+  // Count descriptors in the skid buffers, and those transferred on this edge, toward STATUS empty
+  assign ingress_idle = skid_empty & ~|({init3_valid, init2_valid, init1_valid, init0_valid}
+                                       & {init3_ready, init2_ready, init1_ready, init0_ready});
+
   assign scan_out = 16'd0;
 
   dcs_ingress u_ingress (
@@ -213,6 +219,7 @@ module limmat_dcs #(
     .acc_data      (acc_data),
     .acc_initiator (acc_initiator),
     .acc_sequence  (acc_sequence),
+    .skid_empty    (skid_empty),
     .scan_en       (scan_en)
   );
 
@@ -270,6 +277,7 @@ module limmat_dcs #(
     .enqueue_idle    (enqueue_idle),
     .dequeue_idle    (dequeue_idle),
     .framer_idle     (framer_idle),
+    .ingress_idle    (ingress_idle),
     .taken           (taken),
     .take_buffer     (take_buffer),
     .candidate_index (candidate_index),
