@@ -18,3 +18,8 @@ endef
 # $(1) work folder
 eco_equivalence_proved = grep -q "^EQUIVALENT" $(1)/eqcheck.out
 eco_equivalence_refuted = grep -q "^NOT-EQUIVALENT" $(1)/eqcheck.out
+
+# Registers and outputs that an equivalence run found different, one a line
+# $(1) work folder
+eco_equivalence_points = sed -n 's/^ *diagnosis (unchecked): points that differ[^:]*: //p' $(1)/eqcheck.out \
+	| tr ',' '\n' | sed 's/^ *//; s/:[a-z]*$$//' | sed '/^$$/d'
