@@ -120,3 +120,76 @@ eco-checks-bad:
 	@$(call eco_equivalence_refuted,$(ECO_BAD_DIR)/equivalence) \
 	  || { echo "eco-checks-bad: FAIL the checker gave no verdict of difference"; exit 1; }
 	@echo "eco-checks-bad: PASS, both bad inputs were refused"
+
+# Metal-only ECO on the spares
+# The change list maps a functional change onto free spare cells of the routed base and
+# reroutes only the nets whose pins changed. The result is the layout that is handed over:
+# FINAL holds it under the flow's own file names, and the base's results are hashed before
+# and after the run.
+ECO_METAL_LIST ?= eco/status_empty.eco
+ECO_METAL_NAME ?= metal
+ECO_METAL_DIR  := build/eco/$(ECO_METAL_NAME)
+ECO_METAL_LOG  := build/eco/$(ECO_METAL_NAME).log
+ECO_METAL_INPUTS = $(ECO_METAL_LIST) flow/eco_metal.tcl flow/eco_metal_report.tcl flow/final_figures.tcl \
+	flow/layer_rc.tcl flow/config.mk eco/eco.mk tools/tools.mk
+
+.PHONY: eco-find eco-metal eco-metal-bad
+
+# Find what a change of rtl/ needs
+# The base's and rtl/'s netlists are compared register by register, and the fan-in of each
+# register that differs is listed for both, with the sources that only the new one reads.
+ECO_FIND_DIR := build/eco/find
+eco-find: $(NETLIST) $(RTL_NETLIST)
+	@$(call eco_equivalence_cmd,$(realpath build)/eco/find,$(abspath $(NETLIST)),$(abspath $(RTL_NETLIST))) \
+	  && { echo "eco-find: rtl/ and the base are equivalent, nothing to change"; exit 0; } \
+	  || $(call eco_equivalence_refuted,$(ECO_FIND_DIR)) \
+	  || { echo "eco-find: FAIL the comparison gave no verdict"; exit 1; }
+	$(call eco_equivalence_points,$(ECO_FIND_DIR)) > $(ECO_FIND_DIR)/points.txt
+	@test -s $(ECO_FIND_DIR)/points.txt || { echo "eco-find: FAIL no differing point was read"; exit 1; }
+	@echo "eco-find: $$(wc -l < $(ECO_FIND_DIR)/points.txt) points differ: $$(tr '\n' ' ' < $(ECO_FIND_DIR)/points.txt)"
+	python3 scripts/eco_cone.py $(NETLIST) $(RTL_NETLIST) $$(cat $(ECO_FIND_DIR)/points.txt) | tee $(ECO_FIND_DIR)/cones.txt
+
+$(ECO_METAL_DIR).sha: $(LAYOUT)/final.sha FORCE
+	$(call stamp,$(LAYOUT)/final.sha $(ECO_METAL_INPUTS))
+
+$(ECO_METAL_DIR)/eco.done: $(ECO_METAL_DIR).sha $(LAYOUT)/final.done
+	$(MAKE) --no-print-directory eco-metal
+
+eco-metal:
+	@$(call eco_need,eco-metal,$(ECO_METAL_LIST))
+	@$(call eco_need,eco-metal,$(RESULTS)/6_final.odb)
+	rm -rf $(ECO_METAL_DIR) $(ECO_METAL_LOG) $(ECO_METAL_DIR).frozen.sha
+	mkdir -p build/eco
+	cd $(RESULTS) && sha256sum * > $(abspath $(ECO_METAL_DIR)).frozen.sha
+	@( $(call layout_check,flow/eco_metal.tcl,$(abspath $(ECO_METAL_LOG)),ECO_LIST=$(abspath $(ECO_METAL_LIST)) \
+	  ECO_BASE=$(abspath $(RESULTS))/6_final.odb ECO_DIR=$(abspath $(ECO_METAL_DIR)),eco_metal) ); status=$$?; \
+	  cd $(RESULTS) && sha256sum --check --quiet $(abspath $(ECO_METAL_DIR)).frozen.sha \
+	  && echo "eco-metal: the base's results unchanged, $$(wc -l < $(abspath $(ECO_METAL_DIR)).frozen.sha) files hashed before and after" \
+	  || { echo "eco-metal: FAIL the base's results changed"; exit 1; }; exit $$status
+	@$(call eco_need,eco-metal,$(ECO_METAL_DIR)/limmat_dcs.def)
+	cd $(ECO_METAL_DIR) && for ext in odb def v spef; do mv limmat_dcs.$$ext 6_final.$$ext; done
+	cp $(RESULTS)/6_final.sdc $(ECO_METAL_DIR)/6_final.sdc
+	@echo "eco-metal: GDS merge"
+	sed -E 's|(<lef-files>[^<]*</lef-files>)+|$(strip $(ECO_LEFS))|' $(OBJECTS)/klayout.lyt > $(ECO_METAL_DIR)/klayout.lyt
+	. $(OBJECTS)/vars.sh && timeout 20m klayout -zz -rd design_name=limmat_dcs \
+	  -rd in_def=$(abspath $(ECO_METAL_DIR))/6_final.def -rd in_files="$$GDSOAS_FILES" -rd seal_file="" \
+	  -rd out_file=$(abspath $(ECO_METAL_DIR))/6_final.gds -rd tech_file=$(abspath $(ECO_METAL_DIR))/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_METAL_DIR)/gds.log 2>&1 || { tail -5 $(ECO_METAL_DIR)/gds.log; exit 1; }
+	@if grep -E "Invalid via|Cannot determine|ERROR" $(ECO_METAL_DIR)/gds.log | head -5 | grep .; then \
+	  echo "eco-metal: FAIL the GDS merge did not read the whole DEF"; exit 1; fi
+	@echo "eco-metal: $(ECO_METAL_DIR)/6_final.gds, $$(stat -c %s $(ECO_METAL_DIR)/6_final.gds) bytes"
+	@$(call layout_check,flow/eco_metal_report.tcl,$(abspath $(ECO_METAL_DIR))/report.log,\
+	  RESULTS_DIR=$(abspath $(ECO_METAL_DIR)),\(final:\|eco_metal\))
+	python3 scripts/eco_layers.py $(RESULTS)/6_final.def $(ECO_METAL_DIR)/6_final.def > $(ECO_METAL_DIR)/layers.txt
+	@tail -1 $(ECO_METAL_DIR)/layers.txt
+	touch $(ECO_METAL_DIR)/eco.done
+
+# A change list that needs a cell the spares do not hold
+# The stage must stop with a message before it changes or writes anything.
+eco-metal-bad:
+	@if $(MAKE) --no-print-directory eco-metal ECO_METAL_NAME=metal-bad ECO_METAL_LIST=tests/cases/eco_metal_xor.eco; then \
+	  echo "eco-metal-bad: FAIL the list was applied"; exit 1; fi
+	@grep -q "^eco_metal: FAIL .*the spares hold no cell of kind xor2" build/eco/metal-bad.log \
+	  || { echo "eco-metal-bad: FAIL the run did not name the missing kind"; exit 1; }
+	@test ! -e build/eco/metal-bad || { echo "eco-metal-bad: FAIL build/eco/metal-bad was written"; exit 1; }
+	@echo "eco-metal-bad: PASS, the list was refused and nothing was written"
