@@ -25,15 +25,21 @@ REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
 
 include tools/tools.mk
 
-.PHONY: all synth synth-rtl check-base-rtl floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff hold-classes port-skew \
+.PHONY: all synth synth-rtl check-base-rtl floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff signoff-base hold-classes port-skew \
 	check-floorplan check-floorplan-bad timing congestion ir FORCE
 all: place
 
 # Own test-mode and target checks
 include tests/checks.mk
 
-# Timing ECO on the routed design
+# Timing ECO on the routed design, and the metal-only ECO
 include eco/eco.mk
+
+# The routed layout that is handed over: the base after the metal-only ECO
+# Scripts that read the flow's results are pointed at it by RESULTS_DIR.
+FINAL      := $(ECO_METAL_DIR)
+FINAL_DONE := $(FINAL)/eco.done
+FINAL_RUN  := RESULTS_DIR=$(abspath $(FINAL))
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash changes, so a new date alone redoes nothing.
@@ -213,14 +219,14 @@ ir: $(LAYOUT)/place.done
 	@grep -E "^ir" $(LOGS)/ir.log
 
 # Hold buffers by the endpoint they serve
-HOLD_DB ?= $(RESULTS)/6_final.odb
-hold-classes: $(LAYOUT)/final.done
+HOLD_DB ?= $(FINAL)/6_final.odb
+hold-classes: $(FINAL_DONE)
 	$(call layout_run,flow/hold_classes.tcl,$(LOGS)/hold_classes.log,HOLD_DB=$(abspath $(HOLD_DB)) HOLD_TABLE=$(abspath $(LAYOUT))/hold_classes.csv)
 	@grep -E "^hold_classes" $(LOGS)/hold_classes.log
 
 # Clock arrival at the port registers, by interface
-port-skew: $(LAYOUT)/final.done
-	$(call layout_run,flow/port_skew.tcl,$(LOGS)/port_skew.log)
+port-skew: $(FINAL_DONE)
+	$(call layout_run,flow/port_skew.tcl,$(LOGS)/port_skew.log,$(FINAL_RUN))
 	@grep -E "^port_skew" $(LOGS)/port_skew.log
 
 # Early sign-off on the placed DEF
@@ -240,8 +246,8 @@ picture: $(LAYOUT)/place.done
 include flow/handoff.mk
 
 # Picture of the routed layout
-picture-routed: $(LAYOUT)/final.done
-	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def \
+picture-routed: $(FINAL_DONE)
+	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/6_final.def \
 	  PICTURE_HIDE="M8 M9 V8 V9 Pad" \
 	  PICTURE_PNG=$(LAYOUT)/routed_full.png timeout 10m openroad -no_splash -exit flow/picture.tcl
 	convert $(LAYOUT)/routed_full.png -resize 640x -colors 64 build/flow/limmat_dcs_routed.png
@@ -251,20 +257,31 @@ picture-routed: $(LAYOUT)/final.done
 -include model/model.mk
 
 # Sign-off
-# Rebuilds the level to GDS, checks the floorplan and scan targets on the globally placed
-# design, where the placement regions still stand, writes the hand-off views and runs the
-# sign-off command on the routed design. Then the project's own checks run on the routed
-# netlist and the hand-off: scan shift, four-state, MBIST, RAM-sequential patterns, the
-# targets, the STIL files, the stand-alone constraints against this run's report, and the
-# ECO stage on its test list. SIGNOFF_ARGS passes --record or --release to the command.
+# Rebuilds the base to GDS, takes the metal-only ECO onto it, checks the floorplan and scan
+# targets on the globally placed base, where the placement regions still stand, writes the
+# hand-off views of the changed layout and runs the sign-off command on it. Then the
+# project's own checks run on its netlist and the hand-off: scan shift, four-state, MBIST,
+# RAM-sequential patterns, the STATUS empty test (and its failure on the base), the targets,
+# the STIL files, the stand-alone constraints against this run's report, the ECO stages on
+# their test lists and the base's RTL against its commit. SIGNOFF_ARGS passes --record or
+# --release to the command.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-targets check-stil check-stil-ramseq \
-	check-stil-mbist check-sdc eco-test
-signoff: $(LAYOUT)/final.done
+OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-status check-status-bad check-targets \
+	check-stil check-stil-ramseq check-stil-mbist check-sdc eco-test eco-metal-bad check-base-rtl
+signoff: $(FINAL_DONE) $(RTL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory handoff picture-routed
 	timeout 3h signoff run signoff/limmat_dcs.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# Sign-off of the base
+# The base's own checks read its routed netlist and DEF, not the layout after the ECO.
+BASE_CHECKS = check-scan check-xprop check-mbist check-ramseq check-targets check-stil-mbist
+BASE_CHECK_FILES = NETLIST=$(RESULTS)/6_final.v TARGETS_DEF=$(RESULTS)/6_final.def STIL_DIR=build/checks/base-stil
+signoff-base: $(LAYOUT)/final.done
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
+	timeout 3h signoff run signoff/limmat_dcs_base.toml --out build/signoff/base -j 8
+	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(BASE_CHECK_FILES)
 
 # Continuous integration
 ci:

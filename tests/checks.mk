@@ -3,17 +3,19 @@
 include tools/checks.mk
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-mbist check-mbist-bad \
-	check-targets check-targets-bad
+	check-targets check-targets-bad check-status check-status-bad
 
 CHECKS_DIR := build/checks
 CELL_MODEL_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
 
 # Latest layout netlist and DEF
+# The layout after the metal-only ECO comes first, then the base's stages.
 # NETLIST names the synthesized netlist in the Makefile, so only a value given on the
 # command line is taken here.
 LAYOUT_STAGES = 6_final 5_route 4_cts 3_place
-latest_stage = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(LAYOUT)/$(stage).$(1) $(RESULTS)/$(stage).$(1))) \
+latest_stage = $(firstword $(wildcard $(FINAL)/6_final.$(1)) \
+	$(foreach stage,$(LAYOUT_STAGES),$(wildcard $(LAYOUT)/$(stage).$(1) $(RESULTS)/$(stage).$(1))) \
 	$(LAYOUT)/3_place.$(1))
 LAYOUT_NETLIST = $(call latest_stage,v)
 LAYOUT_DEF = $(call latest_stage,def)
@@ -122,6 +124,31 @@ check-mbist-bad: $(CHECK_CELLS)
 	@grep -q "mbist_tap: link0 fails" $(CHECKS_DIR)/mbist-bad/simulation.log \
 	  || { echo "check-mbist-bad: FAIL, the run did not name the link banks"; exit 1; }
 	@echo "check-mbist-bad: PASS, the stuck bit was refused"
+
+# The bench's STATUS empty test on a netlist
+# $(1) netlist, $(2) work folder
+define status_run
+$(call file_list,$(2)/files.f,$(CHECK_CELLS) $(MACRO_MODELS) $(1) tb/dcs_ref_model.sv tb/limmat_dcs_tb.sv) && \
+$(call simulate_cmd,$(2)/files.f,limmat_dcs_tb,$(2)/simulation.log,+test=status_empty) && \
+grep -q "^BENCH PASS" $(2)/simulation.log
+endef
+
+check-status: $(CHECK_CELLS)
+	@$(call need_file,check-status,$(CHECK_NETLIST))
+	@rm -rf $(CHECKS_DIR)/status
+	@$(call status_run,$(CHECK_NETLIST),$(CHECKS_DIR)/status) \
+	  && echo "check-status: PASS, $(CHECK_NETLIST)" || { echo "check-status: FAIL, $(CHECK_NETLIST)"; exit 1; }
+
+# The base's routed netlist, from the RTL of release 1.1, must fail the same test
+STATUS_BAD_NETLIST ?= $(RESULTS)/6_final.v
+check-status-bad: $(CHECK_CELLS)
+	@$(call need_file,check-status-bad,$(STATUS_BAD_NETLIST))
+	@rm -rf $(CHECKS_DIR)/status-bad
+	@if $(call status_run,$(STATUS_BAD_NETLIST),$(CHECKS_DIR)/status-bad); then \
+	  echo "check-status-bad: FAIL, the base passed"; exit 1; fi
+	@grep -q "STATUS reads .* empty, with descriptors held" $(CHECKS_DIR)/status-bad/simulation.log \
+	  || { echo "check-status-bad: FAIL, the run did not find empty read while descriptors were held"; exit 1; }
+	@echo "check-status-bad: PASS, the base's netlist read empty with descriptors held"
 
 # Measured targets on a layout
 # $(1) DEF, $(2) work folder
