@@ -246,11 +246,15 @@ picture: $(LAYOUT)/place.done
 include flow/handoff.mk
 
 # Picture of the routed layout
+# Spare groups are ringed, in yellow where the ECO uses a cell of the group.
 picture-routed: $(FINAL_DONE)
 	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/6_final.def \
 	  PICTURE_HIDE="M8 M9 V8 V9 Pad" \
 	  PICTURE_PNG=$(LAYOUT)/routed_full.png timeout 10m openroad -no_splash -exit flow/picture.tcl
-	convert $(LAYOUT)/routed_full.png -resize 640x -colors 64 build/flow/limmat_dcs_routed.png
+	convert $(LAYOUT)/routed_full.png -resize 640x $(LAYOUT)/routed_small.png
+	eval convert $(LAYOUT)/routed_small.png \
+	  $$(python3 scripts/picture_marks.py $(FINAL)/6_final.def $$(identify -format "%w %h" $(LAYOUT)/routed_small.png)) \
+	  -colors 64 build/flow/limmat_dcs_routed.png
 	@echo "picture: build/flow/limmat_dcs_routed.png"
 
 # Models

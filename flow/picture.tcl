@@ -20,5 +20,9 @@ foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
 lappend options -display_option {Misc/Regions true}
-save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)
+
+# Draw exactly the die, so that marks can be put on the picture by their coordinates
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -resolution 0.1 -area $area {*}$options $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
