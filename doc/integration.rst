@@ -926,19 +926,95 @@ estimates.
 ECOs
 ====
 
-The frozen RTL, constraints and layout scripts are never edited for an ECO, so
-``make`` can always rebuild the signed-off database. An ECO is taken on a copy
-of that database instead, in one of two ways.
+The layout of release 1.2 is a base with spare cells, built from the RTL of
+release 1.1, after one metal-only ECO. Changes to ``rtl/`` reach the layout
+only as ECOs on the base's routed database, so the base layers that were
+signed off stay as they are.
 
-A timing ECO is a change list in ``eco/``. ``make eco`` applies it to a copy of
-the routed database before fill, legalises only the new and changed cells,
-routes again only the nets that the changes touched, fills, extracts and writes
-its own database, DEF, netlist, SPEF and GDS under ``build/eco/NAME``. Every
-line of the list is checked before any change is made, and a bad line stops the
-run with nothing written. The run then fails if the router leaves a violation,
-if any slack is negative at either corner, if the netlist is not proved equal
-to the frozen one register by register, or if a frozen result changed. The
-list's header comments give its format:
+The base is built from ``base/rtl``, a verbatim copy of ``rtl/`` at commit
+65aa621, and ``make`` rebuilds it from committed files however ``rtl/``
+changes. A copy was chosen over building from the commit in the history
+because a clone without history, as CI takes, builds it too, and over a
+committed base netlist because the same RTL also serves the base's own
+sign-off (its ``rtl`` check and its bench). ``make check-base-rtl`` compares
+the copy with the commit wherever the history is present. The base is signed
+off on its own with ``make signoff-base`` (``signoff/limmat_dcs_base.toml``).
+
+Functional ECO
+--------------
+
+A functional change is found, mapped onto spare cells, routed, proved and
+signed off in this order.
+
+#. Change and test ``rtl/`` as for any RTL change, with a test that fails
+   before the change.
+#. ``make eco-find`` synthesises ``rtl/`` (``make synth-rtl``), compares its
+   netlist with the base's netlist register by register in the equivalence
+   checker, and lists each register or output that differs, with the sources
+   that its fan-in gains or loses. For the STATUS empty change of release 1.2
+   one point differs, ``u_alloc.qm_empty``, which gains the eight skid-entry
+   flops, the ``initN_valid`` inputs and the cone of ``initN_ready``.
+#. Write the new logic as gates of the spare kinds (section Spare cells of the
+   Limmat-DCS specification) in a change list, ``eco/status_empty.eco``. A
+   source is a pin of the base (``INSTANCE/PIN``), the net behind a port's
+   buffer (``port:NAME``) or a new net (``eco_*``).
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 45 55
+
+      * - Line
+        - Change
+      * - ``gate NAME KIND PIN=SOURCE ...``
+        - A free spare of ``KIND`` takes the gate. Its output drives a new
+          net, and inputs left out stay tied low.
+      * - ``rewire INSTANCE PIN SOURCE``
+        - An input pin of a placed cell moves to ``SOURCE``
+
+#. ``make eco-metal`` resolves every source on the base and checks the whole
+   list before anything is changed: known kinds and pins, one driver and at
+   least one load for each new net, and enough free spares of each kind. A
+   list that needs a cell the spares cannot give is refused with nothing
+   written (``make eco-metal-bad`` shows this on a list that needs an XOR
+   gate). Each gate then takes the free spare of its kind nearest to the pins
+   it joins. Only pins move: a spare's input leaves its tie net, and the
+   rewired pin leaves its old net. The nets whose pins changed lose their
+   wires and are routed again, and the stage fails if the router leaves a
+   violation, if any other net's wires changed, or if any cell, fill
+   included, or any supply wire differs from the base. It extracts the
+   result, merges the GDS and writes the layout under the flow's file names
+   in ``build/eco/metal``, which the hand-off and the own checks read. It
+   reports the final figures, the slack of the paths through each spare it
+   used, and the layers of every changed net.
+#. Sign off with ``make signoff``. ``signoff/limmat_dcs.toml`` compares the
+   layout with ``rtl/`` (``rtl``) and with its synthesised netlist
+   (``equiv``), and its ``[frozen]`` table compares it with the base's
+   routed DEF. ``keep`` holds ``base_layers`` (the same cells in the same
+   places, fill too), ``placement``, ``clock_tree``, ``ports``, ``pins``,
+   ``pin_order`` and ``outline``, and ``layers`` holds V7 to M9, the bump
+   straps. Nothing is excepted. ``make check-status`` runs the new test on
+   the routed netlist, and ``make check-status-bad`` sees it fail on the
+   base's.
+
+The STATUS empty change used nine spare cells in four groups and rerouted 30
+nets (the nine new ones, eight skid-entry outputs, eight port buffer nets,
+the flop's old data net and four tie nets). Sign-off's ``frozen`` check gave
+0 cells added, removed, resized or moved and 30 nets rerouted. The Runs
+document, section Spare cells and the STATUS empty ECO, gives the nets, layers
+and slacks.
+
+Timing ECO
+----------
+
+A timing ECO is a change list in ``eco/limmat_dcs.eco``. ``make eco`` applies
+it to a copy of the base's routed database before fill, legalises only the
+new and changed cells, routes again only the nets that the changes touched,
+fills, extracts and writes its own database, DEF, netlist, SPEF and GDS under
+``build/eco/NAME``. Every line of the list is checked before any change is
+made, and a bad line stops the run with nothing written. The run then fails if
+the router leaves a violation, if any slack is negative at either corner, if
+the netlist is not proved equal to the base's register by register, or if a
+result of the base changed.
 
 .. list-table::
    :header-rows: 1
@@ -958,19 +1034,9 @@ list's header comments give its format:
      - The net's wire destroyed and routed again, with no cell change
 
 Run ``make eco`` for the list in ``eco/`` or ``make eco ECO_NAME=NAME
-ECO_LIST=FILE`` for another. The frozen design needs no change, so its list is
-empty and ``make eco`` reports that there is nothing to apply. If the detailed
-route stops on a pin without an access point (DRT-1231) on a net that no change
-touched, add a ``reroute`` line for that net and run again.
-
-A functional ECO is a patch in ``eco/`` that ``make`` applies to a copy of the
-project, never to the project itself. The copy builds its own database from
-the patched RTL through its own targets, and it is signed off with its own
-configuration. That configuration keeps the limits of the frozen design and
-adds a ``[frozen]`` table. ``start`` names the signed-off DEF, ``keep`` lists
-what must not change (logic, pins, outline and, for a metal-only change,
-placement), ``layers`` the layers whose wires, vias and fill are compared,
-``except`` any cell that the patch adds, removes or moves, and ``reason`` why
-the exceptions are allowed. No
-functional ECO has been taken on this block, so neither such a patch nor its
-configuration exists yet.
+ECO_LIST=FILE`` for another. The layout needs no timing change, so the list
+is empty and ``make eco`` reports that there is nothing to apply. If the
+detailed route stops on a pin without an access point (DRT-1231) on a net
+that no change touched, add a ``reroute`` line for that net and run again. A
+timing ECO places new cells, so it changes the base layers, and it cannot be
+taken on the layout after a metal-only ECO without a stage of its own.

@@ -917,6 +917,47 @@ Liberty of the macros and the 32 mW of the estimates above, which sign-off
 adds on top (section Memories). These figures are estimates too, for the same
 reasons, and they count each macro's power twice.
 
+Spare cells
+-----------
+
+Spare cells let a late change of logic be taken by a metal-only ECO, which
+keeps the base layers. The flow places 49 spare groups after the power grid
+and before global placement. Each group is one row of twelve RVT cells,
+5.40 um wide, whose inputs share a tie-low net of the group and whose outputs
+are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Cell
+   * - Tie
+     - TIELOx1, driving every input of the group
+   * - Inverting and buffer
+     - INVx1, BUFx2
+   * - AND, NAND, NOR
+     - AND2x2, NAND2x1, NOR2x1, NAND3x1, NOR3x1
+   * - AND-OR-invert, OR-AND-invert
+     - AOI22x1, OAI22x1
+   * - 2:1 multiplexer
+     - AO22x1 with the group's inverter on the select, because the kit's
+       library has no multiplexer cell
+   * - Flop
+     - DFFHQNx1, clock and data tied low
+
+The groups stand on a staggered grid with a pitch of 24 um over the core less
+the macros and a clearance of 2 um around them, each at the free sites nearest
+its grid point. Seven of the 56 grid points fall inside that clearance and are
+left out, so no point of the standard-cell area lies more than 22.1 um
+(Manhattan) from a group. The 49 groups hold 588 cells and 71.4 um², 1.41% of
+the other cells' area at the floorplan. The cells are fixed and marked
+do-not-touch, so placement, repair and the clock tree neither move, resize
+nor remove them. Their flops are clocked by nothing, which keeps them off the
+clock tree. An ECO that uses one must join its clock pin to a leaf net of the
+tree, and then changes the tree. The spare flops are not scan flops and are in
+no chain.
+
 Clocking
 --------
 
