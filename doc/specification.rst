@@ -221,7 +221,12 @@ Each side writes only its side's context tables, and no field has two writers.
 The four banks hold 4 x 256 = 1,024 buffers. Each slot below ``DEST_SLOTS``
 owns one anchor at all times, so the block holds at most 1024 - ``DEST_SLOTS``
 descriptors at once. That is 768 descriptors at 256 slots and 896 at 128. The
-free count returns to this figure whenever the block is empty.
+free count returns to this figure whenever the block is empty. The block is
+empty when it holds no descriptor that a port has transferred, in a skid
+buffer, the arbiter's output register, the store or the framer, and none is
+transferred on the edge. ``u_alloc.qm_empty`` registers that condition for
+STATUS (Limmat-DCS interface, section Registers). Release 1.1 left the skid
+buffers and the transfers out of it.
 
 Initialisation pass
 -------------------
