@@ -108,7 +108,10 @@ module limmat_dcs_tb;
   // Models and run settings
   dcs_ref_model model;
   dcs_tap_model tap_model;
-  string test_name = "workload";
+  string test_list = "workload";
+  string test_names [$];
+  string test_name;
+  int test_number = 0;
   int unsigned seed = 1;
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
   int error_count = 0;
@@ -498,6 +501,44 @@ module limmat_dcs_tb;
       finish_bench();
     end
   end
+
+  // Return the drivers and checkers to their start for the next test of a list.
+  // The monitors' history is dropped too, since it would be compared with the block after its reset.
+  function automatic void clear_bench();
+    core_checks_on = 0;
+    ahb_checks_on = 0;
+    tap_checks_on = 0;
+    gap_check_on = 0;
+    count_sampling = 0;
+    held_sampling = 0;
+    count_samples.delete();
+    held_samples.delete();
+    stop_sources();
+    for (int i = 0; i < 4; i++) begin
+      init_valid[i] = 0;
+      offer_percent[i] = 100;
+      offer_taken[i] = 0;
+      port_transfer_edge[i] = -1;
+    end
+    slot_pool.delete();
+    slot_mode = SLOTS_IN_RANGE;
+    egress_ready_percent = 100;
+    egress_ready_period = 0;
+    egress_ready_on = 1;
+    stall_beats.delete();
+    stall_lengths.delete();
+    stall_base = 0;
+    dma_walking = 0;
+    egress_stalled = 0;
+    ports_opening = 0;
+    header_slots.delete();
+    batch_records.delete();
+    dma_history_count = 0;
+    ahb_requests.delete();
+    ahb_responses.delete();
+    other_slave_wait = 0;
+    scan_en = 0;
+  endfunction
 
   // Core waits
   task automatic wait_clk(int cycles);
@@ -1374,7 +1415,8 @@ module limmat_dcs_tb;
     progress("four initiators offering at full rate to 12 slots");
 
     // Measure ingress once the skid buffers are in steady state
-    while (transfer_count == 0) begin
+    window_transfers = transfer_count;
+    while (transfer_count == window_transfers) begin
       wait_clk(1);
     end
     wait_clk(256);
@@ -2693,12 +2735,26 @@ module limmat_dcs_tb;
     check_all_registers();
   endtask
 
-  // Watchdog
-  task automatic watchdog(real limit_ns);
+  // Watchdog of one test in the list
+  task automatic watchdog(real limit_ns, int number);
     #(limit_ns);
-    report_error($sformatf("watchdog expired after %0.0f ns", limit_ns));
-    finish_bench();
+    if (number == test_number) begin
+      report_error($sformatf("watchdog expired after %0.0f ns", limit_ns));
+      finish_bench();
+    end
   endtask
+
+  // Split the test list at its commas
+  function automatic void split_test_list();
+    int start;
+    start = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list.getc(k) == ",") begin
+        test_names.push_back(test_list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
 
   // Main
   initial begin
@@ -2714,30 +2770,46 @@ module limmat_dcs_tb;
     dma_history[1] = 0;
     model = new();
     tap_model = new();
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
-    fork
-      watchdog(test_name == "random" ? 250000.0 : 100000.0);
-    join_none
+    $display("test %s, seed %0d, clk period %0.3f ns", test_list, seed, clk_period);
+    split_test_list();
 
-    case (test_name)
-      "workload": test_workload();
-      "batches": test_batches();
-      "bank_pressure": test_bank_pressure();
-      "reuse": test_reuse();
-      "resets": test_resets();
-      "mbist": test_mbist();
-      "mbist_fault": test_mbist_fault();
-      "registers": test_registers();
-      "random": test_random();
-      "model_cases": test_model_cases();
-      "rotation": test_rotation();
-      "status_empty": test_status_empty();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
 
+      // Quiet the bench for each further test and start it on a falling clk edge.
+      // Bring-up then meets clk in the same phase as at time zero.
+      if (index > 0) begin
+        wait_clk(8);
+        clear_bench();
+        @(negedge clk);
+      end
+
+      test_number++;
+      fork
+        watchdog(test_name == "random" ? 250000.0 : 100000.0, test_number);
+      join_none
+
+      case (test_name)
+        "workload": test_workload();
+        "batches": test_batches();
+        "bank_pressure": test_bank_pressure();
+        "reuse": test_reuse();
+        "resets": test_resets();
+        "mbist": test_mbist();
+        "mbist_fault": test_mbist_fault();
+        "registers": test_registers();
+        "random": test_random();
+        "model_cases": test_model_cases();
+        "rotation": test_rotation();
+        "status_empty": test_status_empty();
+        default: report_error($sformatf("unknown test %s", test_name));
+      endcase
+    end
+
+    test_name = test_list;
     wait_clk(8);
     progress($sformatf("%0d descriptors taken, %0d egress beats checked, %0d register transfers", transfer_count, egress_beat_count, ahb_transfer_count));
     finish_bench();
