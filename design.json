@@ -75,11 +75,10 @@
       "+test=mbist",
       "+test=registers",
       "+test=model_cases",
-      "+test=rotation",
+      "+test=rotation,status_empty",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=mbist_fault +macro_stuck=u_desc3:255:127:1,u_link2:200:30:0,u_ctx_enq1:127:63:0,u_ctx_deq0:126:60:1",
-      "+test=status_empty"
+      "+test=mbist_fault +macro_stuck=u_desc3:255:127:1,u_link2:200:30:0,u_ctx_enq1:127:63:0,u_ctx_deq0:126:60:1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,10 +24,12 @@ document allows where the read meets an increment or a transfer. AHB and TAP
 protocol rules are checked by monitors in every cycle.
 
 Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or with
-``BENCH FAIL`` and the count of errors. A watchdog stops a hung run. Runs
-that measure a figure print it as ``FIGURE name value``. The sign-off command
-runs every entry of ``bench.plusargs`` in ``design.json`` in Verilator, with
-the clk period of the specification.
+``BENCH FAIL`` and the count of errors. A run can also name several tests,
+separated by commas, which then run in order and each start from a full reset.
+A watchdog for each test stops a hung run. Runs that measure a figure print it
+as ``FIGURE name value``. The sign-off command runs every entry of
+``bench.plusargs`` in ``design.json`` in Verilator, with the clk period of the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +92,7 @@ the clk period of the specification.
        read of empty = 1 fails if the bench's own count of held descriptors
        was above 0 at every edge that the read can show, and every drained
        block must read empty = 1 with 1024 - ``DEST_SLOTS`` free buffers.
+       It shares a run with ``test=rotation`` (``+test=rotation,status_empty``).
 
 Release 1.1 counted only the queue manager, the dequeue side and the framer
 in STATUS empty, and this document listed the skid buffers as a known gap.
