@@ -280,11 +280,13 @@ signoff: $(FINAL_DONE) $(RTL_NETLIST)
 
 # Sign-off of the base
 # The base's own checks read its routed netlist and DEF, not the layout after the ECO.
+# SIGNOFF_BASE_ARGS passes --record to the command.
+SIGNOFF_BASE_ARGS ?=
 BASE_CHECKS = check-scan check-xprop check-mbist check-ramseq check-targets check-stil-mbist
 BASE_CHECK_FILES = NETLIST=$(RESULTS)/6_final.v TARGETS_DEF=$(RESULTS)/6_final.def STIL_DIR=build/checks/base-stil
 signoff-base: $(LAYOUT)/final.done
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
-	timeout 3h signoff run signoff/limmat_dcs_base.toml --out build/signoff/base -j 8
+	timeout 3h signoff run signoff/limmat_dcs_base.toml --out build/signoff/base -j 8 $(SIGNOFF_BASE_ARGS)
 	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(BASE_CHECK_FILES)
 
 # Continuous integration
