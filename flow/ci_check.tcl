@@ -19,8 +19,25 @@ set block [ord::get_db_block]
 if {![check_setup -verbose -unconstrained_endpoints]} {
   fail "unconstrained endpoints"
 }
-if {![check_setup -verbose -no_clock]} {
-  fail "unclocked register pins"
+
+# Check that every register has a clock
+# The spare flops are clocked by nothing until an ECO uses one, so they are passed by.
+set unclocked {}
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match spare_g* [$inst getName]]} {
+    continue
+  }
+  incr registers
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq "" || [llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [$inst getName]
+  }
+}
+puts "ci_check: [llength $unclocked] of $registers registers and clock gates without a clock"
+if {[llength $unclocked] > 0} {
+  fail "unclocked registers: [lrange $unclocked 0 9]"
 }
 
 # Check the macros
