@@ -102,7 +102,7 @@ eco-bad:
 
 # The checks behind eco-test on bad inputs
 # The slack comparison must refuse the test run read backwards, and the equivalence checker
-# must refuse the test netlist with the upsized inverter turned into a buffer.
+# must refuse the test netlist with the upsized NOR gate turned into an OR gate.
 ECO_BAD_DIR := build/eco/checks-bad
 eco-checks-bad:
 	@$(call eco_need,eco-checks-bad,build/eco/test/timing_after.log)
@@ -112,7 +112,7 @@ eco-checks-bad:
 	sed 's/eco_timing: before/eco_timing: after /' build/eco/test/timing_before.log > $(ECO_BAD_DIR)/timing_after.log
 	@if tclsh scripts/eco_compare.tcl $(ECO_BAD_DIR)/timing_before.log $(ECO_BAD_DIR)/timing_after.log -rise; then \
 	  echo "eco-checks-bad: FAIL the fallen slack passed"; exit 1; fi
-	sed -f tests/cases/eco_inverter_to_buffer.sed build/eco/test/limmat_dcs.v > $(ECO_BAD_DIR)/limmat_dcs.v
+	sed -f tests/cases/eco_nor_to_or.sed build/eco/test/limmat_dcs.v > $(ECO_BAD_DIR)/limmat_dcs.v
 	@! cmp -s build/eco/test/limmat_dcs.v $(ECO_BAD_DIR)/limmat_dcs.v \
 	  || { echo "eco-checks-bad: FAIL the sed script changed nothing"; exit 1; }
 	@if $(call eco_equivalence_cmd,$(realpath build)/eco/checks-bad/equivalence,$(abspath $(RESULTS))/6_final.v,$(abspath $(ECO_BAD_DIR))/limmat_dcs.v); then \

@@ -150,3 +150,29 @@ fast    hold   design                    13.5 ps   13.5 ps   0.0
 The gain is small because the path's largest stages are the full adder
 (72 ps) and the port buffer and hold buffer after ``egr_ready``, which the
 list leaves alone. ``make eco-test`` runs at the end of ``make signoff``.
+
+On the base of release 1.2
+--------------------------
+
+The base of run 34 has other cells and names, so the lists were rewritten for
+it. ``tests/cases/eco_upsize.eco`` now upsizes the NOR gate ahead of the
+adder's carry input (``u_alloc._09482_``, NOR2x1 to NOR2x2, 80 ps slew) and
+the slowest OR gate (``_13331_``, OR2x2 to OR2x4) on the worst setup path,
+from ``u_dequeue.token_stale`` to ``u_alloc.other_free[3][9]``:
+
+======  =====  ==============================  ========  ========  =======
+Corner  Check  Where                           Before    After     Moved
+======  =====  ==============================  ========  ========  =======
+slow    setup  design and through both cells   73.9 ps   83.3 ps   +9.4
+slow    hold   through ``u_alloc._09482_``     211.7 ps  202.9 ps  -8.8
+fast    hold   through ``u_alloc._09482_``     106.8 ps  100.2 ps  -6.6
+fast    hold   design                          13.1 ps   13.1 ps   0.0
+======  =====  ==============================  ========  ========  =======
+
+``make eco-test`` passed with the netlist proved equal to the base's, and
+``make eco-checks-bad`` refused both bad inputs, the second now the NOR gate
+turned into an OR gate (``tests/cases/eco_nor_to_or.sed``).
+``tests/cases/eco_buffers.eco`` removes the scan-enable buffer in front of
+ten AHB registers (``rebuffer3912``) and buffers ``net4390`` before the two
+reset synchronizer flops; ``make eco-test-buffers`` passed with 0 router
+violations and no other net's wires changed.
