@@ -90,7 +90,7 @@ numbered from west to east. The first six chains cover the west third of the
 core, whose south edge holds the pass-through and control pins, and their
 ports share the free stretch at x = 37.6 to 38.1 um. The flow places these
 ports after the clock tree, so a new layout can move them. The positions below
-are those of run 31.
+are those of the base of run 34, which the ECO keeps.
 
 .. list-table::
    :header-rows: 1
@@ -102,68 +102,67 @@ are those of run 31.
    * - 0
      - 37.584 (M7)
      - 37.596 (M5)
-     - 479
+     - 486
    * - 1
      - 37.692 (M5)
      - 37.712 (M7)
-     - 484
+     - 488
    * - 2
      - 37.788 (M5)
      - 37.840 (M7)
-     - 488
+     - 482
    * - 3
      - 37.884 (M5)
      - 37.968 (M7)
-     - 482
+     - 479
    * - 4
      - 37.980 (M5)
      - 38.076 (M5)
-     - 484
+     - 486
    * - 5
      - 38.096 (M7)
      - 51.996 (M5)
-     - 483
+     - 481
    * - 6
      - 52.048 (M7)
      - 52.092 (M5)
-     - 487
+     - 485
    * - 7
+     - 55.452 (M5)
      - 55.504 (M7)
-     - 55.548 (M5)
-     - 479
+     - 481
    * - 8
-     - 62.652 (M5)
-     - 62.672 (M7)
-     - 487
+     - 63.036 (M5)
+     - 63.056 (M7)
+     - 479
    * - 9
      - 67.152 (M7)
      - 67.164 (M5)
-     - 488
+     - 483
    * - 10
-     - 90.960 (M7)
-     - 90.972 (M5)
-     - 479
+     - 90.780 (M5)
+     - 90.832 (M7)
+     - 488
    * - 11
      - 94.288 (M7)
      - 94.332 (M5)
-     - 479
+     - 483
    * - 12
      - 94.416 (M7)
      - 94.428 (M5)
-     - 484
+     - 485
    * - 13
-     - 122.320 (M7)
-     - 122.364 (M5)
-     - 482
+     - 121.404 (M5)
+     - 121.424 (M7)
+     - 488
    * - 14
      - 129.948 (M5)
      - 130.000 (M7)
-     - 488
-   * - 15
-     - 153.424 (M7)
-     - 153.468 (M5)
      - 479
-
+   * - 15
+     - 155.472 (M7)
+     - 155.484 (M5)
+     - 481
 
 
 Port timing
@@ -800,16 +799,21 @@ flow.
      - yes
      - Scan and RAM-sequential test procedures and the MBIST pattern
 
-Release 1.1 changes these views against release 1.0 as follows:
+Release 1.2 changes these views against release 1.1 as follows:
 
-* The 32 scan pins stand on the south edge below their chains (section Pin
-  map), so the LEF and the chain order are new. The chains hold 479 to 488
-  flops, and the hclk flops sit in chain 1.
-* Every view of the routed layout is new: the netlist, SPEF, timing models
-  and constraints come from the layout of release 1.1. The port budgets and
-  the modes are unchanged.
-* ``stil/limmat_dcs_mbist.stil`` is new (section MBIST pattern). The scan
-  procedures and the RAM-sequential patterns follow the new chains.
+* The layout is new. The base with its 49 spare groups was laid out again
+  from the RTL of release 1.1, and the ECO then changed 30 nets in metal and
+  vias (section ECOs). The netlist holds the spare cells
+  (``spare_gNN_KIND``), nine of them in use, with the inputs of the others
+  on their groups' tie-low nets (``spare_gNN_tie_net``).
+* STATUS empty also counts the skid buffers and the descriptors transferred
+  on the edge (Limmat-DCS interface, section Registers). No port and no
+  register address changed.
+* Ten of the 32 scan pins moved along the south edge (section Pin map), so
+  the LEF changed there. Every other pin kept its place and layer. The chain
+  order is new, with 479 to 488 flops per chain.
+* The netlist, SPEF, timing models, constraints and STIL files come from the
+  new layout. The port budgets and the modes are unchanged.
 
 Timing the block flat
 ---------------------
