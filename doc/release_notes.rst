@@ -2,6 +2,86 @@
 Limmat-DCS release notes
 =========================
 
+Release 1.2
+===========
+
+:Commit: tagged ``release-1.2``
+:RTL: ``rtl/`` with the STATUS empty fix; the layout's base is the RTL of
+      ``65aa621`` in ``base/rtl``
+:Sign-off: run 38, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone,
+           and run 39, ``make signoff-base SIGNOFF_BASE_ARGS=--record`` for the
+           base, both recorded in the Runs document (Sign-off from a clean
+           checkout)
+:Status: every target met on the layout after the ECO and on the base
+
+What changed
+------------
+
+* STATUS empty is set only when no descriptor that a port has transferred is
+  held anywhere in the block, the skid buffers included, and none is
+  transferred on the edge (Limmat-DCS interface, section Registers). The new
+  ``test=status_empty`` failed on the RTL of release 1.1 on all four ports
+  (Runs document, STATUS empty and the skid buffers), and review row C1
+  records the change.
+* The base carries 49 spare cell groups of twelve cells on a 24 um grid,
+  71.4 um² or 1.41% of the cells (specification, section Spare cells).
+* The fix is taken onto nine spare cells by a metal-only ECO: ``make
+  eco-find`` finds the changed register, ``make eco-metal`` maps the change
+  list onto the nearest free spares and reroutes the 30 nets whose pins
+  changed, and sign-off's ``[frozen]`` table finds no cell added, removed,
+  resized or moved (integration notes, section ECOs; Runs document, Spare
+  cells and the STATUS empty ECO).
+* The layout is new, so every view is rebuilt, ten scan pins moved and the
+  chains hold 479 to 488 flops (integration notes, Hand-off views).
+* The bench runs ``test=rotation`` and ``test=status_empty`` in one run,
+  since sign-off allows twelve runs.
+
+Figures against the targets
+---------------------------
+
+From run 38 (after the ECO) and run 39 (the base).
+
+==============================================  ======================  ===============================  ============================
+Target                                          Limit                   Release 1.2                      Base
+==============================================  ======================  ===============================  ============================
+Die area                                        26,550 to 26,551.5 um²  26,550.9 um²                     26,550.9 um²
+Setup, every mode, SS, extracted                0 ps slack              +84.6 ps                         +84.6 ps
+Hold, every mode, FF, extracted                 0 ps slack              +12.6 ps                         +12.6 ps
+New paths through the spares                    0 ps slack              +467.4 ps SS setup,              none
+                                                                        +77.2 ps FF hold
+Skew at the port registers                      5% of the period        clk 16.5 ps                      clk 16.5 ps
+Descriptors in per cycle, workload              1.0                     1.0                              1.0
+Cycles per batch of 16, workload                17.0                    17.0                             17.0
+STATUS empty with descriptors held              never                   never                            24 errors (by design)
+SLVT share of instances                         at most 28%             1.0%                             1.0%
+Hold-buffer area                                under 8% of cells       3.43%                            3.43%
+Scan-stitch wirelength                          at most 3%              2.76% (2.88% at global route)    2.77% (2.88% at global route)
+Static IR drop, worst rail, workload            2.4%                    1.84% (estimate)                 1.84% (estimate)
+Power at the workload                           none                    85.7 mW (estimate)               85.7 mW (estimate)
+DRC, LVS, routing                               no violation            0                                0
+Coverage, lines and branches                    90%                     99.7%, 99.2%                     as release 1.1
+Mutants, all and control                        85%, 70%                100%, 100%                       as release 1.1
+==============================================  ======================  ===============================  ============================
+
+Known gaps
+----------
+
+* No transition-fault grading: no tool on this machine grades transition
+  faults at this size. Some SRAM bits are reached by MBIST only.
+* Power, IR drop and the paths through the SRAMs rest on abstract,
+  typical-only SRAM views; sign-off adds the specification's per-macro power
+  to the kit's placeholder Liberty power, so the macros count about twice.
+* The own simulations run without timing. The MBIST pattern has been read by
+  the project's own STIL reader only.
+* A mutant of the second draw survives in the AHB read-data register, where
+  the interface leaves ``ahb_hrdata`` undefined.
+* The SPEF of the two RC corners come from the kit's one set of extraction
+  rules, so the fast corner has no RC spread of its own.
+* The views have not been read in a chip-level flow.
+* A timing ECO cannot yet follow the metal-only ECO, since the timing stage
+  places cells and starts from the base. A used spare flop would need a clock
+  from the tree.
+
 Release 1.1
 ===========
 

@@ -49,6 +49,12 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 31     scan_stitch.rst        GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
 32     signoff_clean.rst      GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
 33     signoff_clean.rst      GDS                 +141.3 ps   0         +12.6 ps  0             0    5,557.5 um2  305300e6b565, afd93526
+34     spares_eco.rst         GDS, base           +73.9 ps    0         +13.1 ps  0             0    5,590.8 um2  305300e6b565, afd93526
+35     spares_eco.rst         ECO                 +73.9 ps    0         +13.1 ps  n/a           0    5,590.8 um2  f677ee0ccbff, afd93526
+36     signoff_clean.rst      GDS, base           +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  305300e6b565, afd93526
+37     signoff_clean.rst      ECO                 +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  f677ee0ccbff, afd93526
+38     signoff_clean.rst      ECO                 +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  f677ee0ccbff, afd93526
+39     signoff_clean.rst      GDS, base           +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  305300e6b565, afd93526
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -117,3 +123,15 @@ the sixteen chains as one path and was not kept. Run 31 gives every moved scan
 pin a buffer, and run 32 is ``make signoff SIGNOFF_ARGS=--record`` of it from
 a clean clone of commit ``fe0a530`` (*Sign-off from a clean checkout*). Run 33 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 commit ``332f9a3``, the release 1.1.
+
+Runs 34 to 40 make release 1.2 (*Spare cells and the STATUS empty ECO*). Run
+34 lays out the base, the RTL of release 1.1 in ``base/rtl``, with 49 spare
+groups, and run 35 takes the STATUS empty fix of ``rtl/`` onto nine spares by
+a metal-only ECO; the inputs of run 35 are those of ``rtl/``, and its
+overflow is not read, since only the changed nets are routed. Runs 36 and 37
+are sign-off runs in the working build, of the base and of the layout after
+the ECO; run 36 failed only its record check, which had no rows for the base,
+and run 37 its design check (thirteen bench runs, one over the limit) and its
+record check. Runs 38 and 39 are ``make signoff SIGNOFF_ARGS=--record`` and
+``make signoff-base SIGNOFF_BASE_ARGS=--record`` from clean clones, and run 40
+is the release run (*Sign-off from a clean checkout*).
