@@ -209,3 +209,32 @@ The run took 84 minutes and repeated run 32's layout figure for figure (the
 stitch at 2.83% routed and 2.99% at global route, 3,752 hold buffers). Every
 own check passed, so release 1.1 meets every target with SIGNOFF PASS under
 the release bars.
+
+Release 1.2: runs 36 to 40
+--------------------------
+
+Runs 36 and 37 were sign-off runs in the working build. Run 36, ``make
+signoff-base``, passed every check of the base but ``record``, which had no
+rows for it yet. Run 37, ``make signoff`` of the layout after the ECO, failed
+``design`` with thirteen bench runs, one over sign-off's limit of twelve, so
+``test=status_empty`` now shares a run with ``test=rotation``, and ``record``,
+whose figures had moved from release 1.1's (setup slack 84.6 ps against
+145.3 ps). Its ``frozen`` check passed::
+
+  PASS  frozen       11 of 11 items passed
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=30
+
+Run 38 is ``make signoff SIGNOFF_ARGS=--record`` and run 39 ``make
+signoff-base SIGNOFF_BASE_ARGS=--record``, each from its own clean clone of
+commit ``b4bd8dc``, side by side on this machine::
+
+  run 38: SIGNOFF PASS limmat_dcs: 31 passed; not applicable: antenna, levels, record
+  run 39: SIGNOFF PASS limmat_dcs_base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both rebuilt the base to the same layout as the working build (setup
++84.6 ps, hold +12.6 ps, 5,590.8 um² of cells), and run 38 took the same ECO.
+The clock check was the longest, 54 and 57 minutes with the two runs side by
+side. ``runs/signoff.csv`` holds the rows of both, ``limmat_dcs`` from run 38
+and ``limmat_dcs_base`` from run 39. The base's own checks in run 39 passed
+(check-scan, check-xprop, check-mbist, check-ramseq, check-targets,
+check-stil-mbist).
