@@ -238,3 +238,23 @@ side. ``runs/signoff.csv`` holds the rows of both, ``limmat_dcs`` from run 38
 and ``limmat_dcs_base`` from run 39. The base's own checks in run 39 passed
 (check-scan, check-xprop, check-mbist, check-ramseq, check-targets,
 check-stil-mbist).
+
+Every own check of run 38 passed on the layout after the ECO::
+
+  check-scan: PASS
+  check-xprop: PASS
+  check-mbist: PASS
+  check-ramseq: PASS
+  check-status: PASS, build/eco/metal/6_final.v
+  check-status-bad: PASS, the base's netlist read empty with descriptors held
+  check-targets: PASS
+  check-stil: PASS
+  check-stil-ramseq: PASS
+  check-stil-mbist: PASS, 36 tdo strobes compared
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  eco-test: PASS
+  eco-metal-bad: PASS, the list was refused and nothing was written
+  check-base-rtl: PASS, base/rtl equals rtl/ of 65aa621, 20 files
+
+Run 40 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the
+release commit ``ffac223``, which adds these records to ``b4bd8dc``.
