@@ -258,3 +258,15 @@ Every own check of run 38 passed on the layout after the ECO::
 
 Run 40 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the
 release commit ``ffac223``, which adds these records to ``b4bd8dc``.
+It applied the release bars and compared the figures with run 38's::
+
+  PASS  frozen       11 of 11 items passed
+  PASS  rebuilt      15 of 15 items passed
+  PASS  faults       6 of 6 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS limmat_dcs: 32 passed; not applicable: antenna, levels
+
+Every own check passed again, the same fourteen as in run 38
+(``check-status-bad`` failing on the base's netlist as it must). The run
+took 84 minutes, most of it the clock check. Release 1.2 meets every target
+with SIGNOFF PASS under the release bars, with the ``[frozen]`` table judged.
