@@ -9,7 +9,7 @@ KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
 # Synthesis
 # $(1) result folder, $(2) destination slots, $(3) RTL files
 define synth_cmd
-	PLATFORM_DIR=$(KIT_DIR) timeout 30m $(GATESYN) tools/synth.tcl $(abspath $(1)) $(2) \
+	PLATFORM_DIR=$(KIT_DIR) SPEED_GRADE=$(LAYOUT_GRADE) timeout 30m $(GATESYN) tools/synth.tcl $(abspath $(1)) $(2) \
 	  $(abspath $(SYNTH_SDC)) /opt/signoff $(abspath $(3)) > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log
@@ -26,7 +26,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp
 	SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 ORFS = timeout 3h $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT)) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SPEED_GRADE=$(LAYOUT_GRADE) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
 	SCAN_CHAIN_FILE=$(abspath $(LAYOUT)/scan_chains.txt)
