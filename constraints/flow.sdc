@@ -1,14 +1,15 @@
 # Limmat-DCS layout constraints
 
 # Clocks
-create_clock -name clk -period 1176 [get_ports clk]
+set constraints [file dirname [info script]]
+source $constraints/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 create_clock -name tck -period 20000 [get_ports tck]
 
 # Interfaces and crossings
 # scan_en, scan_mode and mbist_mode stay free here, so that placement and repair see the
 # shift and capture paths as well as the functional ones. The sign-off modes hold them.
-set constraints [file dirname [info script]]
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
 source $constraints/scan_chains.sdc

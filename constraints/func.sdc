@@ -1,7 +1,9 @@
 # Limmat-DCS functional mode
 
 # Clocks
-create_clock -name clk -period 1176 [get_ports clk]
+set constraints [file dirname [info script]]
+source $constraints/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 create_clock -name tck -period 20000 [get_ports tck]
 
@@ -15,7 +17,6 @@ set_case_analysis 0 [get_pins u_tap.u_scan_mode_buf.u_buf/Y]
 set_case_analysis 1 [get_pins {u_mbist.u_tck_sync.stage2[0]*/QN}]
 
 # Interfaces and crossings
-set constraints [file dirname [info script]]
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
 source $constraints/scan_chains.sdc

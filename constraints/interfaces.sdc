@@ -26,22 +26,22 @@ source /opt/signoff/sdc.tcl
 # Initiators, clk
 set core [at_mean_arrival clk]
 set initiator_inputs [get_ports {init*_valid init*_data*}]
-set_input_delay {*}$core -max 450 $initiator_inputs
+set_input_delay {*}$core -max $initiator_budget $initiator_inputs
 set_input_delay {*}$core -min 0 $initiator_inputs
-set_output_delay {*}$core -max 450 [get_ports init*_ready]
+set_output_delay {*}$core -max $initiator_budget [get_ports init*_ready]
 set_output_delay {*}$core -min 0 [get_ports init*_ready]
 
 # Egress, clk
 set egress_outputs [get_ports {egr_valid egr_data* egr_header egr_last}]
-set_input_delay {*}$core -max 470 [get_ports egr_ready]
+set_input_delay {*}$core -max $egress_budget [get_ports egr_ready]
 set_input_delay {*}$core -min 0 [get_ports egr_ready]
-set_output_delay {*}$core -max 470 $egress_outputs
+set_output_delay {*}$core -max $egress_budget $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs
 
 # Pass-through, clk
-set_input_delay {*}$core -max 425 [get_ports dma_in*]
+set_input_delay {*}$core -max $pass_through_budget [get_ports dma_in*]
 set_input_delay {*}$core -min 0 [get_ports dma_in*]
-set_output_delay {*}$core -max 425 [get_ports dma_out*]
+set_output_delay {*}$core -max $pass_through_budget [get_ports dma_out*]
 set_output_delay {*}$core -min 0 [get_ports dma_out*]
 
 # Scan, clk

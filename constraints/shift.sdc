@@ -15,6 +15,8 @@ set_case_analysis 1 [get_pins u_tap.u_scan_mode_buf.u_buf/Y]
 set_case_analysis 1 [get_pins {u_mbist.u_tck_sync.stage2[0]*/QN}]
 
 # Interfaces and crossings
+# The core-clock port budgets are those of the grade.
 set constraints [file dirname [info script]]
+source $constraints/grade.sdc
 source $constraints/interfaces.sdc
 source $constraints/crossings.sdc
