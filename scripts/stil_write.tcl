@@ -1,11 +1,14 @@
 #!/usr/bin/env tclsh
 # STIL test procedures
 
-if {[llength $argv] != 3} {
-  puts stderr "usage: tclsh stil_write.tcl NETLIST CHAIN_ORDER OUTPUT_DIR"
+if {[llength $argv] ni {3 4}} {
+  puts stderr "usage: tclsh stil_write.tcl NETLIST CHAIN_ORDER OUTPUT_DIR ?CLK_PERIOD_PS?"
   exit 2
 }
-lassign $argv netlist chain_order output_dir
+lassign $argv netlist chain_order output_dir clk_period
+if {$clk_period eq ""} {
+  set clk_period 1176
+}
 set chains 16
 
 proc fail {message} {
@@ -20,6 +23,17 @@ foreach file [list $netlist $chain_order] {
   }
 }
 puts "stil_write: netlist $netlist"
+if {![string is integer -strict $clk_period] || $clk_period < 500 || $clk_period > 10000} {
+  fail "clk period $clk_period ps is not a whole number of ps from 500 to 10000"
+}
+puts "stil_write: clk at $clk_period ps"
+
+# At-speed clk waveform
+# Outputs are strobed at 40% of the period, and the pulse is high from 25% to 75%.
+set clk_table clk_${clk_period}ps
+set clk_strobe [expr {round(0.4 * $clk_period)}]
+set clk_rise [expr {round(0.25 * $clk_period)}]
+set clk_fall [expr {round(0.75 * $clk_period)}]
 puts "stil_write: chain order $chain_order"
 
 # Read the ports and the scan cells of the netlist
@@ -216,12 +230,12 @@ proc write_definitions {out title sources} {
   # Inputs change at the start of each vector, outputs are strobed before the clock rises,
   # and every clock pulse ends within its vector.
   puts $out "Timing {"
-  foreach {table period strobe pulsed rise fall} {
-    slow_10ns   10ns    4ns    {clk hclk} 6ns   9ns
-    clk_1176ps  1176ps  470ps  {clk}      294ps 882ps
-    hclk_2500ps 2500ps  1000ps {hclk}     625ps 1875ps
-    tck_20ns    20ns    8ns    {tck}      12ns  18ns
-  } {
+  foreach {table period strobe pulsed rise fall} [list \
+    slow_10ns   10ns    4ns    {clk hclk} 6ns   9ns \
+    $::clk_table ${::clk_period}ps ${::clk_strobe}ps {clk} ${::clk_rise}ps ${::clk_fall}ps \
+    hclk_2500ps 2500ps  1000ps {hclk}     625ps 1875ps \
+    tck_20ns    20ns    8ns    {tck}      12ns  18ns \
+  ] {
     puts $out "  WaveformTable [quote $table] {"
     puts $out "    Period '$period';"
     puts $out "    Waveforms {"
@@ -321,7 +335,7 @@ proc write_common {out title {more_procedures ""}} {
   puts $out "    Shift { V { \"scan_inputs\" = [repeat $scan_count #]; \"scan_outputs\" = [repeat $scan_count #];\
              \"clk\" = P; \"hclk\" = P; } }"
   puts $out "  }"
-  foreach {clock table} {clk clk_1176ps hclk hclk_2500ps} {
+  foreach {clock table} [list clk $::clk_table hclk hclk_2500ps] {
     puts $out "  \"capture_$clock\" {"
     puts $out "    W \"slow_10ns\";"
     puts $out "    \"force_measure\": V { \"scan_en\" = 0; \"clk\" = 0; \"hclk\" = 0;\
@@ -767,11 +781,11 @@ proc read_table {table} {
 # Capture pulses of the RAM-sequential patterns
 # Writes take slow pulses, and each read takes four pulses of clk at speed.
 set ramseq_procedures ""
-foreach {name table pulses} {
+foreach {name table pulses} [subst {
   capture_clk_slow_1 slow_10ns 1
   capture_clk_slow_2 slow_10ns 2
-  capture_clk_4 clk_1176ps 4
-} {
+  capture_clk_4 $clk_table 4
+}] {
   append ramseq_procedures "  [quote $name] \{\n"
   append ramseq_procedures "    W \"slow_10ns\";\n"
   append ramseq_procedures "    \"scan_disable\": V \{ \"scan_en\" = 0; \"clk\" = 0; \"hclk\" = 0;\
@@ -899,8 +913,8 @@ puts $out "  Ann {* start, 16'h0003 sets mbist_mode and mbist_start, 16'h0000 sh
 mbist_scan $out start 0x0003 0x0000
 
 # Run on clk
-puts $out "  W \"clk_1176ps\";"
-puts $out "  Ann {* MBIST run, $run_cycles clk cycles at 1.176 ns with tck stopped *}"
+puts $out "  W [quote $clk_table];"
+puts $out "  Ann {* MBIST run, $run_cycles clk cycles at [format %.3f [expr {$clk_period / 1000.0}]] ns with tck stopped *}"
 puts $out "  \"run\": Loop $run_cycles { V { \"tck\" = 0; \"clk\" = P; } }"
 
 # Read the result
