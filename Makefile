@@ -10,9 +10,15 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 FLOW_SDC  ?= constraints/flow.sdc
 SYNTH_SDC ?= $(FLOW_SDC)
 
-# The layout is built from the base, the RTL of release 1.1 kept in base/rtl. Changes to rtl/
-# reach the layout through the ECO stage, from a netlist of their own.
-BASE_RTL_FILES := $(sort $(wildcard base/rtl/*.v))
+# The layout is built from rtl/ and timed at the faster speed grade, 1 GHz. The same layout
+# is signed off at both grades.
+LAYOUT_GRADE := 1ghz
+
+# RTL of the layout
+# For a metal-only ECO the frozen RTL of the base is kept in a folder of its own, which
+# LAYOUT_RTL names, so that changes to rtl/ reach the layout only through the ECO stage.
+LAYOUT_RTL ?= rtl
+LAYOUT_RTL_FILES := $(sort $(wildcard $(LAYOUT_RTL)/*.v))
 SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)
 NETLIST   := $(SYNTH_DIR)/limmat_dcs.v
 RTL_SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)-rtl
@@ -25,8 +31,8 @@ REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
 
 include tools/tools.mk
 
-.PHONY: all synth synth-rtl check-base-rtl floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff signoff-base hold-classes port-skew \
-	check-floorplan check-floorplan-bad timing congestion ir FORCE
+.PHONY: all synth synth-rtl design-grades check-design-grades floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff hold-classes port-skew \
+	check-floorplan check-floorplan-bad timing path-classes congestion ir FORCE
 all: place
 
 # Own test-mode and target checks
@@ -35,10 +41,10 @@ include tests/checks.mk
 # Timing ECO on the routed design, and the metal-only ECO
 include eco/eco.mk
 
-# The routed layout that is handed over: the base after the metal-only ECO
+# The routed layout that is handed over, and the base of the next metal-only ECO
 # Scripts that read the flow's results are pointed at it by RESULTS_DIR.
-FINAL      := $(ECO_METAL_DIR)
-FINAL_DONE := $(FINAL)/eco.done
+FINAL      := $(RESULTS)
+FINAL_DONE := $(LAYOUT)/final.done
 FINAL_RUN  := RESULTS_DIR=$(abspath $(FINAL))
 
 # Stamp a stage's inputs by content
@@ -50,36 +56,41 @@ define stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# Synthesis of the base
+# Synthesis of the layout's RTL
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(BASE_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,slots $(DEST_SLOTS))
+	$(call stamp,$(LAYOUT_RTL_FILES) $(SYNTH_SDC) constraints/grade.sdc tools/synth.tcl,slots $(DEST_SLOTS) grade $(LAYOUT_GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
-	@test -n "$(BASE_RTL_FILES)" || { echo "synth: no RTL in base/rtl/"; exit 1; }
-	@echo "synth: base, DEST_SLOTS=$(DEST_SLOTS)"
-	$(call synth_cmd,$(SYNTH_DIR),$(DEST_SLOTS),$(BASE_RTL_FILES))
+	@test -n "$(LAYOUT_RTL_FILES)" || { echo "synth: no RTL in $(LAYOUT_RTL)/"; exit 1; }
+	@echo "synth: $(LAYOUT_RTL)/, DEST_SLOTS=$(DEST_SLOTS), $(LAYOUT_GRADE)"
+	$(call synth_cmd,$(SYNTH_DIR),$(DEST_SLOTS),$(LAYOUT_RTL_FILES))
 
 synth: $(NETLIST)
 
-# Synthesis of the RTL in rtl/
+# Synthesis of rtl/, for the ECO search when the layout is built from a frozen copy
 $(RTL_SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,slots $(DEST_SLOTS))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) constraints/grade.sdc tools/synth.tcl,slots $(DEST_SLOTS) grade $(LAYOUT_GRADE))
 
 $(RTL_NETLIST): $(RTL_SYNTH_DIR)/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
-	@echo "synth: rtl/, DEST_SLOTS=$(DEST_SLOTS)"
+	@echo "synth: rtl/, DEST_SLOTS=$(DEST_SLOTS), $(LAYOUT_GRADE)"
 	$(call synth_cmd,$(RTL_SYNTH_DIR),$(DEST_SLOTS),$(RTL_FILES))
 
 synth-rtl: $(RTL_NETLIST)
 
-# The base's RTL against release 1.1 in the history
-# A clone without that commit cannot run the check, which then fails.
-BASE_COMMIT := 65aa621
-check-base-rtl:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "check-base-rtl: FAIL, commit $(BASE_COMMIT) is not in this clone"; exit 1; }
-	@rm -rf build/base-rtl && mkdir -p build/base-rtl && git archive $(BASE_COMMIT) rtl | tar -x -C build/base-rtl
-	@diff -r build/base-rtl/rtl base/rtl && echo "check-base-rtl: PASS, base/rtl equals rtl/ of $(BASE_COMMIT), $(words $(BASE_RTL_FILES)) files" \
-	  || { echo "check-base-rtl: FAIL, base/rtl differs from rtl/ of $(BASE_COMMIT)"; exit 1; }
+# Design description of the 1 GHz grade
+# It is design.json with the core clock at 1 ns, written by a script so that the two cannot
+# drift apart, and the check compares the committed file with a fresh one.
+GRADE_DESIGN := designs/limmat_dcs_1ghz.json
+design-grades:
+	python3 scripts/design_grade.py design.json 1.0 $(GRADE_DESIGN)
+
+check-design-grades:
+	@mkdir -p build/checks
+	python3 scripts/design_grade.py design.json 1.0 build/checks/limmat_dcs_1ghz.json
+	@cmp -s $(GRADE_DESIGN) build/checks/limmat_dcs_1ghz.json \
+	  && echo "check-design-grades: PASS, $(GRADE_DESIGN) is design.json at 1 ns" \
+	  || { echo "check-design-grades: FAIL, $(GRADE_DESIGN) differs from design.json at 1 ns; run make design-grades"; exit 1; }
 
 # Floorplan, macros, pins, regions, taps and grid
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
@@ -188,9 +199,9 @@ flow-ci: $(LAYOUT)/global_place.done
 	$(call sdc_match_check,$(LOGS)/ci_check.log)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 
-# Equivalence of the CI netlist with the base's RTL
+# Equivalence of the CI netlist with the RTL
 equivalence: $(LAYOUT)/global_place.done
-	$(call equivalence_cmd,$(realpath build)/flow/equivalence-$(DEST_SLOTS),$(LAYOUT)/3_3_place_gp.v,$(BASE_RTL_FILES),$(SYNTH_DIR))
+	$(call equivalence_cmd,$(realpath build)/flow/equivalence-$(DEST_SLOTS),$(LAYOUT)/3_3_place_gp.v,$(LAYOUT_RTL_FILES),$(SYNTH_DIR))
 
 # Floorplan and scan targets on a placed DEF
 CHECK_DEF ?= $(LAYOUT)/3_place.def
@@ -209,6 +220,12 @@ check-floorplan-bad: $(LAYOUT)/place.done
 timing: $(LAYOUT)/place.done
 	$(call layout_run,flow/timing.tcl,$(LOGS)/timing.log)
 	@grep -E "^timing" $(LOGS)/timing.log
+
+# Setup slack by path class at one stage, 3_place, 4_cts or 6_final
+PATH_STAGE ?= 3_place
+path-classes: $(LAYOUT)/place.done
+	$(call layout_run,flow/path_classes.tcl,$(LOGS)/path_classes_$(PATH_STAGE).log,PATH_STAGE=$(PATH_STAGE))
+	@grep -E "^path_classes" $(LOGS)/path_classes_$(PATH_STAGE).log
 
 congestion: $(LAYOUT)/place.done
 	$(call layout_run,flow/congestion.tcl,$(LOGS)/congestion.log)
@@ -261,33 +278,26 @@ picture-routed: $(FINAL_DONE)
 -include model/model.mk
 
 # Sign-off
-# Rebuilds the base to GDS, takes the metal-only ECO onto it, checks the floorplan and scan
-# targets on the globally placed base, where the placement regions still stand, writes the
-# hand-off views of the changed layout and runs the sign-off command on it. Then the
-# project's own checks run on its netlist and the hand-off: scan shift, four-state, MBIST,
-# RAM-sequential patterns, the STATUS empty test (and its failure on the base), the targets,
-# the STIL files, the stand-alone constraints against this run's report, the ECO stages on
-# their test lists and the base's RTL against its commit. SIGNOFF_ARGS passes --record or
-# --release to the command.
+# Rebuilds the layout to GDS, checks the floorplan and scan targets on the globally placed
+# design, where the placement regions still stand, writes the hand-off views and runs the
+# sign-off command on the layout at both speed grades, 850 MHz and 1 GHz. Then the project's
+# own checks run on its netlist and the hand-off: scan shift, four-state, MBIST,
+# RAM-sequential patterns, the STATUS empty test (and its failure on the RTL of release 1.1),
+# the targets, the STIL files, the stand-alone constraints of each grade against that grade's
+# report, and the ECO stages on their test lists. SIGNOFF_ARGS passes --record or --release
+# to the command.
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz
 OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-status check-status-bad check-targets \
-	check-stil check-stil-ramseq check-stil-mbist check-sdc eco-test eco-metal-bad check-base-rtl
-signoff: $(FINAL_DONE) $(RTL_NETLIST)
+	check-stil check-stil-ramseq check-stil-mbist check-sdc eco-test eco-metal-bad
+signoff: $(FINAL_DONE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory handoff picture-routed
-	timeout 3h signoff run signoff/limmat_dcs.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS)
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $${level%%:*}"; \
+	  timeout 3h signoff run signoff/$${level%%:*}.toml --out build/signoff/$${level##*:} -j 8 $(SIGNOFF_ARGS) || status=1; \
+	done; exit $$status
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
-
-# Sign-off of the base
-# The base's own checks read its routed netlist and DEF, not the layout after the ECO.
-# SIGNOFF_BASE_ARGS passes --record to the command.
-SIGNOFF_BASE_ARGS ?=
-BASE_CHECKS = check-scan check-xprop check-mbist check-ramseq check-targets check-stil-mbist
-BASE_CHECK_FILES = NETLIST=$(RESULTS)/6_final.v TARGETS_DEF=$(RESULTS)/6_final.def STIL_DIR=build/checks/base-stil
-signoff-base: $(LAYOUT)/final.done
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
-	timeout 3h signoff run signoff/limmat_dcs_base.toml --out build/signoff/base -j 8 $(SIGNOFF_BASE_ARGS)
-	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(BASE_CHECK_FILES)
 
 # Continuous integration
 ci:

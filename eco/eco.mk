@@ -126,7 +126,7 @@ eco-checks-bad:
 # reroutes only the nets whose pins changed. The result is the layout that is handed over:
 # FINAL holds it under the flow's own file names, and the base's results are hashed before
 # and after the run.
-ECO_METAL_LIST ?= eco/status_empty.eco
+ECO_METAL_LIST ?= eco/limmat_dcs_metal.eco
 ECO_METAL_NAME ?= metal
 ECO_METAL_DIR  := build/eco/$(ECO_METAL_NAME)
 ECO_METAL_LOG  := build/eco/$(ECO_METAL_NAME).log

@@ -4,10 +4,15 @@ HANDOFF      := build/handoff
 HANDOFF_WORK := build/handoff-work
 OPENROAD     ?= openroad
 STA          ?= sta
+SDC_GRADES   := 850mhz 1ghz
+STIL_VIEWS   := $(foreach grade,$(SDC_GRADES),$(foreach file,limmat_dcs limmat_dcs_ramseq limmat_dcs_mbist,$(grade)/$(file).stil))
 SDC_MODES    := func shift capture mbist
 SDC_CORNERS  := slow fast
-SDC_VIEWS    ?= $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(mode)_$(corner)))
-SIGNOFF_REPORT ?= build/signoff/full/report.json
+SDC_VIEWS    ?= $(foreach grade,$(SDC_GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(grade)/$(mode)_$(corner))))
+
+# Sign-off report of each grade
+SIGNOFF_REPORT_850mhz ?= build/signoff/full/report.json
+SIGNOFF_REPORT_1ghz   ?= build/signoff/full-1ghz/report.json
 
 .PHONY: handoff handoff-manifest check-sdc check-sdc-bad views
 
@@ -43,19 +48,21 @@ $(HANDOFF_WORK)/limmat_dcs_max.spef $(HANDOFF_WORK)/limmat_dcs_min.spef &: $(FIN
 	sed -i '1,5s/^\*DATE .*/*DATE ""/' $(HANDOFF_WORK)/limmat_dcs_max.spef $(HANDOFF_WORK)/limmat_dcs_min.spef
 	@grep "^extract:" $(HANDOFF_WORK)/extract.log
 
-# Stand-alone constraints of one mode and corner
-# Each session runs on one thread, so that four of them can run side by side.
-sdc_mode   = $(word 1,$(subst _, ,$(1)))
-sdc_corner = $(word 2,$(subst _, ,$(1)))
+# Stand-alone constraints of one grade, mode and corner
+# A view is named GRADE/MODE_CORNER. Each session runs on one thread, so that four of them
+# can run side by side.
+sdc_grade  = $(patsubst %/,%,$(dir $(1)))
+sdc_mode   = $(word 1,$(subst _, ,$(notdir $(1))))
+sdc_corner = $(word 2,$(subst _, ,$(notdir $(1))))
 sdc_spef   = $(HANDOFF_WORK)/limmat_dcs_$(if $(filter slow,$(call sdc_corner,$(1))),max,min).spef
 
 $(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_WORK)/liberty.done $(HANDOFF_WORK)/limmat_dcs_max.spef flow/sdc_write.tcl \
     $(wildcard constraints/*.sdc)
 	mkdir -p $(dir $@)
 	$(call open_run,$(OPENROAD),flow/sdc_write.tcl,$(HANDOFF_WORK)/sdc/$*.log,1,$(FINAL_RUN) \
-	  SDC_MODE=$(call sdc_mode,$*) SDC_CORNER=$(call sdc_corner,$*) SDC_LIBERTY=$(abspath $(HANDOFF_WORK)/liberty) \
-	  SDC_SPEF=$(abspath $(call sdc_spef,$*)) SDC_SOURCE=$(abspath constraints/$(call sdc_mode,$*).sdc) \
-	  SDC_OUT=$(abspath $@.raw))
+	  SPEED_GRADE=$(call sdc_grade,$*) SDC_MODE=$(call sdc_mode,$*) SDC_CORNER=$(call sdc_corner,$*) \
+	  SDC_LIBERTY=$(abspath $(HANDOFF_WORK)/liberty) SDC_SPEF=$(abspath $(call sdc_spef,$*)) \
+	  SDC_SOURCE=$(abspath constraints/$(call sdc_mode,$*).sdc) SDC_OUT=$(abspath $@.raw))
 	@if grep -nE "^\s*source\b|/opt/" $@.raw; then echo "handoff: FAIL, $@ is not stand-alone"; exit 1; fi
 	{ echo "$(call view_header,#)"; cat $@.raw; } > $@
 	rm $@.raw
@@ -89,7 +96,7 @@ HANDOFF_PARTS = $(HANDOFF_WORK)/limmat_dcs_max.spef $(HANDOFF_WORK)/limmat_dcs_m
 	$(HANDOFF_WORK)/views/limmat_dcs.lef $(foreach view,$(SDC_VIEWS),$(HANDOFF_WORK)/sdc/$(view).sdc)
 
 handoff: $(FINAL_DONE) $(HANDOFF_PARTS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	rm -rf $(HANDOFF) && mkdir -p $(foreach grade,$(SDC_GRADES),$(HANDOFF)/sdc/$(grade))
 	cp $(FINAL)/6_final.odb $(HANDOFF)/limmat_dcs.odb
 	cp $(FINAL)/6_final.gds $(HANDOFF)/limmat_dcs.gds
 	cp $(FINAL)/6_final.def $(HANDOFF)/limmat_dcs.def
@@ -98,11 +105,11 @@ handoff: $(FINAL_DONE) $(HANDOFF_PARTS)
 	$(call view_copy,$(HANDOFF_WORK)/views/limmat_dcs_slow.lib,$(HANDOFF)/limmat_dcs_slow.lib,/*, */)
 	$(call view_copy,$(HANDOFF_WORK)/views/limmat_dcs_fast.lib,$(HANDOFF)/limmat_dcs_fast.lib,/*, */)
 	$(call view_copy,$(HANDOFF_WORK)/views/limmat_dcs.lef,$(HANDOFF)/limmat_dcs.lef,#)
-	cp $(foreach view,$(SDC_VIEWS),$(HANDOFF_WORK)/sdc/$(view).sdc) $(HANDOFF)/sdc/
+	$(foreach view,$(SDC_VIEWS),cp $(HANDOFF_WORK)/sdc/$(view).sdc $(HANDOFF)/sdc/$(view).sdc;)
 	$(call view_copy,$(LAYOUT)/scan_chains.txt,$(HANDOFF)/limmat_dcs.chains,#)
 	@echo "handoff: views in $(HANDOFF)"
 	$(MAKE) --no-print-directory stil
-	@for file in limmat_dcs.stil limmat_dcs_ramseq.stil limmat_dcs_mbist.stil; do \
+	@for file in $(STIL_VIEWS); do \
 	  test -s $(HANDOFF)/stil/$$file || { echo "handoff: FAIL, make stil wrote no $(HANDOFF)/stil/$$file"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory handoff-manifest
@@ -117,10 +124,12 @@ handoff-manifest:
 	@echo "handoff-manifest: $$(grep -vc "^#" $(HANDOFF)/MANIFEST) files in $(HANDOFF)/MANIFEST"
 
 # Stand-alone constraints against sign-off
-# Each mode and corner is read back in a fresh timer session on the hand-off netlist and
-# parasitics, and its worst setup and hold slack must lie within 1 ps of sign-off's.
+# Each grade, mode and corner is read back in a fresh timer session on the hand-off netlist
+# and parasitics, and its worst setup and hold slack must lie within 1 ps of that grade's
+# sign-off report.
 CHECK_SDC_DIR ?= $(HANDOFF)/sdc
 CHECK_DIR     ?= $(HANDOFF_WORK)/check
+CHECK_GRADES   = $(sort $(foreach view,$(SDC_VIEWS),$(call sdc_grade,$(view))))
 
 $(CHECK_DIR)/%.log: $(CHECK_SDC_DIR)/%.sdc $(HANDOFF_WORK)/liberty.done flow/sdc_check.tcl
 	mkdir -p $(dir $@)
@@ -133,22 +142,24 @@ $(CHECK_DIR)/%.log: $(CHECK_SDC_DIR)/%.sdc $(HANDOFF_WORK)/liberty.done flow/sdc
 	@grep "^sdc_check:" $@
 
 check-sdc: $(foreach view,$(SDC_VIEWS),$(CHECK_DIR)/$(view).log)
-	@test -s $(SIGNOFF_REPORT) || { echo "check-sdc: FAIL, no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
-	tclsh scripts/sdc_compare.tcl $(SIGNOFF_REPORT) \
-	  $(foreach view,$(SDC_VIEWS),$(call sdc_mode,$(view)):$(call sdc_corner,$(view)):$(CHECK_DIR)/$(view).log) \
-	  | tee $(CHECK_DIR)/compare.txt; exit $${PIPESTATUS[0]}
+	@status=0; $(foreach grade,$(CHECK_GRADES),\
+	  echo "check-sdc: $(grade) against $(SIGNOFF_REPORT_$(grade))"; \
+	  tclsh scripts/sdc_compare.tcl $(SIGNOFF_REPORT_$(grade)) \
+	    $(foreach view,$(filter $(grade)/%,$(SDC_VIEWS)),$(call sdc_mode,$(view)):$(call sdc_corner,$(view)):$(CHECK_DIR)/$(view).log) \
+	    | tee $(CHECK_DIR)/compare_$(grade).txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1;) \
+	exit $$status
 
 # One port budget of the functional mode is raised in a copy of its slow-corner file
 check-sdc-bad:
-	@test -s $(HANDOFF)/sdc/func_slow.sdc || { echo "check-sdc-bad: FAIL, $(HANDOFF)/sdc/func_slow.sdc is missing"; exit 1; }
-	rm -rf $(HANDOFF_WORK)/check-bad && mkdir -p $(HANDOFF_WORK)/check-bad/sdc
-	sed -f tests/cases/sdc_egress_budget.sed $(HANDOFF)/sdc/func_slow.sdc > $(HANDOFF_WORK)/check-bad/sdc/func_slow.sdc
-	@if cmp -s $(HANDOFF)/sdc/func_slow.sdc $(HANDOFF_WORK)/check-bad/sdc/func_slow.sdc; then \
+	@test -s $(HANDOFF)/sdc/850mhz/func_slow.sdc || { echo "check-sdc-bad: FAIL, $(HANDOFF)/sdc/850mhz/func_slow.sdc is missing"; exit 1; }
+	rm -rf $(HANDOFF_WORK)/check-bad && mkdir -p $(HANDOFF_WORK)/check-bad/sdc/850mhz
+	sed -f tests/cases/sdc_egress_budget.sed $(HANDOFF)/sdc/850mhz/func_slow.sdc > $(HANDOFF_WORK)/check-bad/sdc/850mhz/func_slow.sdc
+	@if cmp -s $(HANDOFF)/sdc/850mhz/func_slow.sdc $(HANDOFF_WORK)/check-bad/sdc/850mhz/func_slow.sdc; then \
 	  echo "check-sdc-bad: FAIL, the case changed nothing"; exit 1; fi
-	@if $(MAKE) --no-print-directory check-sdc SDC_VIEWS=func_slow CHECK_SDC_DIR=$(HANDOFF_WORK)/check-bad/sdc \
+	@if $(MAKE) --no-print-directory check-sdc SDC_VIEWS=850mhz/func_slow CHECK_SDC_DIR=$(HANDOFF_WORK)/check-bad/sdc \
 	    CHECK_DIR=$(HANDOFF_WORK)/check-bad; then \
 	  echo "check-sdc-bad: FAIL, the changed budget passed"; exit 1; fi
-	@grep -q "^sdc_compare: func .* setup .*FAIL" $(HANDOFF_WORK)/check-bad/compare.txt \
+	@grep -q "^sdc_compare: func .* setup .*FAIL" $(HANDOFF_WORK)/check-bad/compare_850mhz.txt \
 	  || { echo "check-sdc-bad: FAIL, the run stopped before comparing"; exit 1; }
 	@echo "check-sdc-bad: PASS, the changed budget was refused"
 
@@ -156,11 +167,11 @@ check-sdc-bad:
 # LEF, Liberty, constraints, chain order and the STIL files.
 views:
 	@for file in limmat_dcs.lef limmat_dcs_slow.lib limmat_dcs_fast.lib limmat_dcs.chains \
-	    stil/limmat_dcs.stil stil/limmat_dcs_ramseq.stil stil/limmat_dcs_mbist.stil $(foreach view,$(SDC_VIEWS),sdc/$(view).sdc); do \
+	    $(addprefix stil/,$(STIL_VIEWS)) $(foreach view,$(SDC_VIEWS),sdc/$(view).sdc); do \
 	  test -s $(HANDOFF)/$$file || { echo "views: FAIL, $(HANDOFF)/$$file is missing"; exit 1; }; \
 	done
 	rm -rf views/sdc && mkdir -p views/sdc
 	cp $(HANDOFF)/limmat_dcs.lef $(HANDOFF)/limmat_dcs_slow.lib $(HANDOFF)/limmat_dcs_fast.lib $(HANDOFF)/limmat_dcs.chains views/
-	cp $(HANDOFF)/sdc/*.sdc views/sdc/
-	rm -rf views/stil && mkdir -p views/stil && cp $(HANDOFF)/stil/*.stil views/stil/
+	cp -r $(foreach grade,$(SDC_GRADES),$(HANDOFF)/sdc/$(grade)) views/sdc/
+	rm -rf views/stil && mkdir -p views/stil && cp -r $(foreach grade,$(SDC_GRADES),$(HANDOFF)/stil/$(grade)) views/stil/
 	@echo "views: refreshed from $(HANDOFF)"

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 CONFIG=signoff/limmat_dcs.toml
+GRADE_CONFIG=signoff/limmat_dcs_1ghz.toml
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
@@ -41,6 +42,11 @@ mkdir -p build/ci
 step function verdict build/ci/function.log \
   timeout 90m signoff run "$CONFIG" --only "$FUNCTION_CHECKS" --out build/signoff/ci-function -j 8
 
+# The 1 GHz grade's design description and configuration
+step design-grades make --no-print-directory check-design-grades
+step grade-function verdict build/ci/grade-function.log \
+  timeout 20m signoff run "$GRADE_CONFIG" --only lock,design --out build/signoff/ci-grade-function -j 8
+
 # Flow through global placement with its checks
 step flow make flow-ci
 
@@ -51,9 +57,11 @@ step equivalence make equivalence
 step test-modes make --no-print-directory check-scan check-ramseq NETLIST=build/flow/limmat_dcs/3_3_place_gp.v \
   SCAN_CHAIN_ORDER=build/flow/limmat_dcs/scan_chains_placed.txt
 
-# Early sign-off on the placed DEF
+# Early sign-off on the placed DEF, at both grades
 step early verdict build/ci/early.log \
   timeout 40m signoff run "$CONFIG" --early build/flow/limmat_dcs/3_3_place_gp.def --out build/signoff/ci-early -j 8
+step grade-early verdict build/ci/grade-early.log \
+  timeout 40m signoff run "$GRADE_CONFIG" --early build/flow/limmat_dcs/3_3_place_gp.def --out build/signoff/ci-grade-early -j 8
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,21 +1,26 @@
-# Limmat-DCS sign-off, the parts that the base and the release share
+# Limmat-DCS sign-off, the parts that both speed grades share
 
 # Modes
+# Each level names its speed grade, which the constraints read.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { SPEED_GRADE = "$grade" }
 
 # SRAM macros
 [[macro]]
@@ -108,3 +113,96 @@ reason = "htrans[0] only tells SEQ from NONSEQ, and the slave answers both alike
 
 [power]
 workload = "test=workload"
+
+# Results at 256 destination slots: rtl/ synthesized, and its layout
+[vars]
+synthesis = "build/flow/synth-256"
+layout = "build/flow/limmat_dcs/results/asap7/limmat_dcs/base"
+
+[files]
+synth = "$synthesis/limmat_dcs.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Hand-off views
+# The committed views must equal those that make handoff builds from this layout. The
+# constraints are written for each grade.
+[[rebuilt]]
+committed = "views/limmat_dcs.lef"
+built = "build/handoff/limmat_dcs.lef"
+
+[[rebuilt]]
+committed = "views/limmat_dcs_slow.lib"
+built = "build/handoff/limmat_dcs_slow.lib"
+
+[[rebuilt]]
+committed = "views/limmat_dcs_fast.lib"
+built = "build/handoff/limmat_dcs_fast.lib"
+
+[[rebuilt]]
+committed = "views/sdc/$grade/*.sdc"
+built = "build/handoff/sdc/$grade/*.sdc"
+
+[[rebuilt]]
+committed = "views/limmat_dcs.chains"
+built = "build/handoff/limmat_dcs.chains"
+
+[[rebuilt]]
+committed = "views/stil/$grade/*.stil"
+built = "build/handoff/stil/$grade/*.stil"
+
+# The project's own checks, each against a planted fault
+[[fault]]
+name = "scan_chain_cut"
+build = "sed -i -f tests/cases/scan_broken_chain.sed $layout/6_final.v"
+command = "make --no-print-directory check-scan"
+says = "check-scan: FAIL"
+needs = ["$layout/6_final.v"]
+
+[[fault]]
+name = "mbist_stuck_cell"
+build = "cp tests/cases/fakeram7_256x32_stuck.v models/fakeram7_256x32.v"
+command = "make --no-print-directory check-mbist"
+says = "check-mbist: FAIL"
+needs = ["$layout/6_final.v"]
+
+[[fault]]
+name = "stil_mbist_stuck_cell"
+build = "cp tests/cases/fakeram7_256x32_stuck.v models/fakeram7_256x32.v"
+command = "make --no-print-directory check-stil-mbist"
+says = "check-stil-mbist: FAIL"
+needs = [
+  "$layout/6_final.v",
+  "build/flow/limmat_dcs/scan_chains.txt",
+]
+
+[[fault]]
+name = "ramseq_read_stuck"
+build = "cp tests/cases/fakeram7_256x32_read_stuck.v models/fakeram7_256x32.v"
+command = "make --no-print-directory check-ramseq"
+says = "check-ramseq: FAIL"
+needs = ["$layout/6_final.v"]
+
+[[fault]]
+name = "eco_missing_instance"
+build = "cp tests/cases/eco_missing_instance.eco eco/limmat_dcs.eco"
+command = "make --no-print-directory eco"
+says = "no instance"
+needs = [
+  "$layout/5_2_route.odb",
+  "$layout/6_final.odb",
+  "$layout/6_final.def",
+  "$layout/6_final.v",
+  "$layout/6_final.spef",
+  "$layout/6_final.gds",
+]
+
+[[fault]]
+name = "eco_metal_no_spare"
+build = "cp tests/cases/eco_metal_xor.eco eco/limmat_dcs_metal.eco"
+command = "make --no-print-directory eco-metal ECO_METAL_NAME=fault"
+says = "the spares hold no cell of kind xor2"
+needs = [
+  "$layout/6_final.odb",
+  "$layout/6_final.sdc",
+]

@@ -10,7 +10,7 @@ CELL_MODEL_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdc
 MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
 
 # Latest layout netlist and DEF
-# The layout after the metal-only ECO comes first, then the base's stages.
+# The final layout comes first, then the earlier stages.
 # NETLIST names the synthesized netlist in the Makefile, so only a value given on the
 # command line is taken here.
 LAYOUT_STAGES = 6_final 5_route 4_cts 3_place
@@ -139,16 +139,21 @@ check-status: $(CHECK_CELLS)
 	@$(call status_run,$(CHECK_NETLIST),$(CHECKS_DIR)/status) \
 	  && echo "check-status: PASS, $(CHECK_NETLIST)" || { echo "check-status: FAIL, $(CHECK_NETLIST)"; exit 1; }
 
-# The base's routed netlist, from the RTL of release 1.1, must fail the same test
-STATUS_BAD_NETLIST ?= $(RESULTS)/6_final.v
+# The RTL of release 1.1, before the STATUS empty fix, must fail the same test
+# It is taken from the history, so a clone without that commit cannot run the check, which
+# then fails.
+STATUS_BAD_COMMIT := 65aa621
+STATUS_BAD_RTL := $(CHECKS_DIR)/status-bad-rtl
 check-status-bad: $(CHECK_CELLS)
-	@$(call need_file,check-status-bad,$(STATUS_BAD_NETLIST))
-	@rm -rf $(CHECKS_DIR)/status-bad
-	@if $(call status_run,$(STATUS_BAD_NETLIST),$(CHECKS_DIR)/status-bad); then \
-	  echo "check-status-bad: FAIL, the base passed"; exit 1; fi
+	@git cat-file -e $(STATUS_BAD_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "check-status-bad: FAIL, commit $(STATUS_BAD_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(CHECKS_DIR)/status-bad $(STATUS_BAD_RTL) && mkdir -p $(STATUS_BAD_RTL)
+	git archive $(STATUS_BAD_COMMIT) rtl | tar -x -C $(STATUS_BAD_RTL)
+	@if $(call status_run,$(sort $(wildcard $(STATUS_BAD_RTL)/rtl/*.v)),$(CHECKS_DIR)/status-bad); then \
+	  echo "check-status-bad: FAIL, the RTL of $(STATUS_BAD_COMMIT) passed"; exit 1; fi
 	@grep -q "STATUS reads .* empty, with descriptors held" $(CHECKS_DIR)/status-bad/simulation.log \
 	  || { echo "check-status-bad: FAIL, the run did not find empty read while descriptors were held"; exit 1; }
-	@echo "check-status-bad: PASS, the base's netlist read empty with descriptors held"
+	@echo "check-status-bad: PASS, the RTL of $(STATUS_BAD_COMMIT) read empty with descriptors held"
 
 # Measured targets on a layout
 # $(1) DEF, $(2) work folder

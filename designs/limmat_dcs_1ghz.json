@@ -1,33 +1,33 @@
 {
   "top": "limmat_dcs",
   "files": [
-    "base/rtl/dcs_test_buf.v",
-    "base/rtl/dcs_sync.v",
-    "base/rtl/dcs_reset_sync.v",
-    "base/rtl/dcs_clock_gate.v",
-    "base/rtl/dcs_sram_desc.v",
-    "base/rtl/dcs_sram_link.v",
-    "base/rtl/dcs_sram_ctx.v",
-    "base/rtl/dcs_ingress.v",
-    "base/rtl/dcs_alloc.v",
-    "base/rtl/dcs_link_queue.v",
-    "base/rtl/dcs_enqueue.v",
-    "base/rtl/dcs_scheduler.v",
-    "base/rtl/dcs_dequeue.v",
-    "base/rtl/dcs_framer.v",
-    "base/rtl/dcs_passthru.v",
-    "base/rtl/dcs_ahb.v",
-    "base/rtl/dcs_regs.v",
-    "base/rtl/dcs_mbist.v",
-    "base/rtl/dcs_tap.v",
-    "base/rtl/limmat_dcs.v"
+    "rtl/dcs_test_buf.v",
+    "rtl/dcs_sync.v",
+    "rtl/dcs_reset_sync.v",
+    "rtl/dcs_clock_gate.v",
+    "rtl/dcs_sram_desc.v",
+    "rtl/dcs_sram_link.v",
+    "rtl/dcs_sram_ctx.v",
+    "rtl/dcs_ingress.v",
+    "rtl/dcs_alloc.v",
+    "rtl/dcs_link_queue.v",
+    "rtl/dcs_enqueue.v",
+    "rtl/dcs_scheduler.v",
+    "rtl/dcs_dequeue.v",
+    "rtl/dcs_framer.v",
+    "rtl/dcs_passthru.v",
+    "rtl/dcs_ahb.v",
+    "rtl/dcs_regs.v",
+    "rtl/dcs_mbist.v",
+    "rtl/dcs_tap.v",
+    "rtl/limmat_dcs.v"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -75,7 +75,7 @@
       "+test=mbist",
       "+test=registers",
       "+test=model_cases",
-      "+test=rotation",
+      "+test=rotation,status_empty",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=mbist_fault +macro_stuck=u_desc3:255:127:1,u_link2:200:30:0,u_ctx_enq1:127:63:0,u_ctx_deq0:126:60:1"
