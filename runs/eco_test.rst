@@ -6,8 +6,8 @@ copy of the frozen routed design (``5_2_route.odb`` of the frozen flow, RTL
 ``305300e6b565``) and takes it to GDS in ``build/eco/test``. The sections
 below record the first run, on the layout of run 22. The chains were then
 stitched again after the clock tree (runs 23 and 25), which renamed the repair
-cells, so the list was pointed at the new worst path; the last section gives
-that run.
+cells, so the list was pointed at the new worst path. Every later layout renamed
+cells again, and the last sections give the lists and runs on those layouts.
 
 Change list
 -----------
@@ -155,7 +155,7 @@ On the base of release 1.2
 --------------------------
 
 The base of run 34 has other cells and names, so the lists were rewritten for
-it. ``tests/cases/eco_upsize.eco`` now upsizes the NOR gate ahead of the
+it. ``tests/cases/eco_upsize.eco`` upsized the NOR gate ahead of the
 adder's carry input (``u_alloc._09482_``, NOR2x1 to NOR2x2, 80 ps slew) and
 the slowest OR gate (``_13331_``, OR2x2 to OR2x4) on the worst setup path,
 from ``u_dequeue.token_stale`` to ``u_alloc.other_free[3][9]``:
@@ -172,7 +172,81 @@ fast    hold   design                          13.1 ps   13.1 ps   0.0
 ``make eco-test`` passed with the netlist proved equal to the base's, and
 ``make eco-checks-bad`` refused both bad inputs, the second now the NOR gate
 turned into an OR gate (``tests/cases/eco_nor_to_or.sed``).
-``tests/cases/eco_buffers.eco`` removes the scan-enable buffer in front of
-ten AHB registers (``rebuffer3912``) and buffers ``net4390`` before the two
+``tests/cases/eco_buffers.eco`` removed the scan-enable buffer in front of
+ten AHB registers (``rebuffer3912``) and buffered ``net4390`` before the two
 reset synchronizer flops; ``make eco-test-buffers`` passed with 0 router
 violations and no other net's wires changed.
+
+On the layout of run 42
+-----------------------
+
+The layout was rebuilt as run 42, and the cells that the lists named were gone
+or of other kinds, so the lists were rewritten for it. The worst setup path at
+the slow corner was read with the router's timer and ``6_final.spef``. It runs
+in the clock clk from a free bit of the allocator's bank 2 through the bank's
+chain of AND gates to a candidate register::
+
+  Startpoint: u_alloc.g_bank[2].free_bits[192]$_DFF_P_
+  Endpoint: u_alloc.g_bank[2].candidate[1]$_DFFE_PP_
+      10    7.6   72.9   46.1  835.7 v u_alloc._08390_/Y (NOR2x1_ASAP7_75t_L)
+       1    2.6   43.1  103.9  939.6 v u_alloc._09601_/Y (AO332x1_ASAP7_75t_R)
+                                47.6   slack (MET)
+
+The NOR gate at the end of the chain drives ten loads with a 73 ps slew, and
+the AO332 gate after it is the slowest stage. The list upsizes both and keeps
+their flavours::
+
+  resize u_alloc._08390_ NOR2x2_ASAP7_75t_L
+  resize u_alloc._09601_ AO332x2_ASAP7_75t_R
+
+``tests/cases/eco_nor_to_or.sed`` names the new NOR gate. The legaliser moved
+one cell by 0.5 um. Nine nets were routed again, and the router's count after
+the detailed route was::
+
+  eco: 0 router violations
+  eco: 0 of 39483 other nets have other wires
+
+After the ECO the NOR gate's delay is 32.1 ps with a 44.7 ps slew, and the
+AO332 gate's is 96.5 ps:
+
+======  =====  ==============================  ========  ========  =======
+Corner  Check  Where                           Before    After     Moved
+======  =====  ==============================  ========  ========  =======
+slow    setup  through both cells              47.6 ps   63.7 ps   +16.1
+slow    setup  design                          47.6 ps   52.0 ps   +4.4
+slow    hold   through ``u_alloc._08390_``     258.9 ps  249.2 ps  -9.7
+slow    hold   design                          25.2 ps   25.2 ps   0.0
+fast    setup  through both cells              493.5 ps  505.6 ps  +12.1
+fast    hold   through ``u_alloc._09601_``     118.6 ps  117.2 ps  -1.4
+fast    hold   design                          9.2 ps    9.2 ps    0.0
+======  =====  ==============================  ========  ========  =======
+
+The design's worst setup slack now lies on ``u_alloc.other_free[2][8]``, from
+the read data of ``u_ctx_enq0.u_macro``, on a path that the change did not
+touch. The netlist was proved equal to the frozen one (890 outputs, 7,878
+stores on each side), and the 47 files of the frozen results kept their sums.
+
+``tests/cases/eco_buffers.eco`` now swaps the trst_n input buffer
+(``input1174``, HB1xp67 from R to L), removes ``rebuffer4165``, the
+scan-enable buffer in front of seventeen AHB registers, buffers ``net1170``
+before the two reset synchronizer flops and routes ``net3113`` again. Six nets
+were routed again with 0 router violations and no wire changed on any of the
+other 39,486 nets, and the netlist was proved equal. Note that the faster
+input buffer lowers the removal slack of the trst_n flops from 18.2 ps to
+14.2 ps at the fast corner. The first line of
+``tests/cases/eco_missing_instance.eco`` now resizes ``rebuffer2233``, a
+buffer of this layout, and ``tests/cases/eco_metal_xor.eco`` was kept, since
+both of its flops are still in the layout.
+
+The following targets were run from the repository, in this order, on the
+layout of run 42::
+
+  eco-test: PASS
+  eco-checks-bad: PASS, both bad inputs were refused
+  eco-test-buffers: PASS
+  eco-bad: PASS, the missing instance was refused and nothing was written
+  eco-metal-bad: PASS, the list was refused and nothing was written
+
+``make eco-test`` took 54 s. The ECO results of run 42 were not run through
+the sign-off command, so the sign-off figures of this layout were not compared
+with the timer's.
