@@ -149,7 +149,7 @@ check-status-bad: $(CHECK_CELLS)
 	  || { echo "check-status-bad: FAIL, commit $(STATUS_BAD_COMMIT) is not in this clone"; exit 1; }
 	@rm -rf $(CHECKS_DIR)/status-bad $(STATUS_BAD_RTL) && mkdir -p $(STATUS_BAD_RTL)
 	git archive $(STATUS_BAD_COMMIT) rtl | tar -x -C $(STATUS_BAD_RTL)
-	@if $(call status_run,$(sort $(wildcard $(STATUS_BAD_RTL)/rtl/*.v)),$(CHECKS_DIR)/status-bad); then \
+	@if $(call status_run,$(STATUS_BAD_RTL)/rtl/*.v,$(CHECKS_DIR)/status-bad); then \
 	  echo "check-status-bad: FAIL, the RTL of $(STATUS_BAD_COMMIT) passed"; exit 1; fi
 	@grep -q "STATUS reads .* empty, with descriptors held" $(CHECKS_DIR)/status-bad/simulation.log \
 	  || { echo "check-status-bad: FAIL, the run did not find empty read while descriptors were held"; exit 1; }
