@@ -280,7 +280,8 @@ picture-routed: $(FINAL_DONE)
 # Sign-off
 # Rebuilds the layout to GDS, checks the floorplan and scan targets on the globally placed
 # design, where the placement regions still stand, writes the hand-off views and runs the
-# sign-off command on the layout at both speed grades, 850 MHz and 1 GHz. Then the project's
+# sign-off command on the layout at both speed grades, 850 MHz and 1 GHz, side by side on six
+# threads each. Then the project's
 # own checks run on its netlist and the hand-off: scan shift, four-state, MBIST,
 # RAM-sequential patterns, the STATUS empty test (and its failure on the RTL of release 1.1),
 # the targets, the STIL files, the stand-alone constraints of each grade against that grade's
@@ -289,14 +290,17 @@ picture-routed: $(FINAL_DONE)
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz
 OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-status check-status-bad check-targets \
-	check-stil check-stil-ramseq check-stil-mbist check-sdc eco-test eco-metal-bad
+	check-stil check-stil-ramseq check-stil-mbist check-stil-1ghz check-sdc eco-test eco-metal-bad
 signoff: $(FINAL_DONE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory handoff picture-routed
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $${level%%:*}"; \
-	  timeout 3h signoff run signoff/$${level%%:*}.toml --out build/signoff/$${level##*:} -j 8 $(SIGNOFF_ARGS) || status=1; \
-	done; exit $$status
+	@mkdir -p build/signoff; pids=""; for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $${level%%:*} into build/signoff/$${level##*:}, log build/signoff/$${level##*:}.log"; \
+	  ( timeout 3h signoff run signoff/$${level%%:*}.toml --out build/signoff/$${level##*:} -j 6 $(SIGNOFF_ARGS) \
+	    > build/signoff/$${level##*:}.log 2>&1 ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do grep -E "^(PASS|FAIL|N/A|SIGNOFF|figures)" build/signoff/$${level##*:}.log; done; \
+	exit $$status
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # Continuous integration

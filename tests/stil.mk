@@ -1,6 +1,6 @@
 # STIL test procedures and their checks
 
-.PHONY: stil check-stil check-stil-ramseq check-stil-bad check-stil-mbist check-stil-mbist-bad
+.PHONY: stil check-stil check-stil-ramseq check-stil-bad check-stil-mbist check-stil-mbist-bad check-stil-1ghz
 
 STIL_ROOT ?= build/handoff/stil
 STIL_NETLIST ?= $(CHECK_NETLIST)
@@ -79,3 +79,7 @@ check-stil-bad: stil
 	  $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/read.log \
 	  || { echo "check-stil-bad: FAIL, the run did not refuse the length of chain5"; exit 1; }
 	@echo "check-stil-bad: PASS, the wrong chain length was refused"
+
+# The three checks on the files of the 1 GHz grade
+check-stil-1ghz:
+	$(MAKE) --no-print-directory check-stil check-stil-ramseq check-stil-mbist STIL_GRADE=1ghz
