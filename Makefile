@@ -290,10 +290,11 @@ picture-routed: $(FINAL_DONE)
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz
 OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-status check-status-bad check-targets \
-	check-stil check-stil-ramseq check-stil-mbist check-stil-1ghz check-sdc eco-test eco-metal-bad
+	check-stil check-stil-ramseq check-stil-mbist check-stil-1ghz eco-test eco-metal-bad
 signoff: $(FINAL_DONE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
-	$(MAKE) --no-print-directory handoff picture-routed
+	$(MAKE) --no-print-directory -j4 handoff
+	$(MAKE) --no-print-directory picture-routed
 	@mkdir -p build/signoff; pids=""; for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $${level%%:*} into build/signoff/$${level##*:}, log build/signoff/$${level##*:}.log"; \
 	  ( timeout 3h signoff run signoff/$${level%%:*}.toml --out build/signoff/$${level##*:} -j 6 $(SIGNOFF_ARGS) \
@@ -301,7 +302,8 @@ signoff: $(FINAL_DONE)
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do grep -E "^(PASS|FAIL|N/A|SIGNOFF|figures)" build/signoff/$${level##*:}.log; done; \
 	exit $$status
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	@status=0; $(MAKE) --no-print-directory -j4 check-sdc || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; exit $$status
 
 # Continuous integration
 ci:

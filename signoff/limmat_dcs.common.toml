@@ -196,13 +196,3 @@ needs = [
   "$layout/6_final.spef",
   "$layout/6_final.gds",
 ]
-
-[[fault]]
-name = "eco_metal_no_spare"
-build = "cp tests/cases/eco_metal_xor.eco eco/limmat_dcs_metal.eco"
-command = "make --no-print-directory eco-metal ECO_METAL_NAME=fault"
-says = "the spares hold no cell of kind xor2"
-needs = [
-  "$layout/6_final.odb",
-  "$layout/6_final.sdc",
-]
