@@ -55,6 +55,9 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 37     signoff_clean.rst      ECO                 +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  f677ee0ccbff, afd93526
 38     signoff_clean.rst      ECO                 +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  f677ee0ccbff, afd93526
 39     signoff_clean.rst      GDS, base           +84.6 ps    0         +12.6 ps  0             0    5,590.8 um2  305300e6b565, afd93526
+41     speed_grade.rst        timing at 1 GHz     -102.1 ps   -4.75 ns  not read  n/a           n/a  5,590.8 um2  f677ee0ccbff, 02fa6b445f3c
+42     speed_grade.rst        GDS                 +47.6 ps    0         +9.2 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
+43     signoff_clean.rst      sign-off, 2 grades  +54.0 ps    0         +7.7 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -135,3 +138,16 @@ and run 37 its design check (thirteen bench runs, one over the limit) and its
 record check. Runs 38 and 39 are ``make signoff SIGNOFF_ARGS=--record`` and
 ``make signoff-base SIGNOFF_BASE_ARGS=--record`` from clean clones, and run 40
 is the release run (*Sign-off from a clean checkout*).
+
+Runs 41 to 43 make release 2.0 (*The 1 GHz speed grade*). Run 41 times the
+routed layout of run 38 against the 1 GHz constraints, without changing it;
+its setup is at 1 GHz, its area is run 38's and its inputs are those of the
+constraints that timed it. Run 42 is the flow from ``rtl/`` with synthesis and
+repair aimed at 1 GHz, the layout of release 2.0; its setup and hold are the
+flow's final report at 1 GHz. Run 43 is the sign-off of that layout at both
+grades in the working build, ``--record``, side by side; its setup is the
+1 GHz figure (+181.0 ps at 850 MHz). It passed every check but ``faults``,
+whose metal-only ECO entry failed without its fault, since the layout has no
+change list; that entry was retired and the faults check passed alone on the
+same build (*Sign-off from a clean checkout*).
+

@@ -270,3 +270,66 @@ Every own check passed again, the same fourteen as in run 38
 (``check-status-bad`` failing on the base's netlist as it must). The run
 took 84 minutes, most of it the clock check. Release 1.2 meets every target
 with SIGNOFF PASS under the release bars, with the ``[frozen]`` table judged.
+
+Release 2.0: run 43
+-------------------
+
+Run 43 is the sign-off of the layout of run 42 in the working build, at both
+speed grades side by side on six threads each, with ``--record``::
+
+  SIGNOFF FAIL limmat_dcs (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+  SIGNOFF FAIL limmat_dcs_1ghz (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+Both failed only the faults check, on one entry::
+
+  eco_metal_no_spare: the command fails without the fault: make: *** [eco/eco.mk:164: eco-metal] Error 1
+
+The entry planted an XOR list in place of the metal-only ECO's list and ran
+``make eco-metal``. Release 2.0 is the base of the next ECO and its list holds
+no change, so ``make eco-metal`` refuses the clean list as well, and the
+entry cannot tell the fault apart. It was retired; ``make eco-metal-bad``
+still shows the refusal in ``make signoff``. The faults check then passed on
+its own at both grades on the same build::
+
+  PASS  faults       5 of 5 items passed
+
+The two runs took 81 and 75 minutes, beside the own checks, the clock check the longest.
+``runs/signoff.csv`` holds their figures for ``limmat_dcs`` and
+``limmat_dcs_1ghz``; the rows of the retired base were removed.
+
+====================================  ===============  ===============
+Figure                                850 MHz          1 GHz
+====================================  ===============  ===============
+Setup WNS, SS                         +181.0 ps        +54.0 ps
+Hold WNS, FF                          +7.7 ps          +7.7 ps
+Port skew, clk                        7.1 ps           7.1 ps
+Power at the workload                 85.5 mW          100.2 mW
+IR drop, VDD and VSS                  1.83%, 1.45%     2.15%, 1.70%
+MBIST, clk cycles                     2,925            3,020
+====================================  ===============  ===============
+
+The own checks passed on the routed netlist of run 42, run one by one from
+the working build::
+
+  check-scan: PASS
+  check-xprop: PASS
+  check-mbist: PASS
+  check-ramseq: PASS
+  check-status: PASS, build/flow/limmat_dcs/results/asap7/limmat_dcs/base/6_final.v
+  check-status-bad: PASS, the RTL of 65aa621 read empty with descriptors held
+  check-targets: PASS
+  check-stil: PASS, 850mhz
+  check-stil-ramseq: PASS, 850mhz
+  check-stil-mbist: PASS, 850mhz, 36 tdo strobes compared
+  check-stil: PASS, 1ghz
+  check-stil-ramseq: PASS, 1ghz
+  check-stil-mbist: PASS, 1ghz, 36 tdo strobes compared
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  eco-test: PASS
+  eco-metal-bad: PASS, the list was refused and nothing was written
+
+The first ``check-status-bad`` failed because its file list was taken before
+the RTL of release 1.1 was unpacked, so the simulator found no design; the
+check failed as it should, and the list is now taken after unpacking.
+
