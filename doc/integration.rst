@@ -6,7 +6,9 @@ Limmat-DCS integration notes
 power on M8 and M9 from the chip's bumps. Its function, ports and registers are
 specified in the Limmat-DCS specification and the Limmat-DCS interface
 document. These notes give what you need to place it in the chip, feed it power
-and clocks, and test it.
+and clocks, and test it. One layout is signed off at two speed grades, the
+850 MHz of the specification and 1.0 GHz, which differ in the period of the
+core clock and in the budgets of the ports on it.
 
 
 Outline
@@ -68,7 +70,7 @@ Pin map
      - ``scan_in`` and ``scan_out``
      - 32
      - M5, M7
-     - x = 37.6 to 153.5, each chain's pair below its strip (table below)
+     - x = 37.6 to 153.3, each chain's pair below its strip (table below)
    * - South
      - ``scan_en``
      - 1
@@ -90,7 +92,7 @@ numbered from west to east. The first six chains cover the west third of the
 core, whose south edge holds the pass-through and control pins, and their
 ports share the free stretch at x = 37.6 to 38.1 um. The flow places these
 ports after the clock tree, so a new layout can move them. The positions below
-are those of the base of run 34, which the ECO keeps.
+are those of the layout of run 42.
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +104,15 @@ are those of the base of run 34, which the ECO keeps.
    * - 0
      - 37.584 (M7)
      - 37.596 (M5)
-     - 486
+     - 485
    * - 1
      - 37.692 (M5)
      - 37.712 (M7)
-     - 488
+     - 483
    * - 2
      - 37.788 (M5)
      - 37.840 (M7)
-     - 482
+     - 486
    * - 3
      - 37.884 (M5)
      - 37.968 (M7)
@@ -118,51 +120,51 @@ are those of the base of run 34, which the ECO keeps.
    * - 4
      - 37.980 (M5)
      - 38.076 (M5)
-     - 486
+     - 488
    * - 5
      - 38.096 (M7)
      - 51.996 (M5)
-     - 481
+     - 486
    * - 6
      - 52.048 (M7)
      - 52.092 (M5)
-     - 485
+     - 480
    * - 7
-     - 55.452 (M5)
-     - 55.504 (M7)
-     - 481
-   * - 8
-     - 63.036 (M5)
-     - 63.056 (M7)
+     - 55.632 (M7)
+     - 55.644 (M5)
      - 479
+   * - 8
+     - 63.184 (M7)
+     - 63.228 (M5)
+     - 487
    * - 9
      - 67.152 (M7)
      - 67.164 (M5)
-     - 483
-   * - 10
-     - 90.780 (M5)
-     - 90.832 (M7)
      - 488
+   * - 10
+     - 90.320 (M7)
+     - 90.396 (M5)
+     - 479
    * - 11
      - 94.288 (M7)
      - 94.332 (M5)
-     - 483
+     - 479
    * - 12
      - 94.416 (M7)
      - 94.428 (M5)
-     - 485
-   * - 13
-     - 121.404 (M5)
-     - 121.424 (M7)
      - 488
+   * - 13
+     - 121.552 (M7)
+     - 121.596 (M5)
+     - 481
    * - 14
      - 129.948 (M5)
      - 130.000 (M7)
-     - 479
+     - 485
    * - 15
-     - 155.472 (M7)
-     - 155.484 (M5)
-     - 481
+     - 153.180 (M5)
+     - 153.276 (M5)
+     - 479
 
 
 Port timing
@@ -170,48 +172,62 @@ Port timing
 
 Each budget is the delay outside the block, measured from the mean arrival of
 the clock at the block's registers. All ports are characterised with a
-``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. The column on the right is what
-remains inside the block after the budget and 28 ps of setup uncertainty.
+``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. The columns on the right give
+what remains inside the block after the budget and 28 ps of setup uncertainty.
+The clk period is 1,176 ps at 850 MHz and 1,000 ps at 1 GHz. The budgets of
+the ports on clk keep their share of the period at 1 GHz, because the
+neighbours on the core clock run at the grade's clock too. The other budgets
+are the same at both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 16 14 26
+   :widths: 26 14 15 15 15 15
 
    * - Ports
      - Clock
-     - Input and output delay
-     - Period
-     - Left inside
+     - Delay, 850 MHz
+     - Left inside, 850 MHz
+     - Delay, 1 GHz
+     - Left inside, 1 GHz
    * - ``init*``
      - clk
      - 450 ps
-     - 1,176 ps
      - 698 ps
+     - 383 ps
+     - 589 ps
    * - ``egr_*``
      - clk
      - 470 ps
-     - 1,176 ps
      - 678 ps
+     - 400 ps
+     - 572 ps
    * - ``dma_in``, ``dma_out``
      - clk
      - 425 ps
-     - 1,176 ps
      - 723 ps
+     - 361 ps
+     - 611 ps
    * - ``ahb_*``, ``hresetn``
-     - hclk
+     - hclk, 2.5 ns
      - 1,250 ps
-     - 2,500 ps
+     - 1,222 ps
+     - 1,250 ps
      - 1,222 ps
    * - ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - tck
+     - tck, 20 ns
      - 8 ns (40%)
-     - 20 ns
+     - 11.97 ns
+     - 8 ns (40%)
      - 11.97 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - clk in shift
+     - clk in shift, 10 ns
      - 4 ns (40%)
-     - 10 ns
      - 5.97 ns
+     - 4 ns (40%)
+     - 5.97 ns
+
+In the functional, capture and MBIST modes the scan ports take 40% of the clk
+period as well, 470 ps at 850 MHz and 400 ps at 1 GHz.
 
 ``rst_n`` is asserted asynchronously, and its release is synchronised inside the
 block. Note that ``initN_ready`` and ``egr_valid`` fall combinationally when
@@ -237,67 +253,68 @@ differently, the block's IR analysis must be run again with that plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 12 24 24
 
    * - Consumer
-     - Each
      - Count
-     - Total
-   * - Descriptor bank (fakeram_256x128), kit Liberty
-     - 2.5 mW
+     - 850 MHz
+     - 1 GHz
+   * - Descriptor banks (fakeram_256x128), kit Liberty
      - 4
      - 10.0 mW
-   * - Link bank (fakeram7_256x32), kit Liberty
-     - 2.4 mW
+     - 11.7 mW
+   * - Link banks (fakeram7_256x32), kit Liberty
      - 4
      - 9.7 mW
-   * - Context table (fakeregfile_128x64), kit Liberty
-     - 4.7 mW
+     - 11.4 mW
+   * - Context tables (fakeregfile_128x64), kit Liberty
      - 4
      - 18.9 mW
+     - 22.1 mW
    * - Macro estimates of the specification, added
-     - 4.0, 1.5, 2.5 mW
      - 12
-     - 32.0 mW
+     - 4.0, 1.5, 2.5 mW each, 32.0 mW
+     - 4.704, 1.764, 2.94 mW each, 37.6 mW
    * - Flops
      -
-     -
      - 7.1 mW
+     - 8.3 mW
    * - Combinational cells
      -
-     -
-     - 5.2 mW
+     - 5.0 mW
+     - 5.9 mW
    * - Clock tree
      -
-     -
-     - 2.9 mW
+     - 2.8 mW
+     - 3.3 mW
    * - Total
      -
-     -
-     - 85.8 mW
+     - 85.5 mW
+     - 100.2 mW
 
-The table gives sign-off's power of the routed design (run 32 in the Runs
-document), with the parasitics of the layout and the activity of the workload
-run of the testbench, at the typical corner; leakage is 1.6 mW of the total.
-Sign-off takes each macro's power from two sources and adds them. The first is
-the kit's Liberty of the macro, which charges each clock pin 1.345 pJ a rising
-and a falling edge, whether the macro is accessed or not, and 128.9 uW of
-leakage: about 2.3 mW of internal power for a single-port macro and 4.6 mW for
-a context table with its two clock pins at 850 MHz, with little switching
-power at the pins. The second is the per-macro estimate of the specification
-(4 mW a descriptor bank, 1.5 mW a link bank, 2.5 mW a context table), which
-the sign-off configuration names and sign-off adds to each instance. The
-macros therefore take 38.6 + 32.0 = 70.6 mW, where the plan expected 32 mW.
-Both parts are estimates: the kit's figures are placeholders of an abstract
-memory view, typical only, and the specification's are planning figures. The
-power and IR figures that rest on them are estimates as well, and they count
-the macros' power about twice. Power figures from real memory views replace
-both.
+The table gives sign-off's power of the routed layout of run 42 at each grade
+(run 43),
+with the parasitics of the layout and the activity of the workload run of the
+testbench, at the typical corner. Sign-off takes each macro's power from two
+sources and adds them. The first is the kit's Liberty of the macro, which
+charges each clock pin 1.345 pJ a rising and a falling edge, whether the macro
+is accessed or not, and 128.9 uW of leakage: about 2.3 mW of internal power for
+a single-port macro and 4.6 mW for a context table with its two clock pins at
+850 MHz (2.7 and 5.4 mW at 1 GHz), with little switching power at the pins.
+The second is the per-macro estimate of the specification, which the sign-off
+configuration of each grade names and sign-off adds to each instance. The
+estimates hold at 850 MHz, and those of the 1 GHz grade scale with the access
+rate by 1,176/1,000. In release 1.1 (run 32 in the Runs document) the macros
+took 38.6 + 32.0 = 70.6 mW at 850 MHz, where the plan expected 32 mW. Both
+parts are estimates: the kit's figures are placeholders of an abstract memory
+view, typical only, and the specification's are planning figures. The power
+and IR figures that rest on them are estimates as well, and they count the
+macros' power about twice. Power figures from real memory views replace both.
 
-The static IR drop is limited to 2.4% per rail at the workload, which is the
-required 3% at 1.25 times the workload. The drop on the floorplan grid and on
-the routed grid is given in the Limmat-DCS specification, section Power
-grid. If the chip's grid above the block also drops voltage, the two drops
+The static IR drop is limited to 2.4% per rail at the workload of each grade,
+which is the required 3% at 1.25 times the workload. The drop on the floorplan
+grid and on the routed grid is given in the Limmat-DCS specification, section
+Power grid. If the chip's grid above the block also drops voltage, the two drops
 add, and the chip must share the limit out between the levels.
 
 
@@ -312,7 +329,7 @@ Clocks
      - Period
      - Relation
    * - ``clk``
-     - 1.176 ns
+     - 1.176 ns at 850 MHz, 1.0 ns at 1 GHz
      - Asynchronous to hclk and tck in functional mode. 10 ns in scan shift,
        from the same source as hclk and in phase with it.
    * - ``hclk``
@@ -324,9 +341,10 @@ Clocks
      - Asynchronous to both. It can be held during scan shift and capture
        while the TAP stays in Run-Test/Idle.
 
-Clock uncertainty is 28 ps for setup and 8 ps for hold. Each crossing between
-the clocks is synchronised inside the block, so the chip needs no phase
-relation between them in functional mode.
+Only the period of clk depends on the speed grade. Clock uncertainty is 28 ps
+for setup and 8 ps for hold at both grades. Each crossing between the clocks is
+synchronised inside the block, so the chip needs no phase relation between
+them in functional mode.
 
 
 Modes
@@ -351,7 +369,7 @@ for ``scan_mode`` and ``u_tap.u_mbist_mode_buf.u_buf/Y`` for ``mbist_mode``.
      - 0
      - 0
      - 0
-     - 1.176 ns
+     - 1.176 or 1.0 ns
      - 2.5 ns
      - 20 ns
    * - shift
@@ -365,19 +383,20 @@ for ``scan_mode`` and ``u_tap.u_mbist_mode_buf.u_buf/Y`` for ``mbist_mode``.
      - 1
      - 0
      - 0
-     - 1.176 ns
+     - 1.176 or 1.0 ns
      - 2.5 ns
      - 20 ns or held
    * - mbist
      - 0
      - 1
      - 0
-     - 1.176 ns
+     - 1.176 or 1.0 ns
      - 2.5 ns
      - 20 ns
 
-All modes close timing at SS, 0.63 V and 100 C with OCV, and hold also closes
-at FF.
+The clk period of the func, capture and mbist modes is 1.176 ns at 850 MHz
+and 1.0 ns at 1 GHz. All modes must close timing at SS, 0.63 V and 100 C with
+OCV at both grades, and hold must also close at FF.
 
 
 Reset sequencing
@@ -403,9 +422,12 @@ Test procedures
 
 The shift, capture and RAM-sequential procedures and the MBIST run are handed
 over in STIL, as defined in IEEE 1450-1999 Standard Test Interface Language.
-``make stil`` writes three files from the chain order and the netlist of the
-routed layout, and each is self-contained. The procedures below describe what
-they do, and the MBIST pattern is described at the end of this section.
+``make stil`` writes three files for each speed grade from the chain order and
+the netlist of the routed layout, in ``build/handoff/stil/850mhz`` and
+``build/handoff/stil/1ghz``, and each file is self-contained. The files of the
+two grades differ only in the at-speed clk waveform table (section STIL
+files). The procedures below describe what they do, and the MBIST pattern is
+described at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -413,14 +435,14 @@ they do, and the MBIST pattern is described at the end of this section.
 
    * - File
      - Contents
-   * - ``build/handoff/stil/limmat_dcs.stil``
+   * - ``limmat_dcs.stil``
      - Signals and groups, waveform tables, the sixteen chains, the macro
        ``test_setup``, the procedures ``load_unload``, ``capture_clk`` and
        ``capture_hclk``, and a chain test pattern
-   * - ``build/handoff/stil/limmat_dcs_ramseq.stil``
+   * - ``limmat_dcs_ramseq.stil``
      - The same definitions, the RAM-sequential capture procedures and the
        RAM-sequential patterns
-   * - ``build/handoff/stil/limmat_dcs_mbist.stil``
+   * - ``limmat_dcs_mbist.stil``
      - The signals, groups and waveform tables, and the pattern ``mbist``,
        which runs MBIST through the TAP and reads its result on ``tdo``
 
@@ -460,7 +482,12 @@ above allows.
      - 1.176 ns
      - 0.47 ns
      - clk, 0.294 to 0.882 ns
-     - ``capture_clk``, RAM-sequential reads
+     - ``capture_clk``, RAM-sequential reads and the MBIST run, 850 MHz files
+   * - ``clk_1000ps``
+     - 1.0 ns
+     - 0.4 ns
+     - clk, 0.25 to 0.75 ns
+     - The same in the 1 GHz files
    * - ``hclk_2500ps``
      - 2.5 ns
      - 1 ns
@@ -510,13 +537,13 @@ the cells between which each latch sits.
        cycle.
    * - ``capture_clk``
      - Lower ``scan_en``, apply ``data_inputs`` and strobe ``data_outputs``
-       in a 10 ns vector without clocks, then pulse clk twice at 1.176 ns to
-       launch and capture.
+       in a 10 ns vector without clocks, then pulse clk twice at speed
+       (1.176 ns or 1.0 ns) to launch and capture.
    * - ``capture_hclk``
      - The same with two pulses of hclk at 2.5 ns.
 
-``load_unload`` shifts 484 cycles, the length of the longest chain, for every
-chain (4.84 us at 100 MHz). The data of a shorter chain is padded at the start
+``load_unload`` shifts 488 cycles, the length of the longest chain, for every
+chain (4.88 us at 100 MHz). The data of a shorter chain is padded at the start
 of its scan-in string, and its unload ends with X, so that every string in a
 call has the same length. The first character of an unload string is the last
 cell of the chain. Between procedures the data inputs rest with ``rst_n``,
@@ -539,10 +566,10 @@ Capture
 -------
 
 Capture runs with ``scan_mode`` set and ``scan_en`` low. Launch and capture are
-two pulses of clk at 1.176 ns (or of hclk at 2.5 ns) after ``scan_en`` has
-fallen, which screens delay defects at speed. Pulse one clock per capture. A
-path from one domain to the other passes through a synchroniser and does not
-need to work at speed.
+two pulses of clk at the grade's period (or of hclk at 2.5 ns) after
+``scan_en`` has fallen, which screens delay defects at speed. Pulse one clock
+per capture. A path from one domain to the other passes through a synchroniser
+and does not need to work at speed.
 
 In the first capture cycle after a shift, the macros' read data is unknown,
 because their enables were low during the shift. The flops behind the SRAM
@@ -560,7 +587,7 @@ flops behind them capture known values.
 
 Take the read data as unknown after every shift, because the enables are held
 low while ``scan_en`` is high. A read load therefore needs four clk pulses at
-1.176 ns:
+speed:
 
 1. The first pulse reads the start word again. The load leaves the chase
    token on the start word and marks it stale, which makes the dequeue side
@@ -579,7 +606,7 @@ descriptors in a row, whose tails go into the link write queues.
 
 The RAM-sequential file adds three capture procedures. ``capture_clk_slow_2``
 and ``capture_clk_slow_1`` give the writes two pulses or one pulse of clk at
-10 ns, and ``capture_clk_4`` gives each read its four pulses at 1.176 ns. Each
+10 ns, and ``capture_clk_4`` gives each read its four pulses at speed. Each
 starts with ``scan_en`` low in a 10 ns vector without clocks. The pattern
 ``ramseq`` has 19 loads and 52 pulses, and its unloads compare 2,924 bits. An
 annotation before each load names the bank and words of that load and the
@@ -620,7 +647,8 @@ Checks of the procedures
 
 Each check reads the STIL file itself, compares its chains with the chain
 order of the layout (the MBIST file has none), expands it into cycles and
-applies them to the routed netlist without timing. The testbench holds no
+applies them to the routed netlist without timing. The checks read the
+850 MHz files unless ``STIL_GRADE=1ghz`` is given. The testbench holds no
 procedure of its own.
 
 .. list-table::
@@ -628,13 +656,13 @@ procedure of its own.
    :widths: 26 74
 
    * - Target
-     - Result on the routed netlist
+     - Result on the routed netlist of run 42, the same at both grades
    * - ``make check-stil``
      - The chain test loads two images through all sixteen chains and
-       unloads them, 15,465 strobes in 1,484 cycles with the ``tdo`` strobe
+       unloads them, 15,465 strobes in 1,496 cycles with the ``tdo`` strobe
        of ``test_setup``
    * - ``make check-stil-ramseq``
-     - The RAM-sequential patterns, 2,925 strobes in 9,314 cycles
+     - The RAM-sequential patterns, 2,925 strobes in 9,390 cycles
    * - ``make check-stil-bad``
      - A copy of the procedures with a ScanLength of 480 on chain 5 is
        refused
@@ -648,8 +676,8 @@ procedure of its own.
 
 For a layout other than the routed one, give the netlist, the chain order and
 a folder of your own, as in ``make stil check-stil NETLIST=...
-SCAN_CHAIN_ORDER=... STIL_DIR=...``, so that the hand-off files are not
-overwritten.
+SCAN_CHAIN_ORDER=... STIL_ROOT=...``, so that the hand-off files are not
+overwritten. ``make stil`` writes both grades into that folder.
 
 MBIST
 -----
@@ -701,9 +729,9 @@ document, section TAP operation.
 Steps 3 and 4 can be one update with 16'h0003. Step 6 shifts in 16'h0003
 again so that ``mbist_start`` stays high and done is kept. Step 5 covers the
 run, which takes 151 tck at the length given in the Limmat-DCS specification,
-section Test, and the two tck cycles that done needs to cross. From step 4 to
-the end of step 6 the procedure takes about 3,100 clk cycles, below the 5,000
-allowed.
+section Test (129 tck at 1 GHz), and the two tck cycles that done needs to
+cross. From step 4 to the end of step 6 the procedure takes about 3,100 clk
+cycles at 850 MHz and 3,650 at 1 GHz, below the 5,000 allowed.
 
 MBIST pattern
 -------------
@@ -730,7 +758,7 @@ or after any other pattern, because it resets the core and the TAP itself.
        update of 16'h0003. The instruction register's capture (4'b0001) and
        the data register before the run (16'h0000) are strobed.
    * - Run
-     - ``clk_1176ps``
+     - ``clk_1176ps`` or ``clk_1000ps``
      - 2,700 cycles of clk with tck stopped
    * - Result
      - ``tck_20ns``
@@ -739,10 +767,11 @@ or after any other pattern, because it resets the core and the TAP itself.
 
 The run needs 2,565 clk cycles, so the wait leaves 135 cycles of margin. From
 the starting update to the last strobe the pattern takes 2,700 clk and 23 tck
-cycles (3.64 us, about 3,090 clk periods). The pattern pulses clk only in the
-reset and the run, and tck only in the TAP vectors. Each data register bit is
-strobed in a vector labelled after the scan and the bit, so a failing macro
-shows as a wrong ``H`` or ``L`` in a vector such as ``result_link2``. The
+cycles, which is 3.64 us (about 3,090 clk periods) at 850 MHz and 3.16 us at
+1 GHz. The pattern pulses clk only in the reset and the run, and tck only in
+the TAP vectors. Each data register bit is strobed in a vector labelled after
+the scan and the bit, so a failing macro shows as a wrong ``H`` or ``L`` in a
+vector such as ``result_link2``. The
 pattern ends with ``mbist_mode`` set. Clear it as in step 7, or with the TAP
 reset that ``test_setup`` begins with.
 
@@ -754,11 +783,13 @@ Hand-off views
 ``build/handoff``, and ``make views`` copies the small views that you read
 directly into ``views/`` of the repository, where each carries a header line
 naming the target that wrote it. ``build/handoff/MANIFEST`` gives the sha256
-checksum and the size of every file in the package. Two builds from the
-same layout gave the same views byte for byte, and sign-off's ``rebuilt``
-check, which compares ``views/`` with ``build/handoff``, passed on this
-layout (15 of 15 items, run 32). The views have not yet been read in a chip-level
-flow.
+checksum and the size of every file in the package. One set of layout views
+serves both speed grades, and only the constraints and the STIL files are
+written for each grade, in a folder named after it (``850mhz`` or ``1ghz``).
+Two builds from the layout of release 1.1 gave the same views byte for byte.
+Sign-off's ``rebuilt`` check, which compares ``views/`` with ``build/handoff``
+for the files of its grade, passed on the layout of run 42 at both grades (15 of 15 items each, run 43). The
+views have not yet been read in a chip-level flow.
 
 .. list-table::
    :header-rows: 1
@@ -788,51 +819,59 @@ flow.
    * - ``limmat_dcs_slow.lib``, ``limmat_dcs_fast.lib``
      - yes
      - Timing model of the block at SS and at FF
-   * - ``sdc/MODE_CORNER.sdc``
+   * - ``sdc/GRADE/MODE_CORNER.sdc``
      - yes
-     - Constraints of each mode (func, shift, capture, mbist) at each corner
+     - Constraints of each grade (850mhz, 1ghz) and mode (func, shift,
+       capture, mbist) at each corner, 16 files
    * - ``limmat_dcs.chains``
      - yes
      - The sixteen chains in shift order
-   * - ``stil/limmat_dcs.stil``, ``stil/limmat_dcs_ramseq.stil``,
-       ``stil/limmat_dcs_mbist.stil``
+   * - ``stil/GRADE/limmat_dcs.stil``, ``stil/GRADE/limmat_dcs_ramseq.stil``,
+       ``stil/GRADE/limmat_dcs_mbist.stil``
      - yes
-     - Scan and RAM-sequential test procedures and the MBIST pattern
+     - Scan and RAM-sequential test procedures and the MBIST pattern of each
+       grade
 
-Release 1.2 changes these views against release 1.1 as follows:
+Release 2.0 changes these views against release 1.2 as follows:
 
-* The layout is new. The base with its 49 spare groups was laid out again
-  from the RTL of release 1.1, and the ECO then changed 30 nets in metal and
-  vias (section ECOs). The netlist holds the spare cells
-  (``spare_gNN_KIND``), nine of them in use, with the inputs of the others
-  on their groups' tie-low nets (``spare_gNN_tie_net``).
-* STATUS empty also counts the skid buffers and the descriptors transferred
-  on the edge (Limmat-DCS interface, section Registers). No port and no
-  register address changed.
-* Ten of the 32 scan pins moved along the south edge (section Pin map), so
-  the LEF changed there. Every other pin kept its place and layer. The chain
-  order is new, with 479 to 488 flops per chain.
+* The layout is new. It is synthesised from ``rtl/``, which holds the STATUS
+  empty fix in its logic, and laid out against the 1 GHz constraints
+  (run 42). The metal-only ECO of release 1.2 is gone. The netlist holds the
+  49 spare groups (``spare_gNN_KIND``) as before, none of them in use, with
+  their inputs on the groups' tie-low nets (``spare_gNN_tie_net``).
+* The constraints and STIL files are written for each grade, in
+  ``sdc/850mhz``, ``sdc/1ghz``, ``stil/850mhz`` and ``stil/1ghz``. The
+  850 MHz files keep the clocks and budgets of release 1.2.
+* Ten of the 32 scan pins moved along the south edge, those of chains 7, 8,
+  10, 13 and 15 (section Pin map), so the LEF changed there. Every other pin
+  kept its place and layer. The chain order is new, with 479 to 488 flops
+  per chain.
 * The netlist, SPEF, timing models, constraints and STIL files come from the
-  new layout. The port budgets and the modes are unchanged.
+  new layout. No port and no register address changed.
 
 Timing the block flat
 ---------------------
 
-Read the netlist with the SPEF and the constraints of one corner. The slow
-files go with the SS Liberty of the cells and ``limmat_dcs_max.spef``, and the
-fast files with the FF Liberty and ``limmat_dcs_min.spef``. The SRAM macros
+Read the netlist with the SPEF and the constraints of one grade and corner,
+from the folder of that grade. The slow files go with the SS Liberty of the
+cells and ``limmat_dcs_max.spef``, and the fast files with the FF Liberty and
+``limmat_dcs_min.spef``. The SRAM macros
 take their typical views at both corners. The files set every clock
 propagated.
 
 The mode files in ``constraints/`` cannot be read at chip level, because they
 source each other and place the port budgets with a helper of the sign-off
-installation. The hand-off files were therefore written by the timer
-(``write_sdc``) after it had loaded the routed layout, its SPEF and the mode's
-constraints with the clocks propagated. They source nothing and name no
-installation path. Each port budget counts from the mean clock arrival at the
-block's registers, so every input and output delay names a register's clock
-pin as its reference pin. The register nearest the mean differs between the
-corners, which is why each mode has one file for each corner.
+installation. They also take the grade's clk period and core-clock budgets
+from ``constraints/grade.sdc``, which reads the grade from ``SPEED_GRADE``, a
+Tcl or environment variable set to ``850mhz`` or ``1ghz``. A session without
+it stops with an error rather than take a default. The hand-off files were
+therefore written by the timer (``write_sdc``) after it had loaded the routed
+layout, its SPEF and the mode's constraints of one grade with the clocks
+propagated. They source nothing and name no installation path. Each port
+budget counts from the mean clock arrival at the block's registers, so every
+input and output delay names a register's clock pin as its reference pin. The
+register nearest the mean differs between the corners, which is why each mode
+has one file for each corner in each grade.
 
 Note that the clock gates' ``CLK`` to ``GCLK`` arc in the kit's Liberty
 carries a ``when`` condition, which sign-off leaves out of its run-time copies
@@ -843,60 +882,77 @@ held enabled then drops out of the analysis was not checked.
 
 ``make check-sdc`` reads each file back in a fresh OpenSTA session on the
 hand-off netlist and SPEF, with recovery, removal and clock-gating checks on,
-and compares the worst setup and hold slack with the sign-off report of this
-layout, which ``SIGNOFF_REPORT`` names (by default
-``build/signoff/full/report.json``). A difference of more than 1 ps, or a
-figure missing on either side, fails. ``make check-sdc-bad`` raises the output
-budget of ``egr_last`` from 470 ps to 1,470 ps in a copy of
-``func_slow.sdc``, and the check refuses it (setup -529.4 ps against
-175.8 ps).
+and compares the worst setup and hold slack of each grade's files with that
+grade's sign-off report of this layout. ``SIGNOFF_REPORT_850mhz`` and
+``SIGNOFF_REPORT_1ghz`` name the reports, by default
+``build/signoff/full/report.json`` and ``build/signoff/full-1ghz/report.json``.
+A difference of more than 1 ps, or a figure missing on either side, fails.
+``make check-sdc-bad`` raises the output budget of ``egr_last`` from 470 ps to
+1,470 ps in a copy of the 850 MHz ``func_slow.sdc``, and passes only if the
+check refuses it.
 
-The table gives the figures of ``make check-sdc`` in run 32 of the Runs
-document, against the report of the whole sign-off run before it on the same
-layout. Every figure agrees within 0.001 ps. Three drivers have no
-parasitics, all without a load: the unread input ``ahb_htrans[0]`` and two
-repair inverters whose outputs drive nothing.
+The table gives the worst slack of each file on the layout of run 42. Each
+agrees with sign-off's figure of run 43 to the femtosecond (``sdc_compare:
+PASS`` at both grades).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 14 12 19 19 18 18
 
    * - Mode
      - Corner
-     - Worst setup slack (ps)
-     - Worst hold slack (ps)
+     - Setup, 850 MHz (ps)
+     - Hold, 850 MHz (ps)
+     - Setup, 1 GHz (ps)
+     - Hold, 1 GHz (ps)
    * - func
      - slow
-     - 145.276
-     - 33.348
+     - 180.982
+     - 21.986
+     - 53.951
+     - 21.986
    * - func
      - fast
-     - 455.682
-     - 11.659
+     - 433.783
+     - 7.681
+     - 327.783
+     - 7.681
    * - shift
      - slow
-     - 1,844.996
-     - 33.348
+     - 1,805.527
+     - 21.986
+     - 1,805.527
+     - 21.986
    * - shift
      - fast
-     - 1,911.288
-     - 11.659
+     - 1,895.200
+     - 7.681
+     - 1,895.200
+     - 7.681
    * - capture
      - slow
-     - 145.276
-     - 33.348
+     - 180.982
+     - 21.986
+     - 53.951
+     - 21.986
    * - capture
      - fast
-     - 455.682
-     - 11.659
+     - 433.783
+     - 7.681
+     - 327.783
+     - 7.681
    * - mbist
      - slow
-     - 145.276
-     - 33.348
+     - 180.982
+     - 21.986
+     - 53.951
+     - 21.986
    * - mbist
      - fast
-     - 455.682
-     - 11.659
+     - 433.783
+     - 7.681
+     - 327.783
+     - 7.681
 
 Parasitics
 ----------
@@ -907,42 +963,41 @@ sign-off extracts once and times every corner on that one SPEF. Both hand-off
 SPEF files are therefore the same extraction. OpenROAD extracts the routed
 DEF with those rules, after giving the via layers the platform's resistances
 (17.2 ohms a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8
-and V9), because the technology LEF gives them none. The result equals
-sign-off's SPEF of this layout in every line but the date, which is left
-blank. The fast corner therefore has no RC spread of its own beyond the 5%
-early net derate in the constraints.
+and V9), because the technology LEF gives them none. On the layout of
+release 1.1 the result equalled sign-off's SPEF in every line but the date,
+which is left blank. The fast corner therefore has no RC spread of its own
+beyond the 5% early net derate in the constraints.
 
 Timing model and abstract
 -------------------------
 
-The Liberty views are written one corner a session, because with both
-corners loaded the fast model took the slow clock-to-output, which hides hold
-misses at the top. They are written from the layout constraints, in which the
-test controls are free, without the port driving cells, because a driver on
-the clock port would be counted into every arc. They rest on the flow's own
-extraction of the final report, not on the hand-off SPEF. The model leaves
-out path exceptions given with ``-through`` or ``-to``, so it can be tighter
-than the block. Use flat timing with the netlist for the crossings and test
-modes. Figures that rest on the macro views, such as power and IR drop, are
-estimates.
+The Liberty views are written one corner a session, because with both corners
+loaded the fast model took the slow clock-to-output, which hides hold misses at
+the top. One set serves both grades. They are written from the layout
+constraints, those of the 1 GHz grade, in which the test controls are free,
+without the port driving cells, because a driver on the clock port would be
+counted into every arc. They rest on the flow's own extraction of the final
+report, not on the hand-off SPEF. The model leaves out path exceptions given
+with ``-through`` or ``-to``, so it can be tighter than the block. Use flat
+timing with the netlist for the crossings and test modes. Figures that rest on
+the macro views, such as power and IR drop, are estimates.
 
 
 ECOs
 ====
 
-The layout of release 1.2 is a base with spare cells, built from the RTL of
-release 1.1, after one metal-only ECO. Changes to ``rtl/`` reach the layout
-only as ECOs on the base's routed database, so the base layers that were
-signed off stay as they are.
+The routed layout of release 2.0, with its 49 free spare groups, is the base of
+the next metal-only ECO. Later changes to ``rtl/`` reach the layout only as
+ECOs on the base's routed database, so the base layers that were signed off
+stay as they are.
 
-The base is built from ``base/rtl``, a verbatim copy of ``rtl/`` at commit
-65aa621, and ``make`` rebuilds it from committed files however ``rtl/``
-changes. A copy was chosen over building from the commit in the history
-because a clone without history, as CI takes, builds it too, and over a
-committed base netlist because the same RTL also serves the base's own
-sign-off (its ``rtl`` check and its bench). ``make check-base-rtl`` compares
-the copy with the commit wherever the history is present. The base is signed
-off on its own with ``make signoff-base`` (``signoff/limmat_dcs_base.toml``).
+The layout is synthesised from the folder that ``LAYOUT_RTL`` names, which is
+``rtl`` by default. To take a later change of ``rtl/`` as a metal-only ECO,
+first copy the RTL of release 2.0 into a folder of its own and let
+``LAYOUT_RTL`` name it, so that ``make`` still rebuilds the base however
+``rtl/`` changes. The layout of release 1.2, the RTL of release 1.1 after the
+STATUS empty ECO on spare cells, stays buildable from the tag
+``release-1.2``.
 
 Functional ECO
 --------------
@@ -952,16 +1007,19 @@ signed off in this order.
 
 #. Change and test ``rtl/`` as for any RTL change, with a test that fails
    before the change.
-#. ``make eco-find`` synthesises ``rtl/`` (``make synth-rtl``), compares its
-   netlist with the base's netlist register by register in the equivalence
+#. ``make eco-find`` synthesises ``rtl/`` (``make synth-rtl``, into
+   ``build/flow/synth-256-rtl``), compares its netlist with the base's
+   netlist (``build/flow/synth-256``) register by register in the equivalence
    checker, and lists each register or output that differs, with the sources
    that its fan-in gains or loses. For the STATUS empty change of release 1.2
-   one point differs, ``u_alloc.qm_empty``, which gains the eight skid-entry
-   flops, the ``initN_valid`` inputs and the cone of ``initN_ready``.
+   one point differed, ``u_alloc.qm_empty``, which gained the eight
+   skid-entry flops, the ``initN_valid`` inputs and the cone of
+   ``initN_ready``.
 #. Write the new logic as gates of the spare kinds (section Spare cells of the
-   Limmat-DCS specification) in a change list, ``eco/status_empty.eco``. A
-   source is a pin of the base (``INSTANCE/PIN``), the net behind a port's
-   buffer (``port:NAME``) or a new net (``eco_*``).
+   Limmat-DCS specification) in the change list ``eco/limmat_dcs_metal.eco``,
+   which holds no change yet. A source is a pin of the base
+   (``INSTANCE/PIN``), the net behind a port's buffer (``port:NAME``) or a
+   new net (``eco_*``).
 
    .. list-table::
       :header-rows: 1
@@ -975,37 +1033,36 @@ signed off in this order.
       * - ``rewire INSTANCE PIN SOURCE``
         - An input pin of a placed cell moves to ``SOURCE``
 
-#. ``make eco-metal`` resolves every source on the base and checks the whole
-   list before anything is changed: known kinds and pins, one driver and at
-   least one load for each new net, and enough free spares of each kind. A
-   list that needs a cell the spares cannot give is refused with nothing
-   written (``make eco-metal-bad`` shows this on a list that needs an XOR
-   gate). Each gate then takes the free spare of its kind nearest to the pins
-   it joins. Only pins move: a spare's input leaves its tie net, and the
-   rewired pin leaves its old net. The nets whose pins changed lose their
-   wires and are routed again, and the stage fails if the router leaves a
-   violation, if any other net's wires changed, or if any cell, fill
-   included, or any supply wire differs from the base. It extracts the
-   result, merges the GDS and writes the layout under the flow's file names
-   in ``build/eco/metal``, which the hand-off and the own checks read. It
-   reports the final figures, the slack of the paths through each spare it
-   used, and the layers of every changed net.
-#. Sign off with ``make signoff``. ``signoff/limmat_dcs.toml`` compares the
-   layout with ``rtl/`` (``rtl``) and with its synthesised netlist
-   (``equiv``), and its ``[frozen]`` table compares it with the base's
-   routed DEF. ``keep`` holds ``base_layers`` (the same cells in the same
-   places, fill too), ``placement``, ``clock_tree``, ``ports``, ``pins``,
-   ``pin_order`` and ``outline``, and ``layers`` holds V7 to M9, the bump
-   straps. Nothing is excepted. ``make check-status`` runs the new test on
-   the routed netlist, and ``make check-status-bad`` sees it fail on the
-   base's.
+#. ``make eco-metal`` runs on the base's ``6_final.odb``. It resolves every
+   source on the base and checks the whole list before anything is changed:
+   known kinds and pins, one driver and at least one load for each new net, and
+   enough free spares of each kind. A list without a change is refused, as the
+   list of release 2.0 is, and so is a list that needs a cell the spares cannot
+   give, with nothing written (``make eco-metal-bad`` shows this on a list that
+   needs an XOR gate). Each gate then takes the free spare of its kind nearest
+   to the pins it joins. Only pins move: a spare's input leaves its tie net,
+   and the rewired pin leaves its old net. The nets whose pins changed lose
+   their wires and are routed again, and the stage fails if the router leaves a
+   violation, if any other net's wires changed, or if any cell, fill included,
+   or any supply wire differs from the base. It extracts the result, merges the
+   GDS and writes the layout under the flow's file names in
+   ``build/eco/metal``. It reports the final figures, the slack of the paths
+   through each spare it used, and the layers of every changed net.
+#. Sign off the changed layout at both grades with ``make signoff``. The
+   hand-off, the own checks and sign-off read the flow's own results in
+   release 2.0, so ``FINAL`` in the Makefile and the layout of the sign-off
+   configuration must first name ``build/eco/metal``, and the configuration's
+   synthesis ``build/flow/synth-256-rtl``. Sign-off compares the layout with
+   ``rtl/`` (``rtl``) and with that synthesised netlist (``equiv``). Give the configuration a ``[frozen]`` table against the
+   base's routed DEF, as release 1.2 had, that keeps ``base_layers`` (the
+   same cells in the same places, fill too), ``placement``, ``clock_tree``,
+   ``ports``, ``pins``, ``pin_order`` and ``outline``, with V7 to M9, the
+   bump straps, in ``layers``.
 
-The STATUS empty change used nine spare cells in four groups and rerouted 30
-nets (the nine new ones, eight skid-entry outputs, eight port buffer nets,
-the flop's old data net and four tie nets). Sign-off's ``frozen`` check gave
-0 cells added, removed, resized or moved and 30 nets rerouted. The Runs
-document, section Spare cells and the STATUS empty ECO, gives the nets, layers
-and slacks.
+In release 1.2 the STATUS empty change used nine spare cells in four groups
+and rerouted 30 nets, and sign-off's ``frozen`` check found no cell added,
+removed, resized or moved. The Runs document, section Spare cells and the
+STATUS empty ECO, gives the nets, layers and slacks.
 
 Timing ECO
 ----------
@@ -1039,7 +1096,9 @@ result of the base changed.
 
 Run ``make eco`` for the list in ``eco/`` or ``make eco ECO_NAME=NAME
 ECO_LIST=FILE`` for another. The layout needs no timing change, so the list
-is empty and ``make eco`` reports that there is nothing to apply. If the
+is empty and ``make eco`` reports that there is nothing to apply. The test
+lists of ``make eco-test`` name cells of the layout of run 42 (Runs document,
+ECO test run) and must be rewritten whenever the layout is built again. If the
 detailed route stops on a pin without an access point (DRT-1231) on a net
 that no change touched, add a ``reroute`` line for that net and run again. A
 timing ECO places new cells, so it changes the base layers, and it cannot be

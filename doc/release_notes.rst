@@ -2,6 +2,96 @@
 Limmat-DCS release notes
 =========================
 
+Release 2.0
+===========
+
+:Commit: tagged ``release-2.0``
+:RTL: ``rtl/`` of release 1.2, unchanged; the layout is built from it
+:Sign-off: run 43, both levels in the working build with ``--record``, and
+           the release run from a clean clone of the tagged commit (Runs
+           document, Sign-off from a clean checkout)
+:Status: every target met at both speed grades, 850 MHz and 1.0 GHz
+
+What changed
+------------
+
+* A 1.0 GHz speed grade, signed off as ``limmat_dcs_1ghz`` beside
+  ``limmat_dcs`` at 850 MHz on the same layout. At 1 GHz clk is 1,000 ps in
+  the functional, capture and MBIST modes and the core-clock port budgets keep
+  their share of the period: initiators 383 ps, egress 400 ps, pass-through
+  361 ps on each side. The AHB-Lite, scan and TAP budgets, the uncertainty and
+  the derates are unchanged (integration notes, sections Port timing and
+  Clocks).
+* The constraints of both grades come from one table in
+  ``constraints/grade.sdc``, selected by ``SPEED_GRADE``. The hand-off has the
+  stand-alone constraints and the STIL files of each grade, in ``850mhz`` and
+  ``1ghz`` folders; the 1 GHz STIL files pulse clk at 1,000 ps (integration
+  notes, sections Hand-off views and STIL files).
+* No RTL change. On release 1.2's layout the 1 GHz grade failed at 161
+  endpoints, worst -102.1 ps, in the allocator's free count and candidate
+  search, the scheduler's pick and the enqueue context read into the
+  allocator. Each missed by less than 11% of the period, on cells that repair
+  had sized for 1,176 ps. With synthesis and repair aimed at 1,000 ps no path
+  class fails at placement, after the tree or routed (Runs document, The 1 GHz
+  speed grade).
+* The layout is built from ``rtl/``, so the STATUS empty fix of release 1.2 is
+  in the synthesized logic rather than on spare cells. The base of release 1.2
+  and its configuration are retired, and this layout is the base of the next
+  metal-only ECO (integration notes, section ECOs). Release 1.2 stays
+  buildable from its tag.
+* The layout is new, so every view is rebuilt, scan pins moved and the chains
+  hold 479 to 488 flops (integration notes, Hand-off views).
+
+Figures against the targets
+---------------------------
+
+From run 43, except where a release 1.2 figure is given for comparison.
+
+==============================================  ======================  =====================  =====================  =====================
+Target                                          Limit                   2.0 at 850 MHz         2.0 at 1 GHz           1.2 at 850 MHz
+==============================================  ======================  =====================  =====================  =====================
+Die area                                        26,550 to 26,551.5 um²  26,550.9 um²           26,550.9 um²           26,550.9 um²
+Setup, every mode, SS, extracted                0 ps slack              +181.0 ps              +54.0 ps               +84.6 ps
+Hold, every mode, FF, extracted                 0 ps slack              +7.7 ps                +7.7 ps                +12.6 ps
+Skew at the port registers                      5% of the period        clk 7.1 ps             clk 7.1 ps             clk 16.5 ps
+Descriptors in per cycle, workload              1.0                     1.0                    1.0                    1.0
+Cycles per batch of 16, workload                17.0                    17.0                   17.0                   17.0
+MBIST through the TAP, clk cycles               under 5,000             2,925                  3,020                  2,925
+SLVT share of instances                         at most 28%             2.7%                   2.7%                   1.0%
+Hold-buffer area                                under 8% of cells       2.77%                  2.77%                  3.43%
+Scan-stitch wirelength, routed (global route)   at most 3%              2.85% (2.96%)          2.85% (2.96%)          2.76% (2.88%)
+Static IR drop, worst rail, workload            2.4%                    1.83% (estimate)       2.15% (estimate)       1.84% (estimate)
+Power at the workload                           none                    85.5 mW (estimate)     100.2 mW (estimate)    85.7 mW (estimate)
+Placed cells                                    none                    37,919                 37,919                 38,492
+Cell area                                       none                    5,544.2 um²            5,544.2 um²            5,590.8 um²
+DRC, LVS, routing                               no violation            0                      0                      0
+Coverage, lines and branches                    90%                     99.7%, 99.2%           99.7%, 99.2%           99.7%, 99.2%
+Mutants, all and control                        85%, 70%                100%, 100%             100%, 100%             100%, 100%
+==============================================  ======================  =====================  =====================  =====================
+
+The worst setup path at 1 GHz runs from the read data of enqueue context
+table 0 into the allocator's free count (``u_alloc.other_free[2][8]``), and
+at 850 MHz from ``egr_ready`` to the framer's holding register. The worst hold
+path at both grades is ``scan_in[12]`` into a link queue entry's scan input.
+
+Known gaps
+----------
+
+* No transition-fault grading: no tool on this machine grades transition
+  faults at this size. Some SRAM bits are reached by MBIST only.
+* Power, IR drop and the paths through the SRAMs rest on abstract,
+  typical-only SRAM views; sign-off adds the specification's per-macro power
+  to the kit's placeholder Liberty power, so the macros count about twice.
+* The own simulations run without timing. The MBIST pattern has been read by
+  the project's own STIL reader only.
+* A mutant of the second draw survives in the AHB read-data register, where
+  the interface leaves ``ahb_hrdata`` undefined.
+* The SPEF of the two RC corners come from the kit's one set of extraction
+  rules, so the fast corner has no RC spread of its own.
+* The views have not been read in a chip-level flow.
+* The scan stitch at global route is 0.04 points under its limit.
+* A used spare flop would need a clock from the tree.
+
 Release 1.2
 ===========
 

@@ -8,9 +8,11 @@ of descriptors for each destination slot, and sends them to the transport packet
 builder in batches of up to 16, each behind a connect header. The NIC contains
 two instances, one for each 400G port.
 
-The block is one flat module, ``limmat_dcs``, built in ASAP7 for 850 MHz with
-twelve SRAM macros and about 30,000 standard cells. It has no hardened
-partition, so sign-off runs at a single level named ``limmat_dcs``. The block
+The block is one flat module, ``limmat_dcs``, built in ASAP7 with twelve SRAM
+macros and about 30,000 standard cells. It is specified for 850 MHz, and one
+layout is signed off at two speed grades, 850 MHz and 1.0 GHz (section
+Timing). It has no hardened partition, so each grade is signed off flat, at the
+level ``limmat_dcs`` for 850 MHz and ``limmat_dcs_1ghz`` for 1 GHz. The block
 also carries the host DMA engine's 576-bit read-return bus from the north edge
 to the south edge through two flop stages. Configuration and counters are
 reached through a 32-bit AHB-Lite slave, and a TAP gives access to MBIST and
@@ -184,17 +186,21 @@ enable. An unknown enable, or an unknown address with the enable high, makes
 the whole array unknown. For this reason the pointer chase uses link data as an
 address only once the entry's linked bit shows that the entry was written.
 
-At the sustained workload each descriptor bank is estimated at 4 mW, each link
-bank at 1.5 mW and each context table at 2.5 mW, 32 mW for the twelve. These
-are the specification's own estimates, and sign-off adds them to each macro
-instance on top of what the macro's Liberty gives. The kit's Liberty charges
-each clock pin 1.345 pJ a rising and a falling edge and 128.9 uW of leakage,
-whether the macro is accessed or not: 2.3 mW for a single-port macro and
-4.6 mW for a context table (two clock pins) at 850 MHz, 38.6 mW for the
-twelve. Sign-off's macro power is therefore 38.6 + 32.0 = 70.6 mW, of which
-the first part is the kit's placeholder and the second this estimate. Figures
-derived from the macro views are estimates, because the views are abstract and
-their Liberty is a typical view only.
+At the sustained workload at 850 MHz each descriptor bank is estimated at
+4 mW, each link bank at 1.5 mW and each context table at 2.5 mW, 32 mW for the
+twelve. At 1 GHz the same workload accesses each macro 1,176/1,000 times as
+often, so the estimates of that grade are 4.704, 1.764 and 2.94 mW, 37.6 mW
+for the twelve. These are the specification's own estimates, and sign-off adds
+them to each macro instance on top of what the macro's Liberty gives. The kit's
+Liberty charges each clock pin 1.345 pJ a rising and a falling edge and
+128.9 uW of leakage, whether the macro is accessed or not: 2.3 mW for a
+single-port macro and 4.6 mW for a context table (two clock pins) at 850 MHz,
+38.6 mW for the twelve, and about 2.7 and 5.4 mW at 1 GHz. Sign-off's macro
+power at 850 MHz is therefore 38.6 + 32.0 = 70.6 mW, of which the first part
+is the kit's placeholder and the second this estimate. At 1 GHz sign-off
+gives 45.1 + 37.6 = 82.8 mW (run 43 in the Runs document). Figures derived from the macro
+views are estimates, because the views are abstract and their Liberty is a
+typical view only.
 
 
 Queue manager
@@ -466,6 +472,8 @@ window.
      - Cycles over full batches sent back to back (workload and batches runs)
      - 17.0 at most
 
+The limits are counted in clk cycles and are the same at both speed grades.
+
 
 Clocks, resets and crossings
 ============================
@@ -480,7 +488,7 @@ Clocks, resets and crossings
      - Logic
    * - clk
      - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz), 1.0 ns at the 1 GHz grade
      - Datapath, pass-through, registers, MBIST
    * - hclk
      - ``hclk``
@@ -492,8 +500,9 @@ Clocks, resets and crossings
      - TAP
 
 The three clocks are asynchronous to each other. In scan shift, clk and hclk
-are driven at 10 ns from one source in phase. Clock uncertainty is 28 ps for
-setup and 8 ps for hold in every mode.
+are driven at 10 ns from one source in phase. The speed grade sets only the
+period of clk in the functional, capture and MBIST modes. Clock uncertainty is
+28 ps for setup and 8 ps for hold in every mode at both grades.
 
 Each clock domain has an active-low reset port. ``rst_n`` is asserted
 asynchronously and released through the core reset synchroniser, two clk edges
@@ -582,7 +591,9 @@ repeated or invented when one side is reset alone.
      - Reset synchroniser
 
 Each crossing path is constrained to a maximum delay of one period of the
-faster clock, measured without clock latency, and has no hold check.
+faster clock, which is clk in every mode, measured without clock latency, and
+has no hold check. In functional mode the bound is 1,176 ps at 850 MHz and
+1,000 ps at 1 GHz.
 
 
 Test
@@ -619,8 +630,8 @@ adds to the net's tree, while the rest of the tree serves the logic.
 global route of the database after global routing, and splits it by link
 class. Because a link that follows the design's own connections costs only the
 distance from ``SI`` to a pin already on the net, the stitch is not bounded by
-the distance between neighbouring flops. By this measure it is 2.83% routed
-and 2.99% at global route in run 31, against 3% (Runs document, Scan stitch).
+the distance between neighbouring flops. By this measure it is 2.85% routed
+and 2.96% at global route in run 42, against 3%.
 
 The TAP's SCAN_CTRL register drives ``scan_mode`` and its MBIST register drives
 ``mbist_mode``, each through a ``dcs_test_buf``. ``scan_mode`` bypasses the core
@@ -689,9 +700,12 @@ derives the time from the start command to a read result.
      -
      - 2,956
 
-The run takes 2,565 core cycles from the update that starts it to done, of
-which 2,560 are March operations. With its read-back it stays below the 5,000
-cycles allowed, with room for about five more polls of the result.
+The clk cycles of the table are those of 850 MHz. At 1 GHz the done crossing
+takes 40 clk cycles and the scan 420, for a total of 3,025. The run takes
+2,565 core cycles from the update that starts it to done, of which 2,560 are
+March operations. With its read-back it stays below the 5,000 cycles allowed
+at both grades, with room for about five more polls of the result at
+850 MHz.
 
 
 Floorplan and clocking
@@ -704,8 +718,8 @@ The core is a rectangle 1.2 times as wide as it is high, sized so that cells
 and macros fill 53% of it at the first placement. The macros count by their
 outlines, which is the room they take in the floorplan.
 
-The RTL is frozen at commit ``65aa621``, the last commit that changed
-``rtl/``, and the outline with it:
+The outline was fixed when the RTL of release 1.1 was frozen at commit
+``65aa621``, and every later layout keeps it, the 1 GHz grade included:
 
 .. list-table::
    :header-rows: 1
@@ -722,9 +736,9 @@ The RTL is frozen at commit ``65aa621``, the last commit that changed
      - 25,156
 
 The outline comes from a target utilisation of 53%, which the first placement
-met at 53.6%. The routed design fills 55.3% of the core. A later change to the
-RTL needs a reason from a report, a review or a failing test, and keeps this
-outline.
+met at 53.6%. The routed design of run 42 fills 54.9% of the core. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and keeps this outline.
 
 .. list-table::
    :header-rows: 1
@@ -850,13 +864,14 @@ beside it would be too short.
 
 The plan expected about five hold buffers on each of the 1,040 macro inputs
 that carry signals. With each macro on a clock buffer of its own two levels
-above the register leaves (section Clocking), the routed layout of run 31 has
+above the register leaves (section Clocking), the routed layout of run 31 had
 90 on macro inputs. Of its 3,752 hold buffers (237.4 um², 4.27% of the cell
-area, against the limit of 8%), 1,511 are on the pass-through inputs and 1,230
+area, against the limit of 8%), 1,511 were on the pass-through inputs and 1,230
 on the other input ports, whose minimum input delay is 0 ps after the mean
-clock arrival; 772 are on scan links between clock leaves, where the chain
+clock arrival; 772 were on scan links between clock leaves, where the chain
 order trades padding for stitch wire (section Test). The Runs document (Hold
-buffers by endpoint) gives the count by class.
+buffers by endpoint) gives the count by class. The layout of run 42, repaired
+at 1 GHz, has 2,414 hold buffers (153.5 um², 2.77% of the cell area).
 
 Pins
 ----
@@ -885,11 +900,13 @@ sign-off sources are generated from it.
 
 The requirement allows a static drop of 3% per rail at 1.25 times the sustained
 workload. Static drop is linear in current, so the limit at the workload itself
-is 3% / 1.25 = 2.4%. The macros alone were planned at 4 x 4 + 4 x 1.5 + 4 x 2.5 = 32 mW,
-which is 1.21 W/mm² over the 26,551 um² of the die. In the checkerboard each
-VDD bump serves 5,000 um², which carries 6.0 mW of macro power before the cells
-and clocks add their share. For this reason the M8 and M9 straps are wide and
-dense, and IR drop is first run on the floorplan grid with estimated currents.
+is 3% / 1.25 = 2.4%, at both speed grades. The macros alone were planned at
+4 x 4 + 4 x 1.5 + 4 x 2.5 = 32 mW at 850 MHz, which is 1.21 W/mm² over the
+26,551 um² of the die. In the checkerboard each VDD bump serves 5,000 um²,
+which carries 6.0 mW of macro power before the cells and clocks add their
+share. At 1 GHz the macros' 37.6 mW give 1.42 W/mm² and 7.1 mW a bump. For
+this reason the M8 and M9 straps are wide and dense, and IR drop is first run
+on the floorplan grid with estimated currents.
 
 .. list-table::
    :header-rows: 1
@@ -908,19 +925,39 @@ dense, and IR drop is first run on the floorplan grid with estimated currents.
      - 1.25%
      - 2.4%
 
-These figures come from the placed design on the floorplan grid, before the
-clock tree, with the currents of the power estimate in the Limmat-DCS
+These figures come from the placed design on the floorplan grid at 850 MHz,
+before the clock tree, with the currents of the power estimate in the Limmat-DCS
 integration notes (section Power). They are estimates, because they rest on
 the macros' power figures and on an assumed activity of the cells.
 
-On the routed grid, the sign-off run of the final layout (run 32 in the Runs
-document) gives 1.84% (12.9 mV) on VDD and 1.45% (10.2 mV) on VSS at the
-workload's power of 85.8 mW, both worst at dequeue context table 1 near the
-south edge. That is 2.30% and 1.82% at 1.25 times the workload, inside the 3%
-required. Of that power, 70.6 mW is the macros': 38.6 mW from the kit's
-Liberty of the macros and the 32 mW of the estimates above, which sign-off
-adds on top (section Memories). These figures are estimates too, for the same
-reasons, and they count each macro's power twice.
+On the routed grid of the layout of run 42, sign-off (run 43) gives the drop
+below at the workload of each grade, worst at dequeue context table 1 near the
+south edge on both rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+     - Limit
+   * - VDD worst drop
+     - 1.83% (12.8 mV)
+     - 2.15% (15.1 mV)
+     - 2.4%
+   * - VSS worst drop
+     - 1.45% (10.2 mV)
+     - 1.70% (11.9 mV)
+     - 2.4%
+   * - Power at the workload
+     - 85.5 mW
+     - 100.2 mW
+     -
+
+The power includes the macros' power from the kit's Liberty and the estimates
+above, which sign-off adds on top (section Memories). These figures are
+estimates too, for the same reasons, and they count each macro's power twice.
 
 Spare cells
 -----------
@@ -961,20 +998,29 @@ do-not-touch, so placement, repair and the clock tree neither move, resize
 nor remove them. Their flops are clocked by nothing, which keeps them off the
 clock tree. An ECO that uses one must join its clock pin to a leaf net of the
 tree, and then changes the tree. The spare flops are not scan flops and are in
-no chain.
+no chain. No ECO uses the spares of release 2.0, whose routed layout is the
+base of the next metal-only ECO (Limmat-DCS integration notes, section ECOs).
 
 Clocking
 --------
 
 The clock and reset pins enter on the south edge. The clock tree of clk is
-built after placement, and the pass-through stages take their clock buffers
-inside their soft regions. Clock gates (``dcs_clock_gate``) sit on the wide
-registers that load under an enable. Sign-off measures the skew at the port
-registers.
+built after placement against the 1 GHz period, and the pass-through stages
+take their clock buffers inside their soft regions. Clock gates
+(``dcs_clock_gate``) sit on the wide registers that load under an enable.
+Sign-off measures the skew at the port registers.
 
 
 Timing
 ======
+
+The block is specified at 850 MHz and has a second speed grade of 1.0 GHz.
+The two grades share the RTL, the layout and every figure counted in cycles.
+They differ only in the period of clk and in the three core-clock port
+budgets, which keep their share of the period (Limmat-DCS integration notes,
+section Port timing). Synthesis, placement, the clock tree and repair all work
+to the 1,000 ps period of the faster grade, and the one routed layout is
+signed off at both grades.
 
 The paths that limit the clock are these loops:
 
@@ -987,17 +1033,41 @@ The paths that limit the clock are these loops:
 * the enqueue tail forwarding.
 
 The macros' clock-to-output time is 218 ps in their Liberty, and timing adds 10%
-for the typical-only view, which gives 240 ps of the 1,176 ps period. Each loop
-is reworked in the RTL until its slow-corner slack after placement, with scan,
-clock gates, OCV and uncertainty, is within 5% of the period (59 ps).
+for the typical-only view, which gives 240 ps of the 1,176 ps period, or of
+1,000 ps at 1 GHz. Each loop is reworked in the RTL until its slow-corner slack
+after placement, with scan, clock gates, OCV and uncertainty, is within 5% of
+the period (59 ps at 850 MHz, 50 ps at 1 GHz).
+
+``make path-classes`` reports the setup slack at the slow corner by class of
+path at one stage of the layout (``PATH_STAGE`` set to ``3_place``, ``4_cts``
+or ``6_final``). The classes are the descriptor read through its 4:1
+multiplexer, the context tables into the allocator, the scheduler's pick and
+bit clear, the enqueue forwarding loop, the ports, the pass-through, MBIST and
+the TAP. With synthesis and repair aimed at 1,000 ps, no class fails at
+placement, after the clock tree or after routing in run 42, so no RTL change
+was made for the 1 GHz grade and the microarchitecture is the same at both.
+The flow's final report of the routed layout at 1 GHz gives +47.6 ps of setup
+slack at SS and +9.2 ps of hold slack at FF. The worst setup path is the allocator's
+candidate search, from ``u_alloc.g_bank[2].free_bits`` to
+``u_alloc.g_bank[2].candidate[1]``. Sign-off (run 43) gives a worst setup
+slack at SS of +181.0 ps at 850 MHz, from ``egr_ready`` to ``u_framer.holding``,
+and +54.0 ps at 1 GHz, from the read data of ``u_ctx_enq0`` to
+``u_alloc.other_free[2][8]``. The worst hold slack at FF is +7.7 ps at both
+grades, from ``scan_in[12]`` to the scan input of a link queue entry.
+
+SLVT cells may make up at most 28% of the instances. The flow sets no lower cap
+of its own. Synthesis prices SLVT cells high, and repair swaps a cell's
+threshold only on a path that is short of the 20 ps setup margin, which leaves
+2.7% SLVT cells (1,041) in run 42. ``make check-targets`` holds the layout to
+28%.
 
 
 Size
 ====
 
 The design was synthesised at both ends of the range allowed for
-``DEST_SLOTS``, with the same RTL and the layout constraints at the slow
-corner. Areas are those of the Liberty views.
+``DEST_SLOTS``, with the same RTL and the layout constraints of 850 MHz at the
+slow corner. Areas are those of the Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -1025,7 +1095,7 @@ with the slot count. 128 slots save 8.1% of the cells and no macro area, and
 ``DEST_SLOTS`` therefore stays at 256. The block has about 30,000 cells after
 synthesis rather than the 48,000 first estimated, because the logic between
 the registers is lighter than the estimate: sign-off counted 30,395 cells in the
-synthesised netlist of run 25, and the routed layout of run 31 has 38,579
+synthesised netlist of run 25, and the routed layout of run 42 has 37,919
 cells without taps and fill (``make check-targets``). The register count is close to the
 7,500 planned. The sign-off limits keep their ceiling of 96,000 cells.
 

@@ -28,8 +28,9 @@ Each run is chosen by ``+test=NAME`` and ends with ``BENCH PASS`` or with
 separated by commas, which then run in order and each start from a full reset.
 A watchdog for each test stops a hung run. Runs that measure a figure print it
 as ``FIGURE name value``. The sign-off command runs every entry of
-``bench.plusargs`` in ``design.json`` in Verilator, with the clk period of the
-specification.
+``bench.plusargs`` in the design description in Verilator, with the clk period
+of the level it signs off: 1.176 ns from ``design.json`` at 850 MHz and 1.0 ns
+from ``designs/limmat_dcs_1ghz.json`` at 1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,10 @@ Results
 -------
 
 The figures below come from the sign-off run of the commit that the README
-names.
+names. Sign-off runs the same checks at both grades. On the layout of run 42 the
+function figures (bench, coverage, mutants, gate-level runs) were the same at
+both grades in run 43, bar the MBIST cycle count (2,925 at 850 MHz, 3,020 at
+1 GHz, of 5,000).
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +168,14 @@ Own checks
 
 Each own check is a short simulation or script with a ``make`` target, and a
 ``-bad`` twin that feeds it a broken input and passes only if the check
-refuses it. ``make signoff`` runs them on the routed netlist after the sign-off
-command, and CI runs the scan and RAM-sequential checks on the placed netlist.
-They run without timing. The cell models are the kit's, with 10 ps on flop
-outputs, and the macros are the project's models.
+refuses it. ``make signoff`` runs the sign-off command for ``limmat_dcs``
+(into ``build/signoff/full``) and then for ``limmat_dcs_1ghz``
+(``build/signoff/full-1ghz``), and then the own checks on the routed netlist.
+CI runs the scan and RAM-sequential checks on the placed netlist and
+``check-design-grades``, and it runs sign-off's ``lock`` and ``design`` checks
+and the early sign-off on the placed DEF for the 1 GHz configuration as well
+as for 850 MHz. The simulations run without timing. The cell models are the
+kit's, with 10 ps on flop outputs, and the macros are the project's models.
 
 .. list-table::
    :header-rows: 1
@@ -194,28 +202,48 @@ outputs, and the macros are the project's models.
        into each macro, four clk pulses at 1.176 ns read them back, and the
        flops behind the read data must hold the expected bits.
      - A link bank model with a stuck bit.
+   * - ``check-status``
+     - ``test=status_empty`` on the routed netlist.
+     - The RTL of release 1.1 (commit ``65aa621``, before the STATUS empty
+       fix), taken from the history with ``git archive``, must fail the same
+       test (``check-status-bad``). A clone without that commit fails the
+       check.
    * - ``check-targets``
      - SLVT share of instances, hold-buffer area and scan-stitch wirelength
        on the routed design and on a global route of the database after
        global routing, and the utilisation. Skew at the port registers is
-       left to the sign-off command's clock check. The stitch misses its
-       limit (specification, section Test) and the check fails.
+       left to the sign-off command's clock check. The layout of run 42
+       meets every limit (specification, sections Macro placement, Test and
+       Timing).
      - A layout with every cell swapped to SLVT.
    * - ``check-stil``, ``check-stil-ramseq``, ``check-stil-mbist``
      - The STIL procedures, RAM-sequential patterns and MBIST pattern, read
-       from the hand-off files and applied to the routed netlist cycle by
-       cycle.
+       from the hand-off files of one grade (850 MHz unless
+       ``STIL_GRADE=1ghz`` is given) and applied to the routed netlist cycle
+       by cycle.
      - A procedure file with a wrong chain length (``check-stil-bad``). A
        link bank model with a stuck bit (``check-stil-mbist-bad``).
    * - ``check-sdc``
-     - The stand-alone constraints of each mode and corner, read back on the
-       hand-off netlist and SPEF, against sign-off's worst setup and hold
-       slack within 1 ps.
-     - An egress output budget raised by 1 ns (``check-sdc-bad``).
+     - The stand-alone constraints of each grade, mode and corner, read back
+       on the hand-off netlist and SPEF, against the worst setup and hold
+       slack of that grade's sign-off report within 1 ps.
+     - An egress output budget raised by 1 ns in the 850 MHz ``func_slow``
+       file (``check-sdc-bad``).
    * - ``eco-test``
      - The ECO stage on a test list: equal to the frozen netlist, no router
        violation, slack moved as the list expects.
      - A list that names a missing instance (``eco-bad``).
+   * - ``eco-metal``
+     - The metal-only ECO stage on the routed layout. ``make signoff`` runs
+       only its bad twin.
+     - A list that needs an XOR gate, which the spares do not hold, refused
+       before anything is changed (``eco-metal-bad``).
+   * - ``check-design-grades``
+     - Writes the 1 GHz design description from ``design.json`` with clk at
+       1.0 ns and compares it with ``designs/limmat_dcs_1ghz.json``. CI runs
+       it, and ``make design-grades`` writes the committed file.
+     - No twin. A committed file with the period changed to 1.1 ns was
+       refused.
 
    * - ``check-floorplan``
      - Region fill, row segments beside macros, keep-outs, pin sides and
@@ -224,9 +252,10 @@ outputs, and the macros are the project's models.
      - A DEF with a bank turned R180, and settings that allow signals on
        M9.
 
-Sign-off's faults check plants four of these bad inputs in a copy of the
-project (a cut chain, a stuck SRAM cell for MBIST and one for the
-RAM-sequential patterns, and an ECO list with a missing instance) and sees
+Sign-off's faults check, at each grade, plants six of these bad inputs in a
+copy of the project (a cut chain, a stuck SRAM cell for MBIST, for the MBIST
+pattern in STIL and for the RAM-sequential patterns, an ECO list with a
+missing instance, and a metal-only ECO list that needs an XOR gate) and sees
 each caught.
 
 Known gaps
