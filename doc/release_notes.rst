@@ -8,8 +8,9 @@ Release 2.0
 :Commit: tagged ``release-2.0``
 :RTL: ``rtl/`` of release 1.2, unchanged; the layout is built from it
 :Sign-off: run 43, both levels in the working build with ``--record``, and
-           the release run from a clean clone of the tagged commit (Runs
-           document, Sign-off from a clean checkout)
+           run 44, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+           of the tagged commit: SIGNOFF PASS at both grades (Runs document,
+           Sign-off from a clean checkout)
 :Status: every target met at both speed grades, 850 MHz and 1.0 GHz
 
 What changed

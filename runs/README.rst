@@ -58,6 +58,7 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 41     speed_grade.rst        timing at 1 GHz     -102.1 ps   -4.75 ns  not read  n/a           n/a  5,590.8 um2  f677ee0ccbff, 02fa6b445f3c
 42     speed_grade.rst        GDS                 +47.6 ps    0         +9.2 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
 43     signoff_clean.rst      sign-off, 2 grades  +54.0 ps    0         +7.7 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
+44     signoff_clean.rst      sign-off, release   +54.0 ps    0         +7.7 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -149,5 +150,5 @@ grades in the working build, ``--record``, side by side; its setup is the
 1 GHz figure (+181.0 ps at 850 MHz). It passed every check but ``faults``,
 whose metal-only ECO entry failed without its fault, since the layout has no
 change list; that entry was retired and the faults check passed alone on the
-same build (*Sign-off from a clean checkout*).
-
+same build (*Sign-off from a clean checkout*). Run 44 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit ``989210e``, the release 2.0.

@@ -271,8 +271,8 @@ Every own check passed again, the same fourteen as in run 38
 took 84 minutes, most of it the clock check. Release 1.2 meets every target
 with SIGNOFF PASS under the release bars, with the ``[frozen]`` table judged.
 
-Release 2.0: run 43
--------------------
+Release 2.0: runs 43 and 44
+---------------------------
 
 Run 43 is the sign-off of the layout of run 42 in the working build, at both
 speed grades side by side on six threads each, with ``--record``::
@@ -332,4 +332,22 @@ the working build::
 The first ``check-status-bad`` failed because its file list was taken before
 the RTL of release 1.1 was unpacked, so the simulator found no design; the
 check failed as it should, and the list is now taken after unpacking.
+
+Run 44 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the
+release commit ``989210e``. It rebuilt the layout of run 42 figure for figure
+(the flow's final report: setup +47.6 ps at SS, hold +9.2 ps at FF, 37,919
+cells, SLVT 2.7%), signed it off at both grades side by side under the release
+bars and compared the figures with run 43's::
+
+  PASS  rebuilt      15 of 15 items passed
+  PASS  faults       5 of 5 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS limmat_dcs: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS limmat_dcs_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed, the same as in run 43, with the stand-alone
+constraints of both grades within 1 ps of their reports (0.000 ps off). The
+run took 115 minutes from the clone to the last check, the two sign-off runs
+73 and 80 minutes side by side. Release 2.0 meets every target at 850 MHz and
+at 1 GHz with SIGNOFF PASS under the release bars.
 
