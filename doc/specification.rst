@@ -596,6 +596,127 @@ has no hold check. In functional mode the bound is 1,176 ps at 850 MHz and
 1,000 ps at 1 GHz.
 
 
+Clock gating
+============
+
+Registers that keep their value for many cycles are clocked through clock
+gates (``dcs_clock_gate``). A gate passes a rising edge of clk only when its
+enable is high in the cycle before that edge. Each enable covers every cycle
+in which a register behind the gate can change, and it includes the reset
+wherever the registers have one, so a closed gate never drops a change and the
+registers hold exactly the value that they would hold on the free clock. The
+one exception is the MBIST compare data, whose value is read only in a compare
+cycle (see below).
+
+The enables are taken from registers or from one reduction of the gated
+registers themselves. A gate is timed against the clock at its own input, which
+comes earlier than the clock of the flops behind it, and two results resolve
+late in the cycle on the paths that limit the clock: the take of a bank's
+candidate, which waits for the tail bank from the context read, and the pick
+of the scheduler, which waits for the 16-group search. An enable therefore
+stands in for either of them with the earlier condition that the take or the
+pick needs: a descriptor write for the take, and a request in the group for
+the pick. A gate then opens in a few cycles where its registers keep their
+value, and never misses one where they change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 13 8 8 27 27
+
+   * - Registers
+     - Grain
+     - Gates
+     - Flops
+     - Enable
+     - Why the value holds while the gate is closed
+   * - Linked bitmap (``u_dequeue.g_linked``)
+     - 16 buffers of a bank
+     - 64
+     - 1,024
+     - Reset, a drain into the word (``drain``, ``drain_index``), or a
+       descriptor write while the bank's candidate lies in the word
+     - A bit is set only by a drain and cleared only by the take of the
+       bank's candidate, and a take needs a write and a candidate
+   * - Free bitmaps (``u_alloc.g_bank``)
+     - 16 buffers of a bank
+     - 64
+     - 1,024
+     - Reset, a release into the word (``free_valid``, ``free_buffer``), or
+       the word that holds the bank's lowest free buffer while a write is
+       valid or the candidate is empty
+     - A bit is set only by a release and cleared only when the candidate is
+       loaded from it. The candidate is the lowest free buffer, and it is
+       loaded only on a take, which needs a write, or while it is empty
+   * - Ready and in-flight bits (``u_scheduler.g_slot``)
+     - 16 slots
+     - 16
+     - 512
+     - Reset, a drain or a release into the group, or a request in the group
+       while picks are enabled
+     - A ready bit is set by a drain or a ready release and cleared by a pick.
+       An in-flight bit is set by a pick and cleared by a release. A pick
+       takes a requesting slot and only while picks are enabled
+   * - Upper 24 bits of each event counter (``u_regs.g_counter``)
+     - one counter
+     - 4
+     - 96
+     - Reset, a counter clear, or an event while the low byte is all ones
+     - The upper bits change only on a clear or on a carry out of the low
+       byte
+   * - Read data and error flag (``u_regs``)
+     - all
+     - 1
+     - 33
+     - A served request
+     - They are loaded only when a request is served
+   * - Control and scratch registers (``u_regs``)
+     - all
+     - 1
+     - 34
+     - Reset or an allowed write
+     - They change only on a reset or a write
+   * - MBIST sequencer, compare flags and results (``u_mbist``)
+     - all
+     - 1
+     - 35
+     - Reset, MBIST mode, or the first cycle after MBIST mode falls
+     - Outside MBIST mode they are held at their reset values, which they
+       take on the first edge after the mode falls. The fail flags and the
+       done flag change only with a compare, which needs MBIST mode
+   * - MBIST compare data (``u_mbist``)
+     - all
+     - 1
+     - 26
+     - The test running, or a check pending
+     - The read-data summaries and the expected value are read only in a
+       compare cycle. A compare follows a check, which follows a running
+       cycle, so each is loaded on the edge before it is read. Outside the
+       test they keep stale values that no output reads
+   * - Link write queue entries (``u_link_queue*``)
+     - one entry
+     - 28
+     - 1,232
+     - A push into the entry
+     - An entry is written only by a push
+   * - Fetched context, beat, enqueue stage, framer holding and ingress
+       skid entries
+     - one register
+     - 15
+     - 1,898
+     - The register's load condition
+     - The register has no other load
+
+The counter's low byte stays on the free clock, because it changes with
+almost every event. The allocator's candidates, free counts and the
+scheduler's winner register stay on the free clock too, because they load on
+most cycles of a busy workload or on the late take and pick themselves.
+
+Every gate takes ``scan_en`` on its test enable, so shift reaches every flop.
+In capture the gates follow their functional enables. Each gate is placed
+near the flops that it drives, and the clock tree builds a subtree below each
+gate, so the buffers and wires below a closed gate stop too.
+
+
 Test
 ====
 
