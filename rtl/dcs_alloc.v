@@ -5,6 +5,7 @@ module dcs_alloc #(
 ) (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             init_done,
   input             take_valid,
   input      [1:0]  tail_bank,
@@ -20,6 +21,7 @@ module dcs_alloc #(
   output     [3:0]  taken,
   output     [9:0]  take_buffer,
   output     [31:0] candidate_index,
+  output     [3:0]  candidate_present,
   output reg        accept_allow,
   output     [10:0] free_count,
   output reg        qm_empty
@@ -104,12 +106,14 @@ module dcs_alloc #(
     end
   endfunction
 
-  // Free bitmaps and candidates
+  // Free bitmaps in gated words of 16, and candidates
+  // The word enable uses the descriptor write in place of the take, which resolves too late
+  // in the cycle for a clock gate.
   genvar bank;
   genvar group;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-      reg  [255:0] free_bits;
+      wire [255:0] free_bits;
       reg          candidate_ready;
       reg  [7:0]   candidate;
       wire [15:0]  group_any;
@@ -120,14 +124,39 @@ module dcs_alloc #(
       wire [255:0] release_mask = (release_valid && release_buffer[9:8] == bank) ? (256'd1 << release_buffer[7:0]) : 256'd0;
       wire         bank_taken   = take_valid & select[bank];
       wire         load         = bank_taken | ~candidate_ready;
+      wire         may_load     = take_valid | ~candidate_ready;
+      wire [255:0] reset_bits   = free_at_reset(bank);
 
       // Find the lowest free buffer, in one-hot form and as an index
       for (group = 0; group < 16; group = group + 1) begin : g_group
         wire [15:0] lowest = first_one(free_bits[16 * group +: 16]);
+        reg  [15:0] word_bits;
+        wire        word_clock;
+        wire        word_enable = ~rst_n
+                                | (release_valid & (release_buffer[9:8] == bank) & (release_buffer[7:4] == group))
+                                | (may_load & group_first[group]);
 
         assign group_any[group]           = |free_bits[16 * group +: 16];
         assign first_bits[16 * group +: 16] = {16{group_first[group]}} & lowest;
         assign group_offset[4 * group +: 4] = {4{group_first[group]}} & encode(lowest);
+
+        dcs_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (word_enable),
+          .scan_en (scan_en),
+          .gclk    (word_clock)
+        );
+
+        // The candidate leaves the bitmap when it is loaded, so the search never has to mask it
+        always @(posedge word_clock) begin
+          if (!rst_n) begin
+            word_bits <= reset_bits[16 * group +: 16];
+          end else begin
+            word_bits <= (word_bits & ~(load ? first_bits[16 * group +: 16] : 16'd0)) | release_mask[16 * group +: 16];
+          end
+        end
+
+        assign free_bits[16 * group +: 16] = word_bits;
       end
 
       assign group_first     = first_one(group_any);
@@ -136,16 +165,11 @@ module dcs_alloc #(
       assign offset_index[2] = |(group_offset & {16{4'b0100}});
       assign offset_index[3] = |(group_offset & {16{4'b1000}});
 
-      // The candidate leaves the bitmap when it is loaded, so the search never has to mask it
       always @(posedge clk) begin
         if (!rst_n) begin
-          free_bits       <= free_at_reset(bank);
           candidate_ready <= 1'b0;
-        end else begin
-          free_bits <= (free_bits & ~(load ? first_bits : 256'd0)) | release_mask;
-          if (load) begin
-            candidate_ready <= |group_any;
-          end
+        end else if (load) begin
+          candidate_ready <= |group_any;
         end
       end
 
@@ -160,6 +184,8 @@ module dcs_alloc #(
       assign taken[bank]                    = bank_taken;
     end
   endgenerate
+
+  assign candidate_present = candidate_valid;
 
   // Precompute the choice for every tail bank
   assign allowed = candidate_valid & ~exclude;

@@ -28,6 +28,8 @@ module dcs_dequeue (
   input  [31:0]  drain_index,
   input  [3:0]   taken,
   input  [31:0]  candidate_index,
+  input  [3:0]   candidate_present,
+  input          take_write,
   output [3:0]   desc_read,
   output [7:0]   desc_read_index,
   output         free_valid,
@@ -118,20 +120,40 @@ module dcs_dequeue (
   wire [63:0]   init_word0;
   wire [63:0]   init_word1;
 
-  // Linked bitmap
+  // Linked bitmap in gated words of 16
+  // The word enable uses the descriptor write and the bank's candidate in place of the take,
+  // which resolves too late in the cycle for a clock gate.
   genvar bank;
+  genvar word;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_linked
-      reg  [255:0] bits;
+      wire [255:0] bits;
       wire [255:0] set_mask   = drain[bank] ? (256'd1 << drain_index[8 * bank +: 8]) : 256'd0;
       wire [255:0] clear_mask = taken[bank] ? (256'd1 << candidate_index[8 * bank +: 8]) : 256'd0;
 
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          bits <= 256'd0;
-        end else begin
-          bits <= (bits & ~clear_mask) | set_mask;
+      for (word = 0; word < 16; word = word + 1) begin : g_word
+        reg  [15:0] word_bits;
+        wire        word_clock;
+        wire        word_enable = ~rst_n
+                                | (drain[bank] & (drain_index[8 * bank + 4 +: 4] == word))
+                                | (take_write & candidate_present[bank] & (candidate_index[8 * bank + 4 +: 4] == word));
+
+        dcs_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (word_enable),
+          .scan_en (scan_en),
+          .gclk    (word_clock)
+        );
+
+        always @(posedge word_clock) begin
+          if (!rst_n) begin
+            word_bits <= 16'd0;
+          end else begin
+            word_bits <= (word_bits & ~clear_mask[16 * word +: 16]) | set_mask[16 * word +: 16];
+          end
         end
+
+        assign bits[16 * word +: 16] = word_bits;
       end
 
       assign linked[256 * bank +: 256] = bits;

@@ -3,6 +3,7 @@
 module dcs_mbist (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          mbist_mode_tck,
   input          mbist_start_tck,
   output         mbist_mode,
@@ -29,6 +30,9 @@ module dcs_mbist (
   wire        mode_sync;
   wire        start_sync;
   reg         start_previous;
+  reg         mode_previous;
+  wire        mode_clock;
+  wire        data_clock;
   wire        start_pulse;
 
   reg         running;
@@ -78,9 +82,36 @@ module dcs_mbist (
 
   assign mbist_mode = mode_sync;
 
+  // Gate the sequencer, flags and results
+  // Outside MBIST mode they hold their reset values, which they take on the first edge after
+  // the mode falls, so the gate stays open for that edge.
+  always @(posedge clk) begin
+    if (!rst_n)
+      mode_previous <= 1'b0;
+    else
+      mode_previous <= mode_sync;
+  end
+
+  dcs_clock_gate u_mode_gate (
+    .clk     (clk),
+    .enable  (~rst_n | mode_sync | mode_previous),
+    .scan_en (scan_en),
+    .gclk    (mode_clock)
+  );
+
+  // Gate the compare data
+  // The summaries and the expected value are read only in compare cycles, so they load only
+  // while the test runs or a check is pending.
+  dcs_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (running | check_big | check_small),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
   // Detect the rise of start and mode together, not of start alone. One TAP update can
   // set both bits, and their synchronisers may resolve a cycle apart.
-  always @(posedge clk) begin
+  always @(posedge mode_clock) begin
     if (!rst_n)
       start_previous <= 1'b0;
     else
@@ -133,7 +164,7 @@ module dcs_mbist (
   end
 
   // sequencer registers
-  always @(posedge clk) begin
+  always @(posedge mode_clock) begin
     if (!rst_n || !mode_sync) begin
       running      <= 1'b0;
       element      <= WRITE_ZERO;
@@ -167,7 +198,7 @@ module dcs_mbist (
   assign mbist_wdata    = background;
 
   // follow reads to their data
-  always @(posedge clk) begin
+  always @(posedge mode_clock) begin
     if (!rst_n || !mode_sync || start_pulse) begin
       check_big      <= 1'b0;
       check_small    <= 1'b0;
@@ -186,14 +217,14 @@ module dcs_mbist (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge data_clock) begin
     check_expected   <= background;
     compare_expected <= check_expected;
   end
 
   // Register both reductions of every read word, one cycle after its read. The macro
   // output arrives late in the cycle, so the expected bit is applied only after the flops.
-  always @(posedge clk) begin
+  always @(posedge data_clock) begin
     for (index = 0; index < 4; index = index + 1) begin
       any_one[index]      <= |desc_rdata[index*128 +: 128];
       any_zero[index]     <= ~&desc_rdata[index*128 +: 128];
@@ -209,14 +240,14 @@ module dcs_mbist (
   assign mismatch       = compare_enable & (compare_expected ? any_zero : any_one);
 
   // hold results until the next start
-  always @(posedge clk) begin
+  always @(posedge mode_clock) begin
     if (!rst_n || start_pulse)
       fail_flags <= 12'b0;
     else
       fail_flags <= fail_flags | mismatch;
   end
 
-  always @(posedge clk) begin
+  always @(posedge mode_clock) begin
     if (!rst_n || !mode_sync || !start_sync || start_pulse)
       done_flag <= 1'b0;
     else if (compare_last)

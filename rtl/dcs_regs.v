@@ -5,6 +5,7 @@ module dcs_regs #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         reg_req,
   input  [9:0]  reg_addr,
   input         reg_write,
@@ -50,10 +51,12 @@ module dcs_regs #(
   reg         busy_q;
   reg  [1:0]  ctrl;
   reg  [31:0] scratch;
-  reg  [31:0] accepted_count;
-  reg  [31:0] dropped_count;
-  reg  [31:0] sent_count;
-  reg  [31:0] batch_count;
+  wire [31:0] accepted_count;
+  wire [31:0] dropped_count;
+  wire [31:0] sent_count;
+  wire [31:0] batch_count;
+  wire        answer_clock;
+  wire        write_clock;
 
   reg  [31:0] read_value;
   reg         mapped;
@@ -131,11 +134,16 @@ module dcs_regs #(
   end
 
   // Keep the answer out of reset so it holds still while the slave samples it
-  always @(posedge clk) begin
-    if (serve) begin
-      rdata_q <= read_value;
-      err_q   <= access_error;
-    end
+  dcs_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (serve),
+    .scan_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always @(posedge answer_clock) begin
+    rdata_q <= read_value;
+    err_q   <= access_error;
   end
 
   // Report reset, initialisation and MBIST as busy
@@ -147,56 +155,74 @@ module dcs_regs #(
   end
 
   // Write the read-write registers
-  always @(posedge clk) begin
+  dcs_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (~rst_n | write_allowed),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always @(posedge write_clock) begin
     if (!rst_n)
       ctrl <= 2'b11;
-    else if (write_allowed & (reg_addr == ADDR_CTRL))
+    else if (reg_addr == ADDR_CTRL)
       ctrl <= reg_wdata[1:0];
   end
 
-  always @(posedge clk) begin
+  always @(posedge write_clock) begin
     if (!rst_n)
       scratch <= 32'd0;
-    else if (write_allowed & (reg_addr == ADDR_SCRATCH))
+    else if (reg_addr == ADDR_SCRATCH)
       scratch <= reg_wdata;
   end
 
   // Count events, a clear winning over an increment
-  always @(posedge clk) begin
-    if (!rst_n)
-      accepted_count <= 32'd0;
-    else if (counter_clear)
-      accepted_count <= 32'd0;
-    else if (ev_accepted)
-      accepted_count <= accepted_count + 32'd1;
-  end
+  // The upper 24 bits change only on a clear or a carry out of the low byte, so they take a
+  // gated clock.
+  wire [3:0] events = {ev_batch, ev_sent, ev_dropped, ev_accepted};
+  wire [31:0] counts [0:3];
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      dropped_count <= 32'd0;
-    else if (counter_clear)
-      dropped_count <= 32'd0;
-    else if (ev_dropped)
-      dropped_count <= dropped_count + 32'd1;
-  end
+  genvar counter;
+  generate
+    for (counter = 0; counter < 4; counter = counter + 1) begin : g_counter
+      reg  [7:0]  low;
+      reg  [23:0] high;
+      wire        high_clock;
+      wire        carry = events[counter] & (&low);
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      sent_count <= 32'd0;
-    else if (counter_clear)
-      sent_count <= 32'd0;
-    else if (ev_sent)
-      sent_count <= sent_count + 32'd1;
-  end
+      always @(posedge clk) begin
+        if (!rst_n)
+          low <= 8'd0;
+        else if (counter_clear)
+          low <= 8'd0;
+        else if (events[counter])
+          low <= low + 8'd1;
+      end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      batch_count <= 32'd0;
-    else if (counter_clear)
-      batch_count <= 32'd0;
-    else if (ev_batch)
-      batch_count <= batch_count + 32'd1;
-  end
+      dcs_clock_gate u_high_gate (
+        .clk     (clk),
+        .enable  (~rst_n | counter_clear | carry),
+        .scan_en (scan_en),
+        .gclk    (high_clock)
+      );
+
+      always @(posedge high_clock) begin
+        if (!rst_n)
+          high <= 24'd0;
+        else if (counter_clear)
+          high <= 24'd0;
+        else
+          high <= high + 24'd1;
+      end
+
+      assign counts[counter] = {high, low};
+    end
+  endgenerate
+
+  assign accepted_count = counts[0];
+  assign dropped_count  = counts[1];
+  assign sent_count     = counts[2];
+  assign batch_count    = counts[3];
 
   assign reg_ack        = ack_q;
   assign reg_rdata      = rdata_q;

@@ -5,6 +5,7 @@ module dcs_scheduler #(
 ) (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             pick_enable,
   input             take,
   input      [3:0]  drain,
@@ -51,6 +52,14 @@ module dcs_scheduler #(
         first_one[k] = bits[k] & ~seen;
         seen = seen | bits[k];
       end
+    end
+  endfunction
+
+  function automatic [15:0] slot_group;
+    input       hit;
+    input [7:0] slot_number;
+    begin
+      slot_group = hit ? (16'd1 << slot_number[7:4]) : 16'd0;
     end
   endfunction
 
@@ -116,7 +125,34 @@ module dcs_scheduler #(
                    | ((release_valid & release_ready) ? (256'd1 << release_slot) : 256'd0);
   assign release_hit = release_valid ? (256'd1 << release_slot) : 256'd0;
 
-  // Ready and in-flight bits of the slots in use
+  // Gate each group of 16 slots
+  // The group enable uses a request in the group in place of the pick, which resolves too
+  // late in the cycle for a clock gate.
+  wire [15:0] group_clock;
+  wire [15:0] group_hit = slot_group(drain[0], drain_slot[7:0])
+                        | slot_group(drain[1], drain_slot[15:8])
+                        | slot_group(drain[2], drain_slot[23:16])
+                        | slot_group(drain[3], drain_slot[31:24])
+                        | slot_group(release_valid, release_slot);
+
+  generate
+    for (group = 0; group < 16; group = group + 1) begin : g_group_clock
+      if (16 * group < DEST_SLOTS) begin : g_used
+        wire group_enable = ~rst_n | group_hit[group] | (pick_enable & group_any[group]);
+
+        dcs_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (group_enable),
+          .scan_en (scan_en),
+          .gclk    (group_clock[group])
+        );
+      end else begin : g_unused
+        assign group_clock[group] = 1'b0;
+      end
+    end
+  endgenerate
+
+  // Ready and in-flight bits of the slots in use, on their group's clock
   genvar slot;
   generate
     for (slot = 0; slot < 256; slot = slot + 1) begin : g_slot
@@ -125,7 +161,7 @@ module dcs_scheduler #(
         reg flight_bit;
 
         // A set in the pick cycle wins, so a late link write is never lost
-        always @(posedge clk) begin
+        always @(posedge group_clock[slot / 16]) begin
           if (!rst_n) begin
             ready_bit  <= 1'b0;
             flight_bit <= 1'b0;

@@ -74,6 +74,7 @@ module limmat_dcs #(
   wire [3:0]    taken;
   wire [9:0]    take_buffer;
   wire [31:0]   candidate_index;
+  wire [3:0]    candidate_present;
   wire [3:0]    push;
   wire [7:0]    push_index;
   wire [27:0]   push_link;
@@ -266,6 +267,7 @@ module limmat_dcs #(
   ) u_alloc (
     .clk             (clk),
     .rst_n           (datapath_rst_n),
+    .scan_en         (scan_en),
     .init_done       (init_done),
     .take_valid      (write_valid),
     .tail_bank       (tail_bank),
@@ -281,6 +283,7 @@ module limmat_dcs #(
     .taken           (taken),
     .take_buffer     (take_buffer),
     .candidate_index (candidate_index),
+    .candidate_present (candidate_present),
     .accept_allow    (accept_allow),
     .free_count      (free_count),
     .qm_empty        (qm_empty)
@@ -376,6 +379,7 @@ module limmat_dcs #(
   ) u_scheduler (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
+    .scan_en       (scan_en),
     .pick_enable   (init_done & egress_enable),
     .take          (take),
     .drain         (drain),
@@ -416,6 +420,8 @@ module limmat_dcs #(
     .drain_index     (drain_index),
     .taken           (taken),
     .candidate_index (candidate_index),
+    .candidate_present (candidate_present),
+    .take_write      (write_valid),
     .desc_read       (desc_read),
     .desc_read_index (desc_read_index),
     .free_valid      (free_valid),
@@ -682,6 +688,7 @@ module limmat_dcs #(
   ) u_regs (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_addr       (reg_addr),
     .reg_write      (reg_write),
@@ -705,6 +712,7 @@ module limmat_dcs #(
   dcs_mbist u_mbist (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .mbist_mode_tck  (mbist_mode_tck),
     .mbist_start_tck (mbist_start_tck),
     .mbist_mode      (mbist_mode_clk),
