@@ -3,6 +3,7 @@
 include tools/checks.mk
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-mbist check-mbist-bad \
+	check-gate-lockstep check-gate-lockstep-bad \
 	check-targets check-targets-bad check-status check-status-bad
 
 CHECKS_DIR := build/checks
@@ -217,3 +218,49 @@ check-ramseq-bad: $(CHECK_CELLS)
 	  || { echo "check-ramseq-bad: FAIL, the run did not find the stuck bit of link2"; exit 1; }
 	@echo "check-ramseq-bad: PASS, the stuck bit was refused"
 include tests/stil.mk
+
+# Clock-gated registers against the ungated design of release 2.0
+# Every run of the bench drives both designs. Where the ungated design knows a value, the
+# gated registers and every output must equal it on every cycle. The MBIST fault run is left
+# out, because it plants faults in the first design's macros alone.
+GATE_BASE_COMMIT := 989210e
+GATE_BASE_RTL := $(CHECKS_DIR)/lockstep/base
+GATE_LOCKSTEP_RUNS := workload batches bank_pressure reuse resets mbist registers model_cases \
+	rotation,status_empty random:1 random:2
+
+# $(1) RTL files of the gated design, $(2) work folder
+define lockstep_run
+$(call file_list,$(2)/files.f,$(CHECK_CELLS) $(MACRO_MODELS) $(1) $(BENCH_FILES) $(wildcard $(GATE_BASE_RTL)/rtl/*.v) \
+	tests/gate_lockstep_tb.sv) && \
+( status=0; for run in $(GATE_LOCKSTEP_RUNS); do \
+  test=$${run%%:*}; seed=$$(echo $$run | sed -n 's/.*://p'); \
+  $(call simulate_cmd,$(2)/files.f,gate_lockstep_tb,$(2)/$$run.log,+test=$$test $${seed:++seed=$$seed} +period_ns=1.176) > /dev/null; \
+  if grep -q "^BENCH PASS" $(2)/$$run.log && grep -q "^gate_lockstep: PASS" $(2)/$$run.log; then \
+    echo "gate_lockstep: $$run $$(grep '^gate_lockstep: PASS' $(2)/$$run.log | sed 's/^gate_lockstep: //')"; \
+  else echo "gate_lockstep: $$run FAIL"; grep "^gate_lockstep" $(2)/$$run.log | head -3; status=1; fi; \
+done; exit $$status )
+endef
+
+$(GATE_BASE_RTL)/done: $(CHECK_CELLS)
+	@git cat-file -e $(GATE_BASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "check-gate-lockstep: FAIL, commit $(GATE_BASE_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(GATE_BASE_RTL) && mkdir -p $(GATE_BASE_RTL)
+	git archive $(GATE_BASE_COMMIT) rtl | tar -x -C $(GATE_BASE_RTL)
+	sed -i -E 's/\b(dcs_[a-z_]+|limmat_dcs)\b/base_\1/g' $(GATE_BASE_RTL)/rtl/*.v
+	@touch $@
+
+check-gate-lockstep: $(GATE_BASE_RTL)/done
+	@rm -rf $(CHECKS_DIR)/lockstep/rtl
+	@$(call lockstep_run,$(RTL_FILES),$(CHECKS_DIR)/lockstep/rtl) \
+	  && echo "check-gate-lockstep: PASS" || { echo "check-gate-lockstep: FAIL"; exit 1; }
+
+# The linked bitmap's enable loses its drain term
+check-gate-lockstep-bad: $(GATE_BASE_RTL)/done
+	@rm -rf $(CHECKS_DIR)/lockstep/bad && mkdir -p $(CHECKS_DIR)/lockstep/bad/rtl
+	cp $(RTL_FILES) $(CHECKS_DIR)/lockstep/bad/rtl/
+	sed -i -f tests/cases/gate_enable_no_drain.sed $(CHECKS_DIR)/lockstep/bad/rtl/dcs_dequeue.v
+	@! cmp -s rtl/dcs_dequeue.v $(CHECKS_DIR)/lockstep/bad/rtl/dcs_dequeue.v \
+	  || { echo "check-gate-lockstep-bad: FAIL, the edit changed nothing"; exit 1; }
+	@if $(call lockstep_run,$(wildcard $(CHECKS_DIR)/lockstep/bad/rtl/*.v),$(CHECKS_DIR)/lockstep/bad); then \
+	  echo "check-gate-lockstep-bad: FAIL, the broken enable passed"; exit 1; fi
+	@echo "check-gate-lockstep-bad: PASS, the broken enable was refused"
