@@ -64,6 +64,7 @@ set enqueue [registers u_enqueue.*]
 set mbist [registers u_mbist.*]
 set tap [registers u_tap.*]
 set pass_through [registers u_passthru.*]
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]
 set core_inputs {}
 foreach port [all_inputs] {
   if {![string match dma_in* [get_full_name $port]] && [get_full_name $port] ni {clk hclk tck tms tdi trst_n}} {
@@ -86,6 +87,7 @@ set classes [list \
   pass_through [list [list -from [get_ports dma_in*]] [list -to [get_ports dma_out*]] [list -to $pass_through]] \
   mbist        [list [list -from $mbist] [list -to $mbist]] \
   tap          [list [list -from [get_ports {tms tdi trst_n}]] [list -to [get_ports tdo]] [list -from $tap] [list -to $tap]] \
+  gate_enable  [list [list -to $gate_enables]] \
 ]
 
 # Report each class
