@@ -32,7 +32,7 @@ REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
 include tools/tools.mk
 
 .PHONY: all synth synth-rtl design-grades check-design-grades floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff hold-classes port-skew \
-	check-floorplan check-floorplan-bad timing path-classes congestion ir FORCE
+	check-floorplan check-floorplan-bad timing path-classes congestion ir load-share power-record clock-gates FORCE
 all: place
 
 # Own test-mode and target checks
@@ -273,6 +273,37 @@ picture-routed: $(FINAL_DONE)
 	  $$(python3 scripts/picture_marks.py $(FINAL)/6_final.def $$(identify -format "%w %h" $(LAYOUT)/routed_small.png)) \
 	  -colors 64 build/flow/limmat_dcs_routed.png
 	@echo "picture: build/flow/limmat_dcs_routed.png"
+
+# Power record
+# The load share of the register groups comes from the workload run on the RTL. The power
+# by unit and kind comes from sign-off's table of one level (POWER_LEVEL, a folder under
+# build/signoff), read with the routed netlist.
+POWER_DIR   := build/power
+POWER_LEVEL ?= full
+POWER_TITLE ?= $(POWER_LEVEL)
+POWER_OUT   ?= $(POWER_DIR)/$(POWER_LEVEL).rst
+LOAD_SHARE_LOG := $(POWER_DIR)/load_share/simulation.log
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+load-share: $(CHECK_CELLS)
+	@rm -rf $(POWER_DIR)/load_share
+	@$(call file_list,$(POWER_DIR)/load_share/files.f,$(CHECK_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/load_share_tb.sv)
+	@$(call simulate_cmd,$(POWER_DIR)/load_share/files.f,load_share_tb,$(LOAD_SHARE_LOG),+test=workload +period_ns=1.176) > /dev/null
+	@grep -q "^BENCH PASS" $(LOAD_SHARE_LOG) || { echo "load-share: FAIL, the workload did not pass"; exit 1; }
+	@echo "load-share: $$(grep -c '^load_share' $(LOAD_SHARE_LOG)) group lines in $(LOAD_SHARE_LOG)"
+
+POWER_LIMITS  ?= signoff/limmat_dcs.limits.toml
+POWER_NETLIST ?= $(FINAL)/6_final.v
+power-record: load-share
+	python3 scripts/power_record.py --instances build/signoff/$(POWER_LEVEL)/power/instances.tsv \
+	  --netlist $(POWER_NETLIST) --load-share $(LOAD_SHARE_LOG) --limits $(POWER_LIMITS) \
+	  --title "$(POWER_TITLE)" --out $(POWER_OUT)
+
+# Clock tree below the clock gates
+CLOCK_DB ?= $(FINAL)/6_final.odb
+clock-gates: $(FINAL_DONE)
+	$(call layout_run,flow/clock_gates.tcl,$(LOGS)/clock_gates.log,CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_TABLE=$(abspath $(LAYOUT))/clock_gates.tsv)
+	@grep -E "^clock_gates" $(LOGS)/clock_gates.log
 
 # Models
 -include model/model.mk
