@@ -9,8 +9,11 @@ come from the first review and S1 to S3 from the second. Rows starting with M
 are counterexamples found by the Murphi models of the queue manager. M1 to M3
 are faults of the plan, and M4 to M7 come from models with one rule of the plan
 taken out, which show that the rule is needed. Row C1 is a change after
-release 1.1, taken from the known gaps of the verification document. Each fix
-is part of the Limmat-DCS specification.
+release 1.1, taken from the known gaps of the verification document. Rows G1 to G5 come
+from the review of the clock gating of release 2.1, which read only the
+specification and the change to the RTL, by a reviewer who had no part in the
+change. Its written report ended during its fifth finding, so any finding after
+G5 was not received. Each fix is part of the Limmat-DCS specification.
 
 Testbench runs are named by their plusargs (``test=workload``,
 ``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
@@ -285,3 +288,54 @@ runs by their number in the table of the Runs document.
      - ``test=status_empty`` on the RTL and, by ``make check-status``, on
        the routed netlist after the ECO. Runs document, STATUS empty and the
        skid buffers.
+   * - G1
+     - The new gates of the linked bitmap take ``scan_en``, which the change
+       does not add to ``dcs_dequeue``. Had the port been missing, an
+       implicit net would leave the 1,024 flops without a shift clock while
+       their enables are low.
+     - Note
+     - The port exists, for the gates of the fetched context and the beat,
+       and ``u_dequeue`` connects it. No change.
+     - ``make check-scan`` (shift through all 16 chains on the routed
+       netlist) and the scan rows of sign-off.
+   * - G2
+     - The enable of a free-bitmap word runs through the candidate search
+       (``group_first``), the first half of the worst path at 1 GHz, and is
+       timed against the earlier clock at the gate.
+     - Minor
+     - The enables are reported as a path class. At the routed layout of
+       the first trial the worst of the 195 enables had +83.2 ps at the slow
+       corner at 1 GHz, so ``group_first`` stays.
+     - ``make path-classes`` (class ``gate_enable``) at the routed layout,
+       and sign-off's setup slack at both grades.
+   * - G3
+     - The sources of the event, release, write and serve terms are not in
+       the change. An event taken from a port, or a release decided late in
+       the chase, would put a late signal on a gate enable.
+     - Minor
+     - Each term comes from a register (the ingress, enqueue and framer
+       event registers, ``finish_*``, the enqueue stage register, the
+       synchronised request and ``armed``). The specification now names
+       them.
+     - ``make path-classes`` (class ``gate_enable``).
+   * - G4
+     - If a scheduler group's request were masked by the rotation point, a
+       pick of slot 5 after a pick of slot 200, with no drain or release in
+       group 0, would leave the gate closed: ready[5] stays set and slot 5
+       is picked a second time.
+     - Note
+     - The request is ``ready & ~in_flight`` over the group, before any
+       masking, and the specification now says so. No change.
+     - ``make check-gate-lockstep``: ready and in-flight bits against the
+       ungated design on every cycle of every bench run, the random and
+       rotation runs included.
+   * - G5
+     - ``start_previous`` moved behind the MBIST mode gate. Had its next
+       value been ``start_sync`` alone, a start raised or dropped while the
+       mode is low would be missed behind the closed gate and the next
+       mode rise would start or miss a test.
+     - Note
+     - Its next value is ``start_sync & mode_sync``, which is 0 whenever
+       the mode is low, and the specification now says so. No change.
+     - ``make check-gate-lockstep`` (the sequencer against the ungated
+       design in ``test=mbist`` and ``test=resets``) and ``test=mbist``.

@@ -619,6 +619,17 @@ pick needs: a descriptor write for the take, and a request in the group for
 the pick. A gate then opens in a few cycles where its registers keep their
 value, and never misses one where they change.
 
+Every enable term comes from a register. The drains come from the link write
+queues' ``drained`` registers, the releases from the dequeue side's
+``releasing`` and ``finish_*`` registers, the descriptor write from the enqueue
+stage register, the events from the ingress, enqueue and framer registers, and
+a served request from the synchronised request and the ``armed`` flop. The
+request of a scheduler group is the OR of ready and not in flight over its 16
+slots, before any masking by the rotation point, so it covers a pick in either
+half of the search. The MBIST start detector is 0 whenever MBIST mode is low,
+so it keeps its value behind the mode gate. The enables are reported as a path
+class of their own (``make path-classes``, class ``gate_enable``).
+
 .. list-table::
    :header-rows: 1
    :widths: 17 13 8 8 27 27
