@@ -135,8 +135,10 @@ clock tree take RVT and LVT. Synthesis prices SLVT high, and repair swaps a
 cell's threshold only on a path short of the 20 ps setup margin. The flow sets
 no cap of its own below the specification's 28%, because the swaps follow the
 failing paths and stop when they meet. ``make check-targets`` holds the layout
-to 28%. SLVT cells leak most at SS, so the few that repair takes keep the
-power and drop at 1 GHz close to those of 850 MHz.
+to 28%. Sign-off takes power at the typical corner, where the logic's leakage
+is 0.02 mW at both grades (run 45, sum of the leakage column of
+``power/instances.tsv`` over every cell but the macros), so the threshold mix
+does not move the power figures. Leakage at SS was not measured.
 
 Sign-off (run 43)
 -----------------
