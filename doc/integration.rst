@@ -996,8 +996,8 @@ The layout is synthesised from the folder that ``LAYOUT_RTL`` names, which is
 first copy the RTL of release 2.0 into a folder of its own and let
 ``LAYOUT_RTL`` name it, so that ``make`` still rebuilds the base however
 ``rtl/`` changes. The layout of release 1.2, the RTL of release 1.1 after the
-STATUS empty ECO on spare cells, stays buildable from the tag
-``release-1.2``.
+STATUS empty ECO on spare cells, stays buildable from its commit,
+``ffac223``.
 
 Functional ECO
 --------------

@@ -5,11 +5,11 @@ Limmat-DCS release notes
 Release 2.0
 ===========
 
-:Commit: tagged ``release-2.0``
+:Commit: ``989210e``
 :RTL: ``rtl/`` of release 1.2, unchanged; the layout is built from it
 :Sign-off: run 43, both levels in the working build with ``--record``, and
            run 44, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
-           of the tagged commit: SIGNOFF PASS at both grades (Runs document,
+           of ``989210e``: SIGNOFF PASS at both grades (Runs document,
            Sign-off from a clean checkout)
 :Status: every target met at both speed grades, 850 MHz and 1.0 GHz
 
@@ -39,7 +39,7 @@ What changed
   in the synthesized logic rather than on spare cells. The base of release 1.2
   and its configuration are retired, and this layout is the base of the next
   metal-only ECO (integration notes, section ECOs). Release 1.2 stays
-  buildable from its tag.
+  buildable from its commit, ``ffac223``.
 * The layout is new, so every view is rebuilt, scan pins moved and the chains
   hold 479 to 488 flops (integration notes, Hand-off views).
 
@@ -96,7 +96,7 @@ Known gaps
 Release 1.2
 ===========
 
-:Commit: tagged ``release-1.2``
+:Commit: ``ffac223``
 :RTL: ``rtl/`` with the STATUS empty fix; the layout's base is the RTL of
       ``65aa621`` in ``base/rtl``
 :Sign-off: run 38, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone,
@@ -176,12 +176,12 @@ Known gaps
 Release 1.1
 ===========
 
-:Commit: tagged ``release-1.1``, which adds the record of run 32 and these
-         notes to ``fe0a530``
+:Commit: ``332f9a3``, which adds the record of run 32 and these notes to
+         ``fe0a530``
 :RTL: frozen at ``65aa621``
 :Sign-off: run 32, ``make signoff`` from a clean clone of ``fe0a530``, and
            run 33, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
-           of the tagged commit; both are recorded in the Runs document
+           of ``332f9a3``; both are recorded in the Runs document
            (Sign-off from a clean checkout)
 :Status: every target met, the scan stitch included
 

@@ -186,7 +186,7 @@ The figures went into ``runs/signoff.csv`` in the release commit, tagged
 ``release-1.1``.
 
 Run 33 is the release run: ``make signoff SIGNOFF_ARGS=--release`` from a clean
-clone of commit ``332f9a3`` (tag ``release-1.1``), which adds run 32's record
+clone of commit ``332f9a3`` (release 1.1), which adds run 32's record
 and the release documents to ``fe0a530``; the layout is the same. ``record``
 compared the run with run 32's figures::
 

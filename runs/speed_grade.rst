@@ -29,8 +29,8 @@ Trial on the layout of release 1.2 (run 41)
 
 Run 41 times the routed layout of run 38, release 1.2 after its metal-only
 ECO, with its extracted parasitics, against both grades. The build of run 38
-was read as it stood; the layout can be built again from the tag
-``release-1.2``. At 850 MHz it gives the flow's +73.9 ps. At 1 GHz 161
+was read as it stood; the layout can be built again from commit ``ffac223``
+(release 1.2). At 850 MHz it gives the flow's +73.9 ps. At 1 GHz 161
 endpoints fail:
 
 ============  =========  =======  ==========  ===========  ================
