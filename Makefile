@@ -316,12 +316,12 @@ clock-gates: $(FINAL_DONE)
 # own checks run on its netlist and the hand-off: scan shift, four-state, MBIST,
 # RAM-sequential patterns, the STATUS empty test (and its failure on the RTL of release 1.1),
 # the targets, the STIL files, the stand-alone constraints of each grade against that grade's
-# report, and the ECO stages on their test lists. SIGNOFF_ARGS passes --record or --release
-# to the command.
+# report, the ECO stages on their test lists, and the clock-gated registers against the
+# ungated RTL of release 2.0. SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz
 OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-status check-status-bad check-targets \
-	check-stil check-stil-ramseq check-stil-mbist check-stil-1ghz eco-test eco-metal-bad
+	check-stil check-stil-ramseq check-stil-mbist check-stil-1ghz eco-test eco-metal-bad check-gate-lockstep
 signoff: $(FINAL_DONE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory -j4 handoff
