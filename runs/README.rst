@@ -59,6 +59,9 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 42     speed_grade.rst        GDS                 +47.6 ps    0         +9.2 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
 43     signoff_clean.rst      sign-off, 2 grades  +54.0 ps    0         +7.7 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
 44     signoff_clean.rst      sign-off, release   +54.0 ps    0         +7.7 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
+45     power_recovery.rst     power, 2 grades     +47.6 ps    0         +9.2 ps   0             0    5,544.2 um2  f677ee0ccbff, 02fa6b445f3c
+46     power_recovery.rst     GDS                 +58.7 ps    0         +3.8 ps   0             0    5,624.6 um2  2600b65a22c3, 02fa6b445f3c
+47     power_recovery.rst     GDS                 +61.2 ps    0         +3.7 ps   0             0    5,625.8 um2  2600b65a22c3, 02fa6b445f3c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -152,3 +155,10 @@ whose metal-only ECO entry failed without its fault, since the layout has no
 change list; that entry was retired and the faults check passed alone on the
 same build (*Sign-off from a clean checkout*). Run 44 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 commit ``989210e``, the release 2.0.
+
+Runs 45 to 47 make release 2.1 (*Power recovery*). Run 45 rebuilds the layout
+of run 42 and runs sign-off's power check alone at both grades, the power
+record of release 2.0. Run 46 is the flow from the clock-gated ``rtl/``, the
+layout of release 2.1; its setup and hold are the flow's final report at
+1 GHz. Run 47 adds power recovery by sizing to the clock-tree stage and was
+not kept.
