@@ -238,6 +238,22 @@ kit's, with 10 ps on flop outputs, and the macros are the project's models.
        only its bad twin.
      - A list that needs an XOR gate, which the spares do not hold, refused
        before anything is changed (``eco-metal-bad``).
+   * - ``check-gate-lockstep``
+     - Every bench run but the MBIST fault run, with the ungated RTL of
+       release 2.0 (commit ``989210e``, from the history) beside the gated
+       RTL on the same inputs. Where the ungated design knows a value, the
+       gated registers (linked and free bitmaps, ready and in-flight bits,
+       the register block and the MBIST sequencer, flags and results) and
+       every output must equal it on every cycle. The MBIST compare data are
+       left out, since they keep stale values outside the test. A clone
+       without that commit fails the check.
+     - The linked bitmap's enable without its drain term
+       (``check-gate-lockstep-bad``).
+   * - ``load-share``
+     - Not a check: the workload on the RTL, with a count of the cycles on
+       which each register group and each of its words changes, for the
+       power record (Runs document, Power recovery).
+     - None.
    * - ``check-design-grades``
      - Writes the 1 GHz design description from ``design.json`` with clk at
        1.0 ns and compares it with ``designs/limmat_dcs_1ghz.json``. CI runs
@@ -270,6 +286,9 @@ Known gaps
   cycle-level Murphi model checked the other fix, a linked bit registered
   with the link read (Limmat-DCS design review, row M1). The bench covers the
   re-read with ``test=model_cases``.
+* ``check-gate-lockstep`` compares the RTL only. The gated netlist is held
+  to the gated RTL by the equivalence checks, and the clock gates' own
+  timing is left to static timing.
 * The own simulations have no timing. Setup and hold of every path, the
   RAM read paths in capture mode among them, are left to static timing.
 * The RAM-sequential patterns leave some macro bits to MBIST (Limmat-DCS
