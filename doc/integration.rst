@@ -276,25 +276,45 @@ differently, the block's IR analysis must be run again with that plan.
      - 4.0, 1.5, 2.5 mW each, 32.0 mW
      - 4.704, 1.764, 2.94 mW each, 37.6 mW
    * - Flops
+     - 7,836
+     - 4.67 mW
+     - 5.46 mW
+   * - Clock gates
+     - 195
+     - 0.09 mW
+     - 0.11 mW
+   * - Clock buffers
+     - 583
+     - 2.07 mW
+     - 2.43 mW
+   * - Port buffers
+     - 1,954
+     - 1.36 mW
+     - 1.59 mW
+   * - Other buffers
+     - 1,043
+     - 0.69 mW
+     - 0.81 mW
+   * - Hold buffers
+     - 3,209
+     - 0.29 mW
+     - 0.34 mW
+   * - Other logic
+     - 23,717
+     - 2.62 mW
+     - 3.06 mW
+   * - Logic, all of the above
      -
-     - 7.1 mW
-     - 8.3 mW
-   * - Combinational cells
-     -
-     - 5.0 mW
-     - 5.9 mW
-   * - Clock tree
-     -
-     - 2.8 mW
-     - 3.3 mW
+     - 11.78 mW
+     - 13.81 mW
    * - Total
      -
-     - 85.5 mW
-     - 100.2 mW
+     - 82.4 mW
+     - 96.6 mW
 
-The table gives sign-off's power of the routed layout of run 42 at each grade
-(run 43),
-with the parasitics of the layout and the activity of the workload run of the
+The table gives sign-off's power of the routed layout of release 2.1 at each
+grade (run 46; Runs document, Power recovery), split by kind with
+``scripts/power_record.py`` (``make power-record``), with the parasitics of the layout and the activity of the workload run of the
 testbench, at the typical corner. Sign-off takes each macro's power from two
 sources and adds them. The first is the kit's Liberty of the macro, which
 charges each clock pin 1.345 pJ a rising and a falling edge, whether the macro
@@ -310,6 +330,12 @@ parts are estimates: the kit's figures are placeholders of an abstract memory
 view, typical only, and the specification's are planning figures. The power
 and IR figures that rest on them are estimates as well, and they count the
 macros' power about twice. Power figures from real memory views replace both.
+
+The pass-through's 1,152 flops load on every cycle by the specification and
+take 2.31 mW at 850 MHz, and its buffers and logic another 1.06 mW. The port
+buffers serve the port loads and budgets. Together they are 4.73 mW of the
+11.78 mW of logic power. The clock gates stop 5,915 of the flops and 371 of the
+clock buffers in the cycles where their registers hold (Clocks, below).
 
 The static IR drop is limited to 2.4% per rail at the workload of each grade,
 which is the required 3% at 1.25 times the workload. The drop on the floorplan
@@ -345,6 +371,14 @@ Only the period of clk depends on the speed grade. Clock uncertainty is 28 ps
 for setup and 8 ps for hold at both grades. Each crossing between the clocks is
 synchronised inside the block, so the chip needs no phase relation between
 them in functional mode.
+
+Inside the block, 195 clock gates (``ICGx1_ASAP7_75t_R`` in ``dcs_clock_gate``)
+clock 5,915 of the 7,836 flops. Each takes ``scan_en`` on its test enable, so
+scan shift clocks every flop, and each enable comes from a register of the
+core. The gated groups, their enables and why each holds its value are listed
+in the Limmat-DCS specification, section Clock gating. The tree below each
+gate is part of the block's clk tree, so the chip sees one clock pin and one
+latency.
 
 
 Modes
@@ -986,14 +1020,14 @@ the macro views, such as power and IR drop, are estimates.
 ECOs
 ====
 
-The routed layout of release 2.0, with its 49 free spare groups, is the base of
+The routed layout of release 2.1, with its 49 free spare groups, is the base of
 the next metal-only ECO. Later changes to ``rtl/`` reach the layout only as
 ECOs on the base's routed database, so the base layers that were signed off
 stay as they are.
 
 The layout is synthesised from the folder that ``LAYOUT_RTL`` names, which is
 ``rtl`` by default. To take a later change of ``rtl/`` as a metal-only ECO,
-first copy the RTL of release 2.0 into a folder of its own and let
+first copy the RTL of release 2.1 into a folder of its own and let
 ``LAYOUT_RTL`` name it, so that ``make`` still rebuilds the base however
 ``rtl/`` changes. The layout of release 1.2, the RTL of release 1.1 after the
 STATUS empty ECO on spare cells, stays buildable from its commit,
