@@ -467,13 +467,15 @@ puts "stil_write: wrote $main_file, chain test of 3 loads"
 # RAM-sequential patterns
 # Every flop not named loads 0. The datapath reset flop loads 1, so that the datapath runs in
 # the capture pulses with rst_n held high, and the link queues load empty, so that they
-# write nothing.
+# write nothing. The MBIST check flag loads 1 to open the clock gate of the read-data
+# summaries, and the gate of the flag itself stays shut outside MBIST mode, so it holds.
 proc start_load {} {
   global load expectations
   set load [dict create]
   set expectations {}
   place datapath_rst_n 1
   place running 1
+  place u_mbist.check_big 1
   for {set queue 0} {$queue < 4} {incr queue} {
     place_bus u_link_queue$queue.free_count 3 7
   }
@@ -633,7 +635,7 @@ proc write_bank {bank} {
   place_bus u_ingress.data_q 128 $second_descriptor
   place "u_alloc.g_bank\[$bank\].candidate_ready" 1
   place_bus "u_alloc.g_bank\[$bank\].candidate" 8 $first
-  place "u_alloc.g_bank\[$bank\].free_bits\[$second\]" 1
+  place "u_alloc.g_bank\[$bank\].g_group\[[expr {$second >> 4}]\].word_bits\[[expr {$second & 15}]\]" 1
 
   # Context word through the write-back
   place u_dequeue.write_back 1
@@ -672,8 +674,8 @@ proc read_bank {bank from_second} {
   place_bus u_dequeue.token_sequence 16 [expr {0x5AF0 ^ $bank}]
   place_bus u_dequeue.token_initiator 2 [expr {~$bank & 3}]
   place_bus u_dequeue.current_slot 8 [expr {0xC4 ^ $bank}]
-  place "u_dequeue.g_linked\[$bank\].bits\[$start\]" 1
-  place "u_dequeue.g_linked\[$bank\].bits\[$other\]" 1
+  place "u_dequeue.g_linked\[$bank\].g_word\[[expr {$start >> 4}]\].word_bits\[[expr {$start & 15}]\]" 1
+  place "u_dequeue.g_linked\[$bank\].g_word\[[expr {$other >> 4}]\].word_bits\[[expr {$other & 15}]\]" 1
 
   # Context fetch of the bank's slot
   place u_scheduler.winner_valid 1

@@ -144,13 +144,15 @@ module ramseq_tb;
   // Start a load from the quiet state
   // Every flop not named later loads 0. The datapath reset flop loads 1, so that the
   // datapath runs in the capture pulses with rst_n held high, and the link queues load
-  // empty, so that they write nothing.
+  // empty, so that they write nothing. The MBIST check flag loads 1 to open the clock gate
+  // of the read-data summaries; outside MBIST mode its own gate stays shut, so it holds.
   task automatic start_load();
     foreach (image[c, i])
       image[c][i] = 0;
     building.delete();
     place("datapath_rst_n", 1);
     place("running", 1);
+    place("u_mbist.check_big", 1);
     for (int queue = 0; queue < 4; queue++)
       place_bus($sformatf("u_link_queue%0d.free_count", queue), 3, 3'd7);
   endtask
@@ -338,7 +340,7 @@ module ramseq_tb;
     place_bus("u_ingress.data_q", 128, second_descriptor);
     place($sformatf("u_alloc.g_bank[%0d].candidate_ready", bank), 1);
     place_bus($sformatf("u_alloc.g_bank[%0d].candidate", bank), 8, first);
-    place($sformatf("u_alloc.g_bank[%0d].free_bits[%0d]", bank, second), 1);
+    place($sformatf("u_alloc.g_bank[%0d].g_group[%0d].word_bits[%0d]", bank, second >> 4, second & 15), 1);
 
     // Context word through the write-back
     place("u_dequeue.write_back", 1);
@@ -396,8 +398,8 @@ module ramseq_tb;
     place_bus("u_dequeue.token_sequence", 16, token_sequence);
     place_bus("u_dequeue.token_initiator", 2, token_initiator);
     place_bus("u_dequeue.current_slot", 8, current_slot);
-    place($sformatf("u_dequeue.g_linked[%0d].bits[%0d]", bank, start), 1);
-    place($sformatf("u_dequeue.g_linked[%0d].bits[%0d]", bank, other), 1);
+    place($sformatf("u_dequeue.g_linked[%0d].g_word[%0d].word_bits[%0d]", bank, start >> 4, start & 15), 1);
+    place($sformatf("u_dequeue.g_linked[%0d].g_word[%0d].word_bits[%0d]", bank, other >> 4, other & 15), 1);
 
     // Context fetch of the bank's slot
     place("u_scheduler.winner_valid", 1);
