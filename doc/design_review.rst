@@ -13,7 +13,8 @@ release 1.1, taken from the known gaps of the verification document. Rows G1 to 
 from the review of the clock gating of release 2.1, which read only the
 specification and the change to the RTL, by a reviewer who had no part in the
 change. Its written report ended during its fifth finding, so any finding after
-G5 was not received. Each fix is part of the Limmat-DCS specification.
+G5 was not received. Row G6 was found after the review by the project's own
+checks. Each fix is part of the Limmat-DCS specification.
 
 Testbench runs are named by their plusargs (``test=workload``,
 ``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
@@ -339,3 +340,16 @@ runs by their number in the table of the Runs document.
        the mode is low, and the specification now says so. No change.
      - ``make check-gate-lockstep`` (the sequencer against the ungated
        design in ``test=mbist`` and ``test=resets``) and ``test=mbist``.
+   * - G6
+     - The MBIST read-data summaries, which the RAM-sequential patterns use
+       to observe the macros' read words, moved behind the compare-data
+       gate. Outside MBIST mode the gate stays shut, so in capture they kept
+       their loaded values: ``make check-ramseq`` failed with 36 of 2,924
+       bits wrong, all of them summary bits.
+     - Serious
+     - Every RAM-sequential load sets ``u_mbist.check_big``, which opens the
+       gate and holds through the pulses, since its own gate is shut outside
+       MBIST mode. The design is unchanged, and the integration notes tell
+       the pattern writer.
+     - ``make check-ramseq`` and ``make check-stil-ramseq`` at both grades
+       (2,924 bits, 0 wrong).

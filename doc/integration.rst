@@ -633,6 +633,12 @@ speed:
 4. The fourth pulse captures the start word's fields, and the framer captures
    both descriptor reads.
 
+Every load sets the MBIST check flag (``u_mbist.check_big``). It opens the
+clock gate of the MBIST read-data summaries, which capture the OR and AND of
+each macro's read word, and it holds through the capture pulses, because its
+own gate stays shut outside MBIST mode. A pattern of your own that reads the
+summaries must set it too.
+
 Each bank is read in both directions, from the first word and from the second,
 so that every bit that the two words hold at different values rises once and
 falls once on its path. The enqueue context tables are read by three accepted

@@ -702,7 +702,8 @@ class of their own (``make path-classes``, class ``gate_enable``).
      - The read-data summaries and the expected value are read only in a
        compare cycle. A compare follows a check, which follows a running
        cycle, so each is loaded on the edge before it is read. Outside the
-       test they keep stale values that no output reads
+       test they keep stale values that no output reads. RAM-sequential
+       patterns load ``check_big`` high to capture through them
    * - Link write queue entries (``u_link_queue*``)
      - one entry
      - 28
