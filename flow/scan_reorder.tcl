@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 proc output_of {inst} {
@@ -72,8 +72,9 @@ foreach inst [$block getInsts] {
 }
 
 # Remove buffers left without a load
-# Placement repair buffered some long links, and hold repair padded some; those buffers now
-# drive nothing.
+# Placement repair buffered some long links, with inverter pairs too, and hold repair padded
+# some; those buffers now drive nothing, and a string of them left in place would keep an
+# undriven input.
 set removed_buffers 0
 set todo [lsort -unique $old_nets]
 while {[llength $todo] > 0} {
