@@ -42,35 +42,35 @@ Pin map
      - ``init0`` to ``init3`` (valid, ready and data)
      - 520
      - M4, M6
-     - y = 2.2 to 146.9, a quarter of the edge for each port, ``init0`` at
+     - y = 2.4 to 146.7, a quarter of the edge for each port, ``init0`` at
        the north end
    * - East
      - ``egr_valid``, ``egr_ready``, ``egr_data``, ``egr_header``,
        ``egr_last``
      - 260
      - M4, M6
-     - y = 37.8 to 60.9, below the descriptor banks
+     - y = 46.2 to 60.8, below the descriptor banks
    * - North
      - ``dma_in``
      - 576
      - M3, M5, M7
-     - x = 17.7 to 36.6
+     - x = 17.8 to 36.5
    * - South
      - ``dma_out``
      - 576
      - M3, M5, M7
-     - x = 17.7 to 36.6, bit i below ``dma_in`` bit i
+     - x = 17.8 to 36.5, bit i below ``dma_in`` bit i
    * - South
      - AHB-Lite (88 pins with ``hclk`` and ``hresetn``), TAP (5) and
        ``rst_n``
      - 94
      - M5, M7
-     - x = 2.2 to 16.7
+     - x = 2.3 to 16.6
    * - South
      - ``scan_in`` and ``scan_out``
      - 32
      - M5, M7
-     - x = 37.6 to 153.3, each chain's pair below its strip (table below)
+     - x = 37.6 to 153.6, each chain's pair in the table below
    * - South
      - ``scan_en``
      - 1
@@ -79,20 +79,22 @@ Pin map
    * - South
      - ``clk``
      - 1
-     - M5, M7
-     - x = 86.8 to 88.8
+     - M5
+     - x = 87.0
 
-The block has 2,060 signal pins. Positions are measured from the lower-left
-corner of the die and come from the current layout. The block's LEF gives the
-exact pin shapes.
+The block has 2,060 signal pins. Positions are those of the pin centres,
+measured from the lower-left corner of the die, and come from the current
+layout. The block's LEF gives the exact pin shapes.
 
 Each scan chain covers a strip of the core from the south edge to the north
 edge, and its two ports stand on the south edge below it, so the chains are
-numbered from west to east. The first six chains cover the west third of the
-core, whose south edge holds the pass-through and control pins, and their
-ports share the free stretch at x = 37.6 to 38.1 um. The flow places these
-ports after the clock tree, so a new layout can move them. The positions below
-are those of the layout of run 42.
+numbered from west to east. The first six chains cover the west quarter of
+the core, whose south edge holds the pass-through and control pins. The ports
+of chains 0 to 4 and ``scan_in[5]`` share the free stretch at x = 37.6 to
+38.1 um, and ``scan_out[5]`` stands east of its strip at x = 52.0 um. The
+ports of chain 12 stand west of its strip at x = 94.4 um. The flow places
+these ports after the clock tree, so a new layout can move them. The positions
+below are those of the layout of run 46.
 
 .. list-table::
    :header-rows: 1
@@ -104,67 +106,70 @@ are those of the layout of run 42.
    * - 0
      - 37.584 (M7)
      - 37.596 (M5)
-     - 485
+     - 486
    * - 1
      - 37.692 (M5)
      - 37.712 (M7)
-     - 483
+     - 488
    * - 2
      - 37.788 (M5)
      - 37.840 (M7)
-     - 486
+     - 479
    * - 3
      - 37.884 (M5)
      - 37.968 (M7)
-     - 479
+     - 480
    * - 4
      - 37.980 (M5)
      - 38.076 (M5)
-     - 488
+     - 481
    * - 5
      - 38.096 (M7)
      - 51.996 (M5)
-     - 486
+     - 488
    * - 6
      - 52.048 (M7)
      - 52.092 (M5)
-     - 480
-   * - 7
-     - 55.632 (M7)
-     - 55.644 (M5)
      - 479
+   * - 7
+     - 55.504 (M7)
+     - 55.548 (M5)
+     - 485
    * - 8
-     - 63.184 (M7)
-     - 63.228 (M5)
-     - 487
+     - 62.928 (M7)
+     - 62.940 (M5)
+     - 479
    * - 9
      - 67.152 (M7)
      - 67.164 (M5)
-     - 488
+     - 486
    * - 10
+     - 90.300 (M5)
      - 90.320 (M7)
-     - 90.396 (M5)
-     - 479
+     - 481
    * - 11
      - 94.288 (M7)
      - 94.332 (M5)
-     - 479
+     - 487
    * - 12
      - 94.416 (M7)
      - 94.428 (M5)
-     - 488
+     - 487
    * - 13
-     - 121.552 (M7)
-     - 121.596 (M5)
-     - 481
+     - 121.296 (M7)
+     - 121.308 (M5)
+     - 483
    * - 14
      - 129.948 (M5)
      - 130.000 (M7)
      - 485
    * - 15
-     - 153.180 (M5)
-     - 153.276 (M5)
+     - 153.468 (M5)
+     - 153.552 (M7)
      - 479
+
+The flop counts leave out the two lockup latches of chain 1, one where the
+chain enters hclk and one where it returns to clk.
 
 
 Port timing
