@@ -94,7 +94,7 @@ of chains 0 to 4 and ``scan_in[5]`` share the free stretch at x = 37.6 to
 38.1 um, and ``scan_out[5]`` stands east of its strip at x = 52.0 um. The
 ports of chain 12 stand west of its strip at x = 94.4 um. The flow places
 these ports after the clock tree, so a new layout can move them. The positions
-below are those of the layout of run 46.
+below are those of the layout of run 48.
 
 .. list-table::
    :header-rows: 1
