@@ -297,20 +297,20 @@ differently, the block's IR analysis must be run again with that plan.
      - 1.36 mW
      - 1.59 mW
    * - Other buffers
-     - 1,043
-     - 0.69 mW
-     - 0.81 mW
+     - 935
+     - 0.70 mW
+     - 0.82 mW
    * - Hold buffers
-     - 3,209
-     - 0.29 mW
-     - 0.34 mW
+     - 3,133
+     - 0.28 mW
+     - 0.33 mW
    * - Other logic
-     - 23,717
+     - 23,740
      - 2.62 mW
-     - 3.06 mW
+     - 3.07 mW
    * - Logic, all of the above
      -
-     - 11.78 mW
+     - 11.79 mW
      - 13.81 mW
    * - Total
      -
@@ -318,7 +318,7 @@ differently, the block's IR analysis must be run again with that plan.
      - 96.6 mW
 
 The table gives sign-off's power of the routed layout of release 2.1 at each
-grade (run 46; Runs document, Power recovery), split by kind with
+grade (run 48; Runs document, Power recovery), split by kind with
 ``scripts/power_record.py`` (``make power-record``), with the parasitics of the layout and the activity of the workload run of the
 testbench, at the typical corner. Sign-off takes each macro's power from two
 sources and adds them. The first is the kit's Liberty of the macro, which
@@ -337,9 +337,9 @@ and IR figures that rest on them are estimates as well, and they count the
 macros' power about twice. Power figures from real memory views replace both.
 
 The pass-through's 1,152 flops load on every cycle by the specification and
-take 2.31 mW at 850 MHz, and its buffers and logic another 1.06 mW. The port
-buffers serve the port loads and budgets. Together they are 4.73 mW of the
-11.78 mW of logic power. The clock gates stop 5,915 of the flops and 371 of the
+take 2.31 mW at 850 MHz, and its buffers and logic another 1.05 mW. The port
+buffers serve the port loads and budgets. Together they are 4.72 mW of the
+11.79 mW of logic power. The clock gates stop 5,915 of the flops and 371 of the
 clock buffers in the cycles where their registers hold (Clocks, below).
 
 The static IR drop is limited to 2.4% per rail at the workload of each grade,
