@@ -1142,7 +1142,7 @@ result of the base changed.
 Run ``make eco`` for the list in ``eco/`` or ``make eco ECO_NAME=NAME
 ECO_LIST=FILE`` for another. The layout needs no timing change, so the list
 is empty and ``make eco`` reports that there is nothing to apply. The test
-lists of ``make eco-test`` name cells of the layout of run 46 (Runs document,
+lists of ``make eco-test`` name cells of the layout of run 48 (Runs document,
 ECO test run) and must be rewritten whenever the layout is built again. If the
 detailed route stops on a pin without an access point (DRT-1231) on a net
 that no change touched, add a ``reroute`` line for that net and run again. A

@@ -198,7 +198,7 @@ single-port macro and 4.6 mW for a context table (two clock pins) at 850 MHz,
 38.6 mW for the twelve, and about 2.7 and 5.4 mW at 1 GHz. Sign-off's macro
 power at 850 MHz is therefore 38.6 + 32.0 = 70.6 mW, of which the first part
 is the kit's placeholder and the second this estimate. At 1 GHz sign-off
-gives 45.1 + 37.6 = 82.8 mW (run 43 in the Runs document). Figures derived from the macro
+gives 45.1 + 37.6 = 82.7 mW (run 49 in the Runs document). Figures derived from the macro
 views are estimates, because the views are abstract and their Liberty is a
 typical view only.
 
@@ -736,7 +736,7 @@ Every flop on clk and hclk is a scan flop, including the pass-through stages
 and the synchronisers. The TAP with its data registers and the first two flops
 of the core reset synchroniser are not scanned, because they hold the test
 setup and the reset state during scan. Sixteen chains run from
-``scan_in[15:0]`` to ``scan_out[15:0]`` and hold the 7,732 scan flops, 479 to
+``scan_in[15:0]`` to ``scan_out[15:0]`` and hold the 7,733 scan flops, 479 to
 488 flops each, within the ten flops of balance allowed. They are stitched in
 placement order after global placement, and ordered again once the clock tree
 is built. Each chain then takes a strip of the core that reaches from the south
@@ -764,7 +764,7 @@ global route of the database after global routing, and splits it by link
 class. Because a link that follows the design's own connections costs only the
 distance from ``SI`` to a pin already on the net, the stitch is not bounded by
 the distance between neighbouring flops. By this measure it is 2.85% routed
-and 2.96% at global route in run 42, against 3%.
+and 2.97% at global route in run 49, against 3%.
 
 The TAP's SCAN_CTRL register drives ``scan_mode`` and its MBIST register drives
 ``mbist_mode``, each through a ``dcs_test_buf``. ``scan_mode`` bypasses the core
@@ -869,7 +869,7 @@ The outline was fixed when the RTL of release 1.1 was frozen at commit
      - 25,156
 
 The outline comes from a target utilisation of 53%, which the first placement
-met at 53.6%. The routed design of run 42 fills 54.9% of the core. A later
+met at 53.6%. The routed design of run 48 fills 55.2% of the core. A later
 change to the RTL needs a reason from a report, a review or a failing test,
 and keeps this outline.
 
@@ -1003,8 +1003,10 @@ area, against the limit of 8%), 1,511 were on the pass-through inputs and 1,230
 on the other input ports, whose minimum input delay is 0 ps after the mean
 clock arrival; 772 were on scan links between clock leaves, where the chain
 order trades padding for stitch wire (section Test). The Runs document (Hold
-buffers by endpoint) gives the count by class. The layout of run 42, repaired
-at 1 GHz, has 2,414 hold buffers (153.5 um², 2.77% of the cell area).
+buffers by endpoint) gives the count by class. The layout of run 48, repaired
+at 1 GHz, has 3,133 hold buffers (203.8 um², 3.63% of the cell area). Its
+clock gates raised the tree's latency by about 5 ps, which the pass-through
+and port inputs pay in hold buffers (Runs document, Power recovery).
 
 Pins
 ----
@@ -1063,7 +1065,7 @@ before the clock tree, with the currents of the power estimate in the Limmat-DCS
 integration notes (section Power). They are estimates, because they rest on
 the macros' power figures and on an assumed activity of the cells.
 
-On the routed grid of the layout of run 42, sign-off (run 43) gives the drop
+On the routed grid of the layout of run 48, sign-off (run 49) gives the drop
 below at the workload of each grade, worst at dequeue context table 1 near the
 south edge on both rails.
 
@@ -1077,15 +1079,15 @@ south edge on both rails.
      - Limit
    * - VDD worst drop
      - 1.83% (12.8 mV)
-     - 2.15% (15.1 mV)
+     - 2.14% (15.0 mV)
      - 2.4%
    * - VSS worst drop
-     - 1.45% (10.2 mV)
-     - 1.70% (11.9 mV)
+     - 1.44% (10.1 mV)
+     - 1.69% (11.8 mV)
      - 2.4%
    * - Power at the workload
-     - 85.5 mW
-     - 100.2 mW
+     - 82.4 mW
+     - 96.6 mW
      -
 
 The power includes the macros' power from the kit's Liberty and the estimates
@@ -1131,7 +1133,7 @@ do-not-touch, so placement, repair and the clock tree neither move, resize
 nor remove them. Their flops are clocked by nothing, which keeps them off the
 clock tree. An ECO that uses one must join its clock pin to a leaf net of the
 tree, and then changes the tree. The spare flops are not scan flops and are in
-no chain. No ECO uses the spares of release 2.0, whose routed layout is the
+no chain. No ECO uses the spares of release 2.1, whose routed layout is the
 base of the next metal-only ECO (Limmat-DCS integration notes, section ECOs).
 
 Clocking
@@ -1140,8 +1142,11 @@ Clocking
 The clock and reset pins enter on the south edge. The clock tree of clk is
 built after placement against the 1 GHz period, and the pass-through stages
 take their clock buffers inside their soft regions. Clock gates
-(``dcs_clock_gate``) sit on the wide registers that load under an enable.
-Sign-off measures the skew at the port registers.
+(``dcs_clock_gate``) sit on the wide registers that load under an enable and
+on the register groups that hold their value in most cycles (section Clock
+gating). The placer puts each gate next to its flops, and the tree builder
+balances the whole tree through the gates with a subtree below each. Sign-off
+measures the skew at the port registers.
 
 
 Timing
@@ -1176,22 +1181,23 @@ path at one stage of the layout (``PATH_STAGE`` set to ``3_place``, ``4_cts``
 or ``6_final``). The classes are the descriptor read through its 4:1
 multiplexer, the context tables into the allocator, the scheduler's pick and
 bit clear, the enqueue forwarding loop, the ports, the pass-through, MBIST and
-the TAP. With synthesis and repair aimed at 1,000 ps, no class fails at
-placement, after the clock tree or after routing in run 42, so no RTL change
-was made for the 1 GHz grade and the microarchitecture is the same at both.
-The flow's final report of the routed layout at 1 GHz gives +47.6 ps of setup
-slack at SS and +9.2 ps of hold slack at FF. The worst setup path is the allocator's
-candidate search, from ``u_alloc.g_bank[2].free_bits`` to
-``u_alloc.g_bank[2].candidate[1]``. Sign-off (run 43) gives a worst setup
-slack at SS of +181.0 ps at 850 MHz, from ``egr_ready`` to ``u_framer.holding``,
-and +54.0 ps at 1 GHz, from the read data of ``u_ctx_enq0`` to
-``u_alloc.other_free[2][8]``. The worst hold slack at FF is +7.7 ps at both
-grades, from ``scan_in[12]`` to the scan input of a link queue entry.
+the TAP, and the clock-gate enables form a class of their own. With synthesis
+and repair aimed at 1,000 ps, no class failed at placement, after the clock
+tree or after routing in run 42, so no RTL change was made for the 1 GHz grade
+and the microarchitecture is the same at both. The clock gating of release 2.1
+left every class passing. The flow's final report of its routed layout
+(run 48) at 1 GHz gives +74.7 ps of setup slack at SS, to the allocator's free
+count ``u_alloc.other_free[2][9]``, and +11.4 ps of hold slack at FF.
+Sign-off (run 49) gives a worst setup slack at SS of +189.3 ps at 850 MHz,
+from ``egr_ready`` to ``u_framer.holding``, and +78.9 ps at 1 GHz, from the
+read data of ``u_ctx_enq0`` to ``u_alloc.other_free[0][9]``, in the
+functional, capture and MBIST modes alike. The worst hold slack at FF is
++11.5 ps at both grades, from ``init3_data[52]`` to its ingress skid entry.
 
 SLVT cells may make up at most 28% of the instances. The flow sets no lower cap
 of its own. Synthesis prices SLVT cells high, and repair swaps a cell's
 threshold only on a path that is short of the 20 ps setup margin, which leaves
-2.7% SLVT cells (1,041) in run 42. ``make check-targets`` holds the layout to
+3.3% SLVT cells (1,249) in run 48. ``make check-targets`` holds the layout to
 28%.
 
 
@@ -1228,7 +1234,7 @@ with the slot count. 128 slots save 8.1% of the cells and no macro area, and
 ``DEST_SLOTS`` therefore stays at 256. The block has about 30,000 cells after
 synthesis rather than the 48,000 first estimated, because the logic between
 the registers is lighter than the estimate: sign-off counted 30,395 cells in the
-synthesised netlist of run 25, and the routed layout of run 42 has 37,919
+synthesised netlist of run 25, and the routed layout of run 48 has 38,376
 cells without taps and fill (``make check-targets``). The register count is close to the
 7,500 planned. The sign-off limits keep their ceiling of 96,000 cells.
 

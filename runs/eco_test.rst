@@ -251,37 +251,47 @@ layout of run 42::
 the sign-off command, so the sign-off figures of this layout were not compared
 with the timer's.
 
-On the layout of run 46
+On the layout of run 48
 -----------------------
 
-The clock-gated layout of release 2.1 (run 46) has a new netlist, so the lists
-were rewritten again. Its worst setup path at the slow corner runs in the
-clock clk from the input ``egr_ready`` through the framer's two full adders to
-``u_framer.holding`` (+58.7 ps). The AO33 gate at its end is the slowest
-stage but has no larger drive, so the list upsizes the NOR gate ahead of the
-second adder's carry input, which drives it with a 57 ps slew, and the
-inverter ahead of the first adder's carry input::
+The clock-gated layout of release 2.1 has a new netlist, so the lists were
+rewritten again, on the first gated layout (run 46), whose worst setup path at
+the slow corner ran in the clock clk from the input ``egr_ready`` through the
+framer's two full adders to ``u_framer.holding`` (+58.7 ps). The AO33 gate at
+its end is the slowest stage but has no larger drive, so the list upsizes the
+NOR gate ahead of the second adder's carry input, which drives it with a 57 ps
+slew, and the inverter ahead of the first adder's carry input::
 
   resize _19186_ NOR2x2_ASAP7_75t_R
   resize _16015_ INVx2_ASAP7_75t_SL
 
-Five nets were routed again with 0 router violations and no wire changed on
-any of the other 40,108 nets. Setup through both cells rose from 58.7 to
-66.1 ps and the design's from 58.7 to 59.5 ps. Hold through the cells fell by
-3.6 to 8.8 ps, to 28.7 ps at the lowest, and the design's hold is unchanged
-(+3.8 ps at the fast corner). The netlist was proved equal to the frozen one
-(8,031 stores on each side). ``tests/cases/eco_nor_to_or.sed`` names the new
-NOR gate, and ``make eco-checks-bad`` refuses both of its bad inputs.
+Both cells come from synthesis and keep their names in run 48, the layout of
+the release, where the worst path moved to the allocator's free count
+(+74.7 ps) and the framer path has +80.9 ps. ``make eco-test`` in run 49
+routed five nets again with 0 router violations and no wire changed on any of
+the other 39,947 nets, and the netlist was proved equal to the frozen one:
+
+======  =====  ==================  ========  ========  =======
+Corner  Check  Where               Before    After     Moved
+======  =====  ==================  ========  ========  =======
+slow    setup  through both cells  80.9 ps   89.9 ps   +9.0
+slow    setup  design              74.7 ps   74.7 ps   0.0
+slow    hold   through _19186_     201.6 ps  188.0 ps  -13.6
+fast    hold   through _16015_     28.6 ps   25.0 ps   -3.6
+fast    hold   design              11.4 ps   11.4 ps   0.0
+======  =====  ==================  ========  ========  =======
+
+``tests/cases/eco_nor_to_or.sed`` names the new NOR gate, and
+``make eco-checks-bad`` refuses both of its bad inputs (run 46's layout).
 
 ``tests/cases/eco_buffers.eco`` now swaps the trst_n input buffer
 (``input1201``), removes ``rebuffer3346``, the scan-enable buffer in front of
 nine AHB registers, buffers ``net4708`` before the two reset synchronizer
-flops and routes the short net ``net3037`` again: six nets, 0 router
-violations, the netlist proved equal. The trst_n removal slack at the fast
-corner falls from 41.6 to 39.4 ps. The first line of
-``tests/cases/eco_missing_instance.eco`` now resizes ``rebuffer4345``, since
-``rebuffer2233`` is gone, and ``make eco-bad`` still refuses the list.
-``make eco-metal-bad`` refuses its XOR list before anything is changed, and
-``make eco-metal`` refuses the empty list of ``eco/limmat_dcs_metal.eco``.
-These runs were made in the working build of run 46's layout, outside
-``make signoff``.
+flops and routes the short net ``net3037`` again. On run 46's layout six nets
+were routed again with 0 router violations and the netlist was proved equal,
+and the trst_n removal slack at the fast corner fell from 41.6 to 39.4 ps. The
+first line of ``tests/cases/eco_missing_instance.eco`` now resizes
+``rebuffer4345``, since ``rebuffer2233`` is gone, and ``make eco-bad`` still
+refuses the list. In run 49 ``make eco-metal-bad`` refused its XOR list before
+anything was changed. ``make eco-test-buffers``, ``make eco-bad`` and
+``make eco-checks-bad`` were run on run 46's layout only.
