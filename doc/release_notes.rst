@@ -2,6 +2,132 @@
 Limmat-DCS release notes
 =========================
 
+Release 2.1
+===========
+
+:Commit: the commit whose message begins "Release 2.1:"; its hash is added
+         with the record of its release run
+:RTL: ``rtl/`` with clock gating of the idle register groups; the layout is
+      built from it
+:Sign-off: run 48, both levels in the working build with ``--record``, and
+           run 50, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+           of the release commit (Runs document, Sign-off from a clean
+           checkout)
+:Status: every target met at both speed grades, the logic-power target
+         included
+
+What changed
+------------
+
+* Clock gating of the register groups that keep their value in most cycles,
+  152 new gates over 2,784 flops (Limmat-DCS specification, section Clock
+  gating; Runs document, Power recovery). Each enable covers every cycle in
+  which its registers can change and comes from a register. No port or
+  register behaviour, cycle count, order or latency changes, and the bench is
+  unchanged.
+
+  ============================  =========  ======================================  =========  ========  ========
+  Group                         Grain      Enable                                  Changes    Before    After
+  ============================  =========  ======================================  =========  ========  ========
+  Linked bitmap, 1,024 flops    16 bits    reset, drain into the word, write       2.6% a     1.005 mW  0.074 mW
+                                           while the candidate is in the word      word
+  Free bitmaps, 1,024 flops     16 bits    reset, release into the word, lowest    2.7% a     1.006 mW  0.074 mW
+                                           free word while a write or an empty     word
+                                           candidate can load it
+  Scheduler slot bits, 512      16 slots   reset, drain or release into the        1.0% a     0.526 mW  0.183 mW
+                                           group, request in the group             group
+  Counters, upper 24 bits, 96   a counter  reset, clear, event with the low byte   0.3%       0.135 mW  0.038 mW
+                                           all ones
+  Register answer, 33           all        served request                          0.1%       0.034 mW  0.000 mW
+  Control and scratch, 34       all        reset, allowed write                    0%         0.035 mW  0.000 mW
+  MBIST, 61                     2 gates    reset, MBIST mode and one edge after;   0% to      0.062 mW  0.000 mW
+                                           test running or check pending           95.9%
+  ============================  =========  ======================================  =========  ========  ========
+
+  Changes is the share of workload cycles on which a word or group changes
+  value, and the power is that of the group's flops at 850 MHz (runs 45 and
+  46). The counters' before figure covers all 128 counter flops.
+* The clock tree builds a subtree below each gate, and the placer puts each
+  gate next to its flops (median 1.0 um from the centre of its sinks). The
+  trunk of clk fell from 327 to 194 buffers and its sinks on the free clock
+  from 4,535 to 1,751. Clock power at 850 MHz fell from 2.81 to 2.16 mW.
+  Latency rose by about 5 ps and skew from 15.9 to 17.4 ps, and hold repair
+  added 795 buffers, most of them on the pass-through and port inputs.
+* Logic power (clock, sequential and combinational) at the workload fell from
+  14.86 to 11.78 mW at 850 MHz and from 17.43 to 13.81 mW at 1 GHz, 20.7% and
+  20.8%. By kind at 850 MHz: flops 7.07 to 4.67 mW, clock buffers 2.79 to
+  2.07 mW, clock gates 0.02 to 0.09 mW, hold buffers 0.19 to 0.29 mW, port
+  buffers 1.34 to 1.36 mW, other buffers 0.77 to 0.69 mW, other logic 2.69 to
+  2.62 mW. A power recovery by sizing on paths with slack resized 4 cells and
+  saved nothing, so it was not kept (run 47).
+* The RAM-sequential patterns load the MBIST check flag, which opens the gate
+  of the read-data summaries in capture (design review, row G6).
+* New checks: ``make check-gate-lockstep`` runs every bench run with the
+  ungated RTL of release 2.0 beside the gated one and compares the gated
+  registers and every output on every cycle. ``make load-share``,
+  ``make power-record`` and ``make clock-gates`` give the power record, and
+  the clock-gate enables are a class of ``make path-classes``.
+* The layout is new, so every view is rebuilt, the ECO test lists name cells
+  of the new layout, scan pins moved (integration notes, Pin map) and the
+  routed layout is the base of the next metal-only ECO.
+* Releases are named by their commit, since a clone of main carries no tags.
+  The integration notes' pin map, the comment of the STIL scan-length case and
+  the Runs document's claim on SLVT leakage were corrected.
+
+Figures against the targets
+---------------------------
+
+From run 49, except the release 2.0 column (run 43, and run 45 for the logic
+power).
+
+==============================================  ======================  =====================  =====================  =====================
+Target                                          Limit                   2.1 at 850 MHz         2.1 at 1 GHz           2.0 at 850 MHz
+==============================================  ======================  =====================  =====================  =====================
+Die area                                        26,550 to 26,551.5 um²  26,550.9 um²           26,550.9 um²           26,550.9 um²
+Setup, every mode, SS, extracted                0 ps slack              +189.3 ps              +78.9 ps               +181.0 ps
+Hold, every mode, FF, extracted                 0 ps slack              +11.5 ps               +11.5 ps               +7.7 ps
+Skew at the port registers                      5% of the period        clk 18.0 ps            clk 18.0 ps            clk 7.1 ps
+Descriptors in per cycle, workload              1.0                     1.0                    1.0                    1.0
+Cycles per batch of 16, workload                17.0                    17.0                   17.0                   17.0
+MBIST through the TAP, clk cycles               under 5,000             2,925                  3,020                  2,925
+SLVT share of instances                         at most 28%             3.3%                   3.3%                   2.7%
+Hold-buffer area                                under 8% of cells       3.63%                  3.63%                  2.77%
+Scan-stitch wirelength, routed (global route)   at most 3%              2.85% (2.97%)          2.85% (2.97%)          2.85% (2.96%)
+Static IR drop, worst rail, workload            2.4%                    1.83% (estimate)       2.14% (estimate)       1.83% (estimate)
+Logic power at the workload                     12% below 2.0           11.79 mW               13.81 mW               14.86 mW
+Power at the workload                           none                    82.4 mW (estimate)     96.6 mW (estimate)     85.5 mW (estimate)
+Placed cells                                    none                    38,376                 38,376                 37,919
+Cell area                                       none                    5,615.3 um²            5,615.3 um²            5,544.2 um²
+DRC, LVS, routing                               no violation            0                      0                      0
+Coverage, lines and branches                    90%                     100%, 99.4%            100%, 99.4%            99.7%, 99.2%
+Mutants, all and control                        85%, 70%                100%, 100%             100%, 100%             100%, 100%
+==============================================  ======================  =====================  =====================  =====================
+
+The logic-power limits are 13.08 mW at 850 MHz and 15.34 mW at 1 GHz (release
+2.0 at 1 GHz: 17.43 mW). The worst setup path at 1 GHz runs from the read
+data of enqueue context table 0 into the allocator's free count
+(``u_alloc.other_free[0][9]``), and at 850 MHz from ``egr_ready`` to the
+framer's holding register. The worst hold path at both grades is
+``init3_data[52]`` into its ingress skid entry.
+
+Known gaps
+----------
+
+* No transition-fault grading. Some SRAM bits are reached by MBIST only.
+* Power, IR drop and the paths through the SRAMs rest on abstract,
+  typical-only SRAM views, and the macros count about twice in power. The
+  macro clocks are not gated, since the kit's views charge every clock edge.
+* The pass-through and the port buffers take 4.72 of the 11.79 mW of logic
+  power at 850 MHz; the specification fixes them.
+* ``check-gate-lockstep`` compares the RTL; the netlist is held to the RTL by
+  the equivalence checks. The own simulations run without timing.
+* A mutant of the second draw survives in the AHB read-data register.
+* The views have not been read in a chip-level flow.
+* The scan stitch at global route is 0.03 points under its limit.
+* A used spare flop would need a clock from the tree.
+* The design review of the clock gating ended during its fifth finding, so
+  any later finding of it was not received (design review, rows G1 to G6).
+
 Release 2.0
 ===========
 

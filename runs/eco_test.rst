@@ -294,4 +294,5 @@ first line of ``tests/cases/eco_missing_instance.eco`` now resizes
 ``rebuffer4345``, since ``rebuffer2233`` is gone, and ``make eco-bad`` still
 refuses the list. In run 49 ``make eco-metal-bad`` refused its XOR list before
 anything was changed. ``make eco-test-buffers``, ``make eco-bad`` and
-``make eco-checks-bad`` were run on run 46's layout only.
+``make eco-checks-bad`` passed again on run 48's layout, outside
+``make signoff``.

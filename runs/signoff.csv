@@ -2,32 +2,32 @@ name,figure,value
 limmat_dcs,bench_cycles_per_batch,17
 limmat_dcs,bench_cycles_per_ingress,1
 limmat_dcs,bench_mbist_cycles,2925
-limmat_dcs,cell_area_um2,5544.25
+limmat_dcs,cell_area_um2,5615.28
 limmat_dcs,core_area_um2,25156.1
 limmat_dcs,die_area_um2,26550.9
-limmat_dcs,excepted_endpoints,3604
+limmat_dcs,excepted_endpoints,3692
 limmat_dcs,exceptions,29
-limmat_dcs,hold_slack_ns,0.007681
+limmat_dcs,hold_slack_ns,0.011463
 limmat_dcs,max_delays_ns,11.176
 limmat_dcs,period_ns,1.176
-limmat_dcs,power_mw,85.4569
-limmat_dcs,setup_slack_ns,0.180982
-limmat_dcs,synth_cells,30522
-limmat_dcs,timed_endpoints,76967
-limmat_dcs,wire_length_um,359836
+limmat_dcs,power_mw,82.3646
+limmat_dcs,setup_slack_ns,0.189335
+limmat_dcs,synth_cells,30086
+limmat_dcs,timed_endpoints,77732
+limmat_dcs,wire_length_um,366409
 limmat_dcs_1ghz,bench_cycles_per_batch,17
 limmat_dcs_1ghz,bench_cycles_per_ingress,1
 limmat_dcs_1ghz,bench_mbist_cycles,3020
-limmat_dcs_1ghz,cell_area_um2,5544.25
+limmat_dcs_1ghz,cell_area_um2,5615.28
 limmat_dcs_1ghz,core_area_um2,25156.1
 limmat_dcs_1ghz,die_area_um2,26550.9
-limmat_dcs_1ghz,excepted_endpoints,3604
+limmat_dcs_1ghz,excepted_endpoints,3692
 limmat_dcs_1ghz,exceptions,29
-limmat_dcs_1ghz,hold_slack_ns,0.007681
+limmat_dcs_1ghz,hold_slack_ns,0.011463
 limmat_dcs_1ghz,max_delays_ns,11
 limmat_dcs_1ghz,period_ns,1
-limmat_dcs_1ghz,power_mw,100.193
-limmat_dcs_1ghz,setup_slack_ns,0.053951
-limmat_dcs_1ghz,synth_cells,30522
-limmat_dcs_1ghz,timed_endpoints,76967
-limmat_dcs_1ghz,wire_length_um,359836
+limmat_dcs_1ghz,power_mw,96.553
+limmat_dcs_1ghz,setup_slack_ns,0.078891
+limmat_dcs_1ghz,synth_cells,30086
+limmat_dcs_1ghz,timed_endpoints,77732
+limmat_dcs_1ghz,wire_length_um,366409

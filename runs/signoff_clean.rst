@@ -351,3 +351,54 @@ run took 115 minutes from the clone to the last check, the two sign-off runs
 73 and 80 minutes side by side. Release 2.0 meets every target at 850 MHz and
 at 1 GHz with SIGNOFF PASS under the release bars.
 
+
+Release 2.1: runs 49 and 50
+---------------------------
+
+Run 49 is ``make signoff SIGNOFF_ARGS=--record`` in the working build, on the
+layout of run 48, both grades side by side on six threads each. An earlier
+start of the same command on the layout of run 46 was stopped after its
+structure check failed on two undriven buffer inputs (Runs document, Power
+recovery), and its rebuilt check on views that had not yet been refreshed::
+
+  SIGNOFF PASS limmat_dcs: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF PASS limmat_dcs_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+The clock check was the longest, at 44 minutes of each run.
+``runs/signoff.csv`` holds the figures of both levels.
+
+====================================  ===============  ===============
+Figure                                850 MHz          1 GHz
+====================================  ===============  ===============
+Setup WNS, SS                         +189.3 ps        +78.9 ps
+Hold WNS, FF                          +11.5 ps         +11.5 ps
+Port skew, clk                        18.0 ps          18.0 ps
+Power at the workload                 82.4 mW          96.6 mW
+Logic power at the workload           11.79 mW         13.81 mW
+IR drop, VDD and VSS                  1.83%, 1.44%     2.14%, 1.69%
+MBIST, clk cycles                     2,925            3,020
+====================================  ===============  ===============
+
+Every own check passed on the routed netlist of run 48::
+
+  check-scan: PASS
+  check-xprop: PASS
+  check-mbist: PASS
+  check-ramseq: PASS
+  check-status: PASS, build/flow/limmat_dcs/results/asap7/limmat_dcs/base/6_final.v
+  check-status-bad: PASS, the RTL of 65aa621 read empty with descriptors held
+  check-targets: PASS
+  check-stil: PASS, 850mhz
+  check-stil-ramseq: PASS, 850mhz
+  check-stil-mbist: PASS, 850mhz, 36 tdo strobes compared
+  check-stil: PASS, 1ghz
+  check-stil-ramseq: PASS, 1ghz
+  check-stil-mbist: PASS, 1ghz, 36 tdo strobes compared
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  sdc_compare: PASS, every figure within 1.0 ps of sign-off
+  eco-test: PASS
+  eco-metal-bad: PASS, the list was refused and nothing was written
+  check-gate-lockstep: PASS
+
+Run 50 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the
+release commit; its record follows that commit.
