@@ -5,14 +5,13 @@ Limmat-DCS release notes
 Release 2.1
 ===========
 
-:Commit: the commit whose message begins "Release 2.1:"; its hash is added
-         with the record of its release run
+:Commit: ``0d7bb8a``
 :RTL: ``rtl/`` with clock gating of the idle register groups; the layout is
       built from it
 :Sign-off: run 48, both levels in the working build with ``--record``, and
            run 50, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
-           of the release commit (Runs document, Sign-off from a clean
-           checkout)
+           of ``0d7bb8a``: SIGNOFF PASS at both grades (Runs document,
+           Sign-off from a clean checkout)
 :Status: every target met at both speed grades, the logic-power target
          included
 

@@ -64,6 +64,7 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 47     power_recovery.rst     GDS                 +61.2 ps    0         +3.7 ps   0             0    5,625.8 um2  2600b65a22c3, 02fa6b445f3c
 48     power_recovery.rst     GDS                 +74.7 ps    0         +11.4 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
 49     signoff_clean.rst      sign-off, 2 grades  +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
+50     signoff_clean.rst      sign-off, release   +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -158,7 +159,7 @@ change list; that entry was retired and the faults check passed alone on the
 same build (*Sign-off from a clean checkout*). Run 44 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 commit ``989210e``, the release 2.0.
 
-Runs 45 to 49 make release 2.1 (*Power recovery*). Run 45 rebuilds the layout
+Runs 45 to 50 make release 2.1 (*Power recovery*). Run 45 rebuilds the layout
 of run 42 and runs sign-off's power check alone at both grades, the power
 record of release 2.0. Run 46 is the flow from the clock-gated ``rtl/``; its
 setup and hold are the flow's final report at 1 GHz. Sign-off's structure
@@ -167,4 +168,5 @@ without a driver. Run 47 adds power recovery by sizing to the clock-tree stage
 and was not kept. Run 48 is run 46 with the clock-tree stage fixed, the layout
 of release 2.1. Run 49 is the sign-off of that layout at both grades in the
 working build, ``--record``, side by side; its setup is the 1 GHz figure
-(+189.3 ps at 850 MHz).
+(+189.3 ps at 850 MHz). Run 50 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit ``0d7bb8a``, the release 2.1.

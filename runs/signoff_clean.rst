@@ -401,4 +401,22 @@ Every own check passed on the routed netlist of run 48::
   check-gate-lockstep: PASS
 
 Run 50 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the
-release commit; its record follows that commit.
+release commit ``0d7bb8a``. It rebuilt the layout of run 48 figure for figure
+(the flow's final report: setup +74.7 ps at SS, hold +11.4 ps at FF, 38,376
+cells, SLVT 3.3%), signed it off at both grades side by side under the
+release bars and compared the figures with run 49's::
+
+  PASS  rebuilt      15 of 15 items passed
+  PASS  faults       5 of 5 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS limmat_dcs: 30 passed; not applicable: lock, frozen, antenna, levels
+  SIGNOFF PASS limmat_dcs_1ghz: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The clone stood outside the folder that holds the locked files, so the lock
+check had nothing to compare. The lock check was run alone on a second clone
+of ``0d7bb8a`` beside that folder and passed at both levels (3 of 3 items).
+Every own check passed, the same as in run 49, ``check-gate-lockstep``
+included, with the stand-alone constraints of both grades within 1 ps of
+their reports (0.000 ps off). The run took 58 minutes from the clone to the
+last check. Release 2.1 meets every target at 850 MHz and at 1 GHz, the
+logic-power target included, with SIGNOFF PASS under the release bars.
