@@ -14,6 +14,24 @@ SYNTH_SDC ?= $(FLOW_SDC)
 # is signed off at both grades.
 LAYOUT_GRADE := 1ghz
 
+# Outline
+# OUTLINE=full is the released outline, signed off at both grades; OUTLINE=compact is the
+# derivative in the smaller outline, signed off at 850 MHz. Both are built from the same
+# netlist by the same flow, with the settings of flow/outline_$(OUTLINE).mk.
+OUTLINE ?= full
+ifeq ($(OUTLINE),compact)
+OUTLINE_SUFFIX := -compact
+OUTLINE_GRADES := 850mhz
+VIEWS_DIR      := views/compact
+else ifeq ($(OUTLINE),full)
+OUTLINE_SUFFIX :=
+OUTLINE_GRADES := 850mhz 1ghz
+VIEWS_DIR      := views
+else
+$(error OUTLINE is full or compact, not $(OUTLINE))
+endif
+OUTLINE_LEVEL := limmat_dcs$(if $(filter compact,$(OUTLINE)),_compact)
+
 # RTL of the layout
 # For a metal-only ECO the frozen RTL of the base is kept in a folder of its own, which
 # LAYOUT_RTL names, so that changes to rtl/ reach the layout only through the ECO stage.
@@ -23,7 +41,7 @@ SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)
 NETLIST   := $(SYNTH_DIR)/limmat_dcs.v
 RTL_SYNTH_DIR := build/flow/synth-$(DEST_SLOTS)-rtl
 RTL_NETLIST   := $(RTL_SYNTH_DIR)/limmat_dcs.v
-LAYOUT    := build/flow/limmat_dcs$(if $(filter 256,$(DEST_SLOTS)),,-$(DEST_SLOTS))
+LAYOUT    := build/flow/limmat_dcs$(if $(filter compact,$(OUTLINE)),_compact)$(if $(filter 256,$(DEST_SLOTS)),,-$(DEST_SLOTS))
 RESULTS   := $(LAYOUT)/results/asap7/limmat_dcs/base
 OBJECTS   := $(LAYOUT)/objects/asap7/limmat_dcs/base
 LOGS      := $(LAYOUT)/logs/asap7/limmat_dcs/base
@@ -32,7 +50,7 @@ REPORTS   := $(LAYOUT)/reports/asap7/limmat_dcs/base
 include tools/tools.mk
 
 .PHONY: all synth synth-rtl design-grades check-design-grades floorplan place cts grt route final handoff picture-routed flow-ci equivalence early picture model signoff hold-classes port-skew \
-	check-floorplan check-floorplan-bad timing path-classes congestion ir load-share power-record clock-gates FORCE
+	check-floorplan check-floorplan-bad timing path-classes congestion ir bump-sources load-share power-record clock-gates FORCE
 all: place
 
 # Own test-mode and target checks
@@ -49,7 +67,11 @@ FINAL_RUN  := RESULTS_DIR=$(abspath $(FINAL))
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash changes, so a new date alone redoes nothing.
-# Settings given on make's command line count as inputs too.
+# Of the settings given on make's command line, only those that the layout reads count:
+# the flow's own variables and the outline, slots, threads and RTL folder.
+FLOW_SETTINGS := $(filter-out OUTLINE,$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk flow/outline_*.mk))
+layout_settings = $(strip outline $(OUTLINE) slots $(DEST_SLOTS) threads $(THREADS) rtl $(LAYOUT_RTL) \
+	$(foreach name,$(sort $(FLOW_SETTINGS)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 define stamp
 	@mkdir -p $(dir $@)
 	@{ echo "$(2)"; sha256sum $(1); } > $@.new
@@ -93,12 +115,12 @@ check-design-grades:
 	  || { echo "check-design-grades: FAIL, $(GRADE_DESIGN) differs from design.json at 1 ns; run make design-grades"; exit 1; }
 
 # Floorplan, macros, pins, regions, taps and grid
-FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
-	flow/clock_trace.tcl flow/macro_place.tcl flow/io_place.tcl flow/regions.tcl flow/pdn.tcl flow/spares.tcl \
-	flow/export.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) flow/config.mk flow/outline_$(OUTLINE).mk flow/floorplan.tcl \
+	flow/scan_swap.tcl flow/clock_trace.tcl flow/macro_place.tcl flow/io_place.tcl flow/pass_stages.tcl \
+	flow/regions.tcl flow/pdn.tcl flow/spares.tcl flow/export.tcl tools/tools.mk
 
 $(LAYOUT)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(MAKEOVERRIDES))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(layout_settings))
 
 $(LAYOUT)/floorplan.done: $(LAYOUT)/floorplan.sha $(NETLIST)
 	@echo "floorplan: from $(NETLIST)"
@@ -235,6 +257,11 @@ ir: $(LAYOUT)/place.done
 	$(call layout_run,flow/ir.tcl,$(LOGS)/ir.log)
 	@grep -E "^ir" $(LOGS)/ir.log
 
+# Bump feed points of the outline for sign-off's IR-drop check
+# The file is committed; it is written from the placed design's grid.
+bump-sources: $(LAYOUT)/place.done
+	python3 scripts/bump_sources.py $(LAYOUT)/3_place.def signoff/$(OUTLINE_LEVEL).sources.toml
+
 # Hold buffers by the endpoint they serve
 HOLD_DB ?= $(FINAL)/6_final.odb
 hold-classes: $(FINAL_DONE)
@@ -248,7 +275,7 @@ port-skew: $(FINAL_DONE)
 
 # Early sign-off on the placed DEF
 early: $(LAYOUT)/place.done
-	timeout 30m signoff run signoff/limmat_dcs.toml --early $(LAYOUT)/3_place.def
+	timeout 30m signoff run signoff/$(OUTLINE_LEVEL).toml --early $(LAYOUT)/3_place.def --out build/signoff/early$(OUTLINE_SUFFIX)
 
 # Picture of the placed layout
 # Cells are drawn only at a fine scale, so the picture is drawn large and then shrunk.
@@ -256,8 +283,8 @@ picture: $(LAYOUT)/place.done
 	. $(OBJECTS)/vars.sh && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/3_place.def \
 	  PICTURE_HIDE="M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad" \
 	  PICTURE_PNG=$(LAYOUT)/placed_full.png timeout 10m openroad -no_splash -exit flow/picture.tcl
-	convert $(LAYOUT)/placed_full.png -resize 640x -colors 64 build/flow/limmat_dcs_placed.png
-	@echo "picture: build/flow/limmat_dcs_placed.png"
+	convert $(LAYOUT)/placed_full.png -resize 640x -colors 64 build/flow/$(OUTLINE_LEVEL)_placed.png
+	@echo "picture: build/flow/$(OUTLINE_LEVEL)_placed.png"
 
 # Hand-off views
 include flow/handoff.mk
@@ -271,8 +298,8 @@ picture-routed: $(FINAL_DONE)
 	convert $(LAYOUT)/routed_full.png -resize 640x $(LAYOUT)/routed_small.png
 	eval convert $(LAYOUT)/routed_small.png \
 	  $$(python3 scripts/picture_marks.py $(FINAL)/6_final.def $$(identify -format "%w %h" $(LAYOUT)/routed_small.png)) \
-	  -colors 64 build/flow/limmat_dcs_routed.png
-	@echo "picture: build/flow/limmat_dcs_routed.png"
+	  -colors 64 build/flow/$(OUTLINE_LEVEL)_routed.png
+	@echo "picture: build/flow/$(OUTLINE_LEVEL)_routed.png"
 
 # Power record
 # The load share of the register groups comes from the workload run on the RTL. The power
@@ -292,7 +319,7 @@ load-share: $(CHECK_CELLS)
 	@grep -q "^BENCH PASS" $(LOAD_SHARE_LOG) || { echo "load-share: FAIL, the workload did not pass"; exit 1; }
 	@echo "load-share: $$(grep -c '^load_share' $(LOAD_SHARE_LOG)) group lines in $(LOAD_SHARE_LOG)"
 
-POWER_LIMITS  ?= signoff/limmat_dcs.limits.toml
+POWER_LIMITS  ?= signoff/$(OUTLINE_LEVEL).limits.toml
 POWER_NETLIST ?= $(FINAL)/6_final.v
 power-record: load-share
 	python3 scripts/power_record.py --instances build/signoff/$(POWER_LEVEL)/power/instances.tsv \
@@ -309,32 +336,55 @@ clock-gates: $(FINAL_DONE)
 -include model/model.mk
 
 # Sign-off
-# Rebuilds the layout to GDS, checks the floorplan and scan targets on the globally placed
-# design, where the placement regions still stand, writes the hand-off views and runs the
-# sign-off command on the layout at both speed grades, 850 MHz and 1 GHz, side by side on six
-# threads each. Then the project's
-# own checks run on its netlist and the hand-off: scan shift, four-state, MBIST,
-# RAM-sequential patterns, the STATUS empty test (and its failure on the RTL of release 1.1),
-# the targets, the STIL files, the stand-alone constraints of each grade against that grade's
-# report, the ECO stages on their test lists, and the clock-gated registers against the
-# ungated RTL of release 2.0. SIGNOFF_ARGS passes --record or --release to the command.
+# Rebuilds both layouts to GDS, side by side, checks the floorplan and scan targets of each on
+# the globally placed design, where the placement regions still stand, writes the hand-off
+# views and runs the sign-off command on the three levels side by side on four threads
+# each: the released outline at 850 MHz and 1 GHz, and the compact outline at 850 MHz. Then
+# the project's own checks run on each outline's netlist and hand-off: scan shift,
+# four-state, MBIST, RAM-sequential patterns, the STATUS empty test (and its failure on the
+# RTL of release 1.1), the targets, the STIL files, the stand-alone constraints of each grade
+# against that grade's report, the ECO stages on their test lists, and the clock-gated
+# registers against the ungated RTL of release 2.0. SIGNOFF_ARGS passes --record or
+# --release to the command.
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz limmat_dcs_compact:compact
 OWN_CHECKS = check-scan check-xprop check-mbist check-ramseq check-status check-status-bad check-targets \
-	check-stil check-stil-ramseq check-stil-mbist check-stil-1ghz eco-test eco-metal-bad check-gate-lockstep
-signoff: $(FINAL_DONE)
+	check-stil check-stil-ramseq check-stil-mbist $(if $(filter full,$(OUTLINE)),check-stil-1ghz) \
+	eco-test eco-metal-bad check-gate-lockstep
+.PHONY: layouts signoff-outline
+layouts:
+	@status=0; $(MAKE) --no-print-directory -j2 final-full final-compact || status=1; exit $$status
+
+.PHONY: final-full final-compact
+final-full:
+	$(MAKE) --no-print-directory final OUTLINE=full
+final-compact:
+	$(MAKE) --no-print-directory final OUTLINE=compact
+
+# Floorplan check, views and picture of one outline
+signoff-outline: $(FINAL_DONE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(LAYOUT)/3_3_place_gp.def
 	$(MAKE) --no-print-directory -j4 handoff
 	$(MAKE) --no-print-directory picture-routed
+
+signoff: layouts
+	$(MAKE) --no-print-directory signoff-outline OUTLINE=full
+	$(MAKE) --no-print-directory signoff-outline OUTLINE=compact
 	@mkdir -p build/signoff; pids=""; for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $${level%%:*} into build/signoff/$${level##*:}, log build/signoff/$${level##*:}.log"; \
-	  ( timeout 3h signoff run signoff/$${level%%:*}.toml --out build/signoff/$${level##*:} -j 6 $(SIGNOFF_ARGS) \
-	    > build/signoff/$${level##*:}.log 2>&1 ) & pids="$$pids $$!"; \
+	  ( timeout 3h signoff run signoff/$${level%%:*}.toml --out build/signoff/$${level##*:} -j $(SIGNOFF_THREADS) \
+	    $(SIGNOFF_ARGS) > build/signoff/$${level##*:}.log 2>&1 ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do grep -E "^(PASS|FAIL|N/A|SIGNOFF|figures)" build/signoff/$${level##*:}.log; done; \
 	exit $$status
-	@status=0; $(MAKE) --no-print-directory -j4 check-sdc || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; exit $$status
+	@status=0; for outline in full compact; do \
+	  $(MAKE) --no-print-directory -j4 check-sdc OUTLINE=$$outline || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks OUTLINE=$$outline || status=1; \
+	done; exit $$status
+
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
 
 # Continuous integration
 ci:

@@ -21,10 +21,10 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline
-# Cells as the first placement holds them and macros fill 53% of the core at 1.2:1;
-# runs/synthesis.rst gives the derivation.
-export CORE_WIDTH_UM  ?= 173.8
-export CORE_HEIGHT_UM ?= 144.8
+# The outline and what follows from it (macro arrangement, channel, regions, pin spans,
+# spare pitch) are set per outline, in outline_full.mk or outline_compact.mk.
+export OUTLINE ?= full
+include $(dir $(DESIGN_CONFIG))outline_$(OUTLINE).mk
 export CORE_MARGIN_UM  = 2.16
 export PRE_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
 
@@ -43,10 +43,6 @@ export MACRO_CHANNEL_MIN_UM = 18
 # The flow's own pin placer then finds every pin fixed and moves none.
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/io_place.tcl
 
-# Pass-through channel
-# It is narrowed to the pins' 19 um span plus 3 um, to give the enqueue column room.
-export PASS_CHANNEL_UM      = 14 36
-
 # Regions
 export PRE_TAPCELL_TCL      = $(DESIGN_DIR)/regions.tcl
 export REGION_FILL_MAX      = 0.65
@@ -62,10 +58,9 @@ export BUMP_PITCH_UM = 50
 export BUMP_PAD_UM   = 16
 
 # Spare cells
-# Groups on a staggered grid of 24 um over the standard-cell area; the kit has no mux, so the
-# AO22 and the inverter of a group make one.
+# Groups on a staggered grid over the standard-cell area; the kit has no mux, so the AO22
+# and the inverter of a group make one.
 export POST_PDN_TCL = $(DESIGN_DIR)/spares.tcl
-export SPARE_PITCH_UM = 24
 export SPARE_MACRO_CLEARANCE_UM = 2
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 export SPARE_CELLS = inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R and2 AND2x2_ASAP7_75t_R \

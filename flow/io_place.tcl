@@ -108,11 +108,24 @@ proc edge_gaps {side lo hi {taken {}}} {
   return $gaps
 }
 
+# Find the ingress span
+# The initiator pins take the whole west edge, or where the ingress lies in the pass-through
+# channel, the stretch between the two stages.
+set init_lo $core_y0
+set init_hi $core_y1
+if {$::env(INGRESS_SPAN_UM) eq "auto"} {
+  source [file join [file dirname [info script]] pass_stages.tcl]
+  lassign $::env(PASS_CHANNEL_UM) pass_lo pass_hi
+  lassign [pass_stages] stage1 stage2
+  set init_hi [expr {$core_y1 - [stage_height $stage1 [expr {$pass_hi - $pass_lo}] [expr {$core_y1 - $core_y0}]]}]
+  set init_lo [expr {$core_y0 + [stage_height $stage2 [expr {$pass_hi - $pass_lo}] [expr {$core_y1 - $core_y0}]]}]
+}
+
 # Place initiator pins
-# Each initiator takes a quarter of the west edge, initiator 0 the northern one.
-set height [expr {$core_y1 - $core_y0}]
+# Each initiator takes a quarter of the span, initiator 0 the northern one.
+set height [expr {$init_hi - $init_lo}]
 for {set i 0} {$i < 4} {incr i} {
-  set hi [expr {$core_y1 - $i * $height / 4.0}]
+  set hi [expr {$init_hi - $i * $height / 4.0}]
   spread [ports init${i}_valid init${i}_ready init${i}_data*] west {M4 M6} [expr {$hi - $height / 4.0}] $hi
 }
 
@@ -132,21 +145,52 @@ spread [ports dma_in*] north $pass_layers $span_lo $span_hi
 spread [ports dma_out*] south $pass_layers $span_lo $span_hi
 
 # Place egress pins
-# They take the widest free stretch of the east edge, below the descriptor banks.
+# They take the widest free stretch of the east edge, below the descriptor banks. Where
+# macros line the whole edge, the pins go on the layers above the macros' obstructions,
+# centred in front of the lowest macro on the edge.
+set egress [ports egr_*]
+set egress_layers $::env(EGRESS_PIN_LAYERS)
 set best {0 0}
 foreach gap [edge_gaps east $core_y0 $core_y1] {
   if {[lindex $gap 1] - [lindex $gap 0] > [lindex $best 1] - [lindex $best 0]} {
     set best $gap
   }
 }
-spread [ports egr_*] east {M4 M6} {*}$best
+set need [expr {[llength $egress] / [pins_per_um $egress_layers]}]
+if {[lindex $best 1] - [lindex $best 0] < $need} {
+  set lowest ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [$box xMax]] >= $core_x1 - $halo &&
+        ($lowest eq "" || [$box yMin] < [[$lowest getBBox] yMin])} {
+      set lowest $inst
+    }
+  }
+  foreach obstruction [[$lowest getMaster] getObstructions] {
+    set layer [[$obstruction getTechLayer] getName]
+    if {$layer in $egress_layers} {
+      utl::error FLW 924 "egress pins on $layer would lie over the obstruction of [$lowest getName]"
+    }
+  }
+  set box [$lowest getBBox]
+  set centre [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
+  set best [list [expr {$centre - 0.525 * $need}] [expr {$centre + 0.525 * $need}]]
+  puts "io_place: egress pins over [$lowest getName] on $egress_layers"
+}
+spread $egress east $egress_layers {*}$best
 
 # Place control pins
-# AHB, TAP and reset take the westmost free stretch of the south edge.
+# AHB, TAP and reset take the westmost free stretch of the south edge that holds them.
 set south_gaps [edge_gaps south $core_x0 $core_x1 [list [list [expr {$span_lo - 1.0}] [expr {$span_hi + 1.0}]]]]
 set control [ports hclk hresetn ahb_* tck trst_n tms tdi tdo rst_n]
-spread $control south {M5 M7} {*}[lindex $south_gaps 0]
-set south_gaps [lrange $south_gaps 1 end]
+foreach gap $south_gaps {
+  lassign $gap lo hi
+  if {($hi - $lo) * [pins_per_um {M5 M7}] > 1.5 * [llength $control]} {
+    spread $control south {M5 M7} $lo $hi
+    set south_gaps [lsearch -all -inline -not -exact $south_gaps $gap]
+    break
+  }
+}
 
 # Place scan pins
 set scan [ports scan_*]

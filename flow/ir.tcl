@@ -6,7 +6,20 @@ foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+
+# Read the constraints without their driving cells
+# The driving cells name the slow library, which this session does not load.
+set sdc_in [open $::env(RESULTS_DIR)/3_place.sdc]
+set sdc_copy [file join $::env(REPORTS_DIR) ir_constraints.sdc]
+set sdc_out [open $sdc_copy w]
+foreach line [split [read $sdc_in] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $sdc_copy
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -1,9 +1,10 @@
 # Macro placement
 
+# Hook scripts are sourced inside a procedure, so what the arrangements share is global.
+global core_x0 core_y0 core_x1 core_y1 halo channel_min channel desc link ctx_enq ctx_deq
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set ::core_x0 [ord::dbu_to_microns [$core xMin]]
-global core_x0
+set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
@@ -75,8 +76,8 @@ if {[llength $desc] != 4 || [llength $link] != 4 || [llength $ctx_enq] != 2 || [
 }
 
 # Place descriptor banks
-# They stand on the north edge in two facing pairs, backs abutted in the middle and
-# the east bank flush with the core edge.
+# In both arrangements they stand on the north edge in two facing pairs, backs abutted in
+# the middle and the east bank flush with the core edge.
 # MY turns the pins east, R0 leaves them west.
 # Channels are 0.8 um over the minimum. At 0.5 um, the pins of u_desc1 lay 0.10 um inside a
 # 0.57 um global-route cell that was otherwise under the bank, and that cell overflowed.
@@ -92,38 +93,99 @@ foreach inst [lreverse $desc] orient {R0 MY R0 MY} {
   }
 }
 
-# Place the south row
-# Link banks and dequeue contexts stand round the chase logic. From the east edge: link
-# bank 3 flush with the edge facing dequeue context 1, link bank 2 facing link bank 1, and
-# link bank 0 facing dequeue context 0, the pairs back to back. Both context tables turn
-# their pins east, and the east one stands a channel nearer the chase logic than at the edge.
-set south [list [lindex $link 3] [lindex $ctx_deq 1] [lindex $link 2] [lindex $link 1] \
-  [lindex $link 0] [lindex $ctx_deq 0]]
-set x $core_x1
-set snap 1
-foreach inst $south orient {R0 MY R0 MY R0 MY} {
-  set x [place $inst [expr {$x - [macro_width $inst]}] $core_y0 $orient $snap]
-  set snap [expr {$orient eq "R0"}]
-  if {$orient eq "R0"} {
-    set x [expr {$x - $channel}]
+
+# Rows arrangement
+proc arrange_rows {} {
+  global core_x0 core_y0 core_x1 core_y1 halo channel channel_min desc link ctx_enq ctx_deq
+  # Place the south row
+  # Link banks and dequeue contexts stand round the chase logic. From the east edge: link
+  # bank 3 flush with the edge facing dequeue context 1, link bank 2 facing link bank 1, and
+  # link bank 0 facing dequeue context 0, the pairs back to back. Both context tables turn
+  # their pins east, and the east one stands a channel nearer the chase logic than at the edge.
+  set south [list [lindex $link 3] [lindex $ctx_deq 1] [lindex $link 2] [lindex $link 1] \
+    [lindex $link 0] [lindex $ctx_deq 0]]
+  set x $core_x1
+  set snap 1
+  foreach inst $south orient {R0 MY R0 MY R0 MY} {
+    set x [place $inst [expr {$x - [macro_width $inst]}] $core_y0 $orient $snap]
+    set snap [expr {$orient eq "R0"}]
+    if {$orient eq "R0"} {
+      set x [expr {$x - $channel}]
+    }
+  }
+  set south_west $x
+
+  # Stack the enqueue contexts
+  # They stand at the south end of the enqueue column, on its west side, pins facing east.
+  # Standing against the pass-through channel, they leave the rows between dequeue context 0
+  # and the descriptor banks open, so the column's wires to the macro field can leave it on
+  # every layer.
+  set x [expr {$core_x0 + [lindex $::env(PASS_CHANNEL_UM) 1] + $halo}]
+  set y $core_y0
+  foreach inst $ctx_enq {
+    place $inst $x $y MY
+    set y [expr {$y + [macro_height $inst]}]
+  }
+
+  # Check the column's rows
+  set gap [expr {$south_west - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo}]
+  puts [format "macro_place: rows of %.2f um between enqueue and dequeue contexts" $gap]
+  if {$gap < $channel_min - 2 * $halo} {
+    utl::error FLW 912 [format "rows of %.2f um between the contexts, under %.2f um" $gap [expr {$channel_min - 2 * $halo}]]
   }
 }
-set south_west $x
 
-# Stack the enqueue contexts
-# They stand at the south end of the enqueue column, on its west side, pins facing east. Standing against the pass-through channel, they
-# leave the rows between dequeue context 0 and the descriptor banks open, so the column's
-# wires to the macro field can leave it on every layer.
-set x [expr {$core_x0 + [lindex $::env(PASS_CHANNEL_UM) 1] + $halo}]
-set y $core_y0
-foreach inst $ctx_enq {
-  place $inst $x $y MY
-  set y [expr {$y + [macro_height $inst]}]
+# Courts arrangement
+# Each link bank stands under a descriptor bank, halo against halo, its pins facing the lower
+# part of a court: link banks 0 and 1 face court A, 2 and 3 court B, 1 and 2 back to back
+# and 3 flush with the east edge. Dequeue context 0 stands under the west half of descriptor
+# bank 0 and dequeue context 1 in the north-east corner of the enqueue column against the
+# bank's back, both facing west into the column. The enqueue contexts are stacked at the
+# south end of the column against the pass-through channel, facing east.
+proc arrange_courts {} {
+  global core_x0 core_y0 core_x1 core_y1 halo channel_min desc link ctx_enq ctx_deq
+  set bank_x {}
+  foreach inst $desc {
+    lappend bank_x [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  }
+  lassign $bank_x d0_x0 d0_x1 d1_x0 d1_x1 d2_x0 d2_x1 d3_x0 d3_x1
+  set width [macro_width [lindex $link 0]]
+
+  # Place the link banks
+  place [lindex $link 3] [expr {$core_x1 - $width}] $core_y0 R0
+  set x [place [lindex $link 2] $d2_x0 $core_y0 MY]
+  place [lindex $link 1] [expr {$x - $width}] $core_y0 R0 0
+  set x [place [lindex $link 0] [expr {$d0_x1 - $width}] $core_y0 MY]
+
+  # Place the dequeue contexts
+  place [lindex $ctx_deq 0] [expr {$x - [macro_width [lindex $ctx_deq 0]]}] $core_y0 R0 0
+  set top [expr {$core_y1 - [macro_height [lindex $ctx_deq 1]]}]
+  place [lindex $ctx_deq 1] [expr {$d0_x0 - [macro_width [lindex $ctx_deq 1]]}] $top R0 0
+
+  # Stack the enqueue contexts
+  set x [expr {$core_x0 + [lindex $::env(PASS_CHANNEL_UM) 1] + $halo}]
+  set y $core_y0
+  foreach inst $ctx_enq {
+    place $inst $x $y MY
+    set y [expr {$y + [macro_height $inst]}]
+  }
+
+  # Check the column's rows
+  # Rows between the enqueue stack and the macros east of it must take tap cells.
+  set gap [expr {$d0_x0 - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo}]
+  puts [format "macro_place: rows of %.2f um east of the enqueue contexts" $gap]
+  if {$gap < $channel_min - 2 * $halo} {
+    utl::error FLW 913 [format "rows of %.2f um east of the enqueue contexts, under %.2f um" $gap [expr {$channel_min - 2 * $halo}]]
+  }
+  set stack_top [expr {$y + $halo}]
+  set corner [expr {$top - $halo}]
+  if {$stack_top > $corner && $d0_x0 - [macro_width [lindex $ctx_deq 1]] - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo < $channel_min - 2 * $halo} {
+    utl::error FLW 914 "the enqueue stack reaches the north-east context table"
+  }
 }
 
-# Check the column's rows
-set gap [expr {$south_west - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo}]
-puts [format "macro_place: rows of %.2f um between enqueue and dequeue contexts" $gap]
-if {$gap < $channel_min - 2 * $halo} {
-  utl::error FLW 912 [format "rows of %.2f um between the contexts, under %.2f um" $gap [expr {$channel_min - 2 * $halo}]]
+switch $::env(MACRO_ARRANGEMENT) {
+  rows { arrange_rows }
+  courts { arrange_courts }
+  default { utl::error FLW 915 "no macro arrangement $::env(MACRO_ARRANGEMENT)" }
 }

@@ -9,50 +9,7 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set ::halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set ::fill_max $::env(REGION_FILL_MAX)
 global fill_max halo
-
-proc area_of {insts} {
-  set area 0.0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-  return $area
-}
-
-proc is_flop {inst} {
-  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
-}
-
-# Flops on a net
-# One buffer or inverter in between is looked through.
-proc flops_on {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$direction eq "load" && [$iterm isOutputSignal]} {
-      continue
-    }
-    if {$direction eq "driver" && ![$iterm isOutputSignal]} {
-      continue
-    }
-    if {[is_flop $inst]} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      foreach other [$inst getITerms] {
-        set next [$other getNet]
-        if {$next eq "NULL" || [$other isOutputSignal] == ($direction eq "driver")} {
-          continue
-        }
-        foreach far [$next getITerms] {
-          if {[is_flop [$far getInst]] && [$far isOutputSignal] == ($direction eq "driver")} {
-            lappend found [$far getInst]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] pass_stages.tcl]
 
 # Make a soft region
 # Members must stay inside; other cells may enter, so clock and repair buffers still fit.
@@ -76,31 +33,37 @@ proc make_region {name insts free x0 y0 x1 y1} {
 }
 
 # Find the pass-through stages
-set stage1 {}
-set stage2 {}
-foreach bterm [$block getBTerms] {
-  if {[string match dma_in* [$bterm getName]]} {
-    lappend stage1 {*}[flops_on [$bterm getNet] load]
-  } elseif {[string match dma_out* [$bterm getName]]} {
-    lappend stage2 {*}[flops_on [$bterm getNet] driver]
-  }
-}
-set stage1 [lsort -unique $stage1]
-set stage2 [lsort -unique $stage2]
+lassign [pass_stages] stage1 stage2
 
 # Size the stage regions
 # Both lie in the pass-through channel, stage 1 at its north end.
 lassign $::env(PASS_CHANNEL_UM) pass_lo pass_hi
 set x0 [expr {$core_x0 + $pass_lo}]
 set x1 [expr {$core_x0 + $pass_hi}]
-set third [expr {($core_y1 - $core_y0) / 3.0}]
 foreach name {pass_stage1 pass_stage2} insts [list $stage1 $stage2] {
-  set height [expr {[area_of $insts] / $::env(PASS_REGION_FILL) / ($x1 - $x0)}]
-  set height [expr {min($third, ceil($height / 0.27 + 2) * 0.27)}]
+  set height [stage_height $insts [expr {$x1 - $x0}] [expr {$core_y1 - $core_y0}]]
   if {$name eq "pass_stage1"} {
     make_region $name $insts [expr {($x1 - $x0) * $height}] $x0 [expr {$core_y1 - $height}] $x1 $core_y1
+    set ingress_y1 [expr {$core_y1 - $height}]
   } else {
     make_region $name $insts [expr {($x1 - $x0) * $height}] $x0 $core_y0 $x1 [expr {$core_y0 + $height}]
+    set ingress_y0 [expr {$core_y0 + $height}]
+  }
+}
+
+# Place the ingress between the stages
+# Where the ingress takes the channel, its cells fill the stretch between the two stages.
+if {$::env(INGRESS_REGION_FILL) > 0} {
+  set ingress {}
+  foreach inst [$block getInsts] {
+    if {[string match u_ingress.* [$inst getName]]} {
+      lappend ingress $inst
+    }
+  }
+  set free [expr {($x1 - $x0) * ($ingress_y1 - $ingress_y0)}]
+  make_region ingress $ingress $free $x0 $ingress_y0 $x1 $ingress_y1
+  if {[area_of $ingress] / $free > $::env(INGRESS_REGION_FILL)} {
+    utl::error FLW 932 "the ingress fills the channel between the stages over $::env(INGRESS_REGION_FILL)"
   }
 }
 

@@ -21,8 +21,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(CHECK_DEF)
 puts "floorplan_check: $::env(CHECK_DEF)"
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set die [$block getDieArea]
+
+# Find the core
+# A DEF holds no core outline, and the rows stop short of an edge that macros line, so the
+# core is the die less the flow's margin.
+set margin [ord::microns_to_dbu $::env(CORE_MARGIN_UM)]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 
@@ -56,10 +63,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check utilisation near 53%
+# Check the outline's utilisation
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-judge [expr {abs($utilisation - 53.0) <= 3.0}] "utilisation near 53%" [format "%.1f%% of %.0f um2" $utilisation $core_area]
+lassign $::env(UTILISATION_RULE) util_lo util_hi
+judge [expr {$utilisation >= $util_lo && $utilisation <= $util_hi}] "utilisation $util_lo% to $util_hi%" \
+  [format "%.1f%% of %.0f um2" $utilisation $core_area]
 judge [expr {abs([$core dx] / double([$core dy]) - 1.2) <= 0.01}] "outline 1.2 to 1" \
   [format "%.2f x %.2f um" [um [$core dx]] [um [$core dy]]]
 
@@ -181,7 +190,7 @@ set pass_lo [expr {[um [$core xMin]] + $pass_lo}]
 set pass_hi [expr {[um [$core xMin]] + $pass_hi}]
 set rules [list \
   {init*}   west  {M4 M6}    {} \
-  {egr_*}   east  {M4 M6}    [list y_below $desc_bottom] \
+  {egr_*}   east  $::env(EGRESS_PIN_LAYERS) [list y_below $desc_bottom] \
   {dma_in*} north {M3 M5 M7} [list x_within $pass_lo $pass_hi] \
   {dma_out*} south {M3 M5 M7} [list x_within $pass_lo $pass_hi] \
   {ahb_* hclk hresetn} south {M5 M7} {} \

@@ -79,7 +79,13 @@ judge [expr {$logic_area > 0 && $hold_share < 8.0}] "hold buffers under 8% of ce
   [format "%.2f%%, %d buffers of %.1f um2" $hold_share $hold_count $hold_area]
 
 # Report the utilisation
-set core [$block getCoreArea]
+# A DEF holds no core outline, and the rows stop short of an edge that macros line, so the
+# core is the die less the flow's margin.
+set die [$block getDieArea]
+set margin [ord::microns_to_dbu $::env(CORE_MARGIN_UM)]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts [format "targets: utilisation %.1f%% of the %.0f um2 core, cells and macros without fill" \
   [expr {100.0 * $placed_area / $core_area}] $core_area]

@@ -114,11 +114,8 @@ reason = "htrans[0] only tells SEQ from NONSEQ, and the slave answers both alike
 [power]
 workload = "test=workload"
 
-# Results at 256 destination slots: rtl/ synthesized, and its layout
-[vars]
-synthesis = "build/flow/synth-256"
-layout = "build/flow/limmat_dcs/results/asap7/limmat_dcs/base"
-
+# Results at 256 destination slots: rtl/ synthesized, and the layout of the level's outline
+# Each level names its outline, layout, hand-off and committed views in [vars].
 [files]
 synth = "$synthesis/limmat_dcs.v"
 def = "$layout/6_final.def"
@@ -128,65 +125,65 @@ gds = "$layout/6_final.gds"
 # The committed views must equal those that make handoff builds from this layout. The
 # constraints are written for each grade.
 [[rebuilt]]
-committed = "views/limmat_dcs.lef"
-built = "build/handoff/limmat_dcs.lef"
+committed = "$views/limmat_dcs.lef"
+built = "$handoff/limmat_dcs.lef"
 
 [[rebuilt]]
-committed = "views/limmat_dcs_slow.lib"
-built = "build/handoff/limmat_dcs_slow.lib"
+committed = "$views/limmat_dcs_slow.lib"
+built = "$handoff/limmat_dcs_slow.lib"
 
 [[rebuilt]]
-committed = "views/limmat_dcs_fast.lib"
-built = "build/handoff/limmat_dcs_fast.lib"
+committed = "$views/limmat_dcs_fast.lib"
+built = "$handoff/limmat_dcs_fast.lib"
 
 [[rebuilt]]
-committed = "views/sdc/$grade/*.sdc"
-built = "build/handoff/sdc/$grade/*.sdc"
+committed = "$views/sdc/$grade/*.sdc"
+built = "$handoff/sdc/$grade/*.sdc"
 
 [[rebuilt]]
-committed = "views/limmat_dcs.chains"
-built = "build/handoff/limmat_dcs.chains"
+committed = "$views/limmat_dcs.chains"
+built = "$handoff/limmat_dcs.chains"
 
 [[rebuilt]]
-committed = "views/stil/$grade/*.stil"
-built = "build/handoff/stil/$grade/*.stil"
+committed = "$views/stil/$grade/*.stil"
+built = "$handoff/stil/$grade/*.stil"
 
 # The project's own checks, each against a planted fault
 [[fault]]
 name = "scan_chain_cut"
 build = "sed -i -f tests/cases/scan_broken_chain.sed $layout/6_final.v"
-command = "make --no-print-directory check-scan"
+command = "make --no-print-directory check-scan OUTLINE=$outline"
 says = "check-scan: FAIL"
 needs = ["$layout/6_final.v"]
 
 [[fault]]
 name = "mbist_stuck_cell"
 build = "cp tests/cases/fakeram7_256x32_stuck.v models/fakeram7_256x32.v"
-command = "make --no-print-directory check-mbist"
+command = "make --no-print-directory check-mbist OUTLINE=$outline"
 says = "check-mbist: FAIL"
 needs = ["$layout/6_final.v"]
 
 [[fault]]
 name = "stil_mbist_stuck_cell"
 build = "cp tests/cases/fakeram7_256x32_stuck.v models/fakeram7_256x32.v"
-command = "make --no-print-directory check-stil-mbist"
+command = "make --no-print-directory check-stil-mbist OUTLINE=$outline"
 says = "check-stil-mbist: FAIL"
 needs = [
   "$layout/6_final.v",
-  "build/flow/limmat_dcs/scan_chains.txt",
+  "$work/scan_chains.txt",
 ]
 
 [[fault]]
 name = "ramseq_read_stuck"
 build = "cp tests/cases/fakeram7_256x32_read_stuck.v models/fakeram7_256x32.v"
-command = "make --no-print-directory check-ramseq"
+command = "make --no-print-directory check-ramseq OUTLINE=$outline"
 says = "check-ramseq: FAIL"
 needs = ["$layout/6_final.v"]
 
 [[fault]]
 name = "eco_missing_instance"
 build = "cp tests/cases/eco_missing_instance.eco eco/limmat_dcs.eco"
-command = "make --no-print-directory eco"
+command = "make --no-print-directory eco OUTLINE=$outline"
 says = "no instance"
 needs = [
   "$layout/5_2_route.odb",

@@ -5,3 +5,9 @@ design = "design.json"
 
 [vars]
 grade = "850mhz"
+outline = "full"
+synthesis = "build/flow/synth-256"
+work = "build/flow/limmat_dcs"
+layout = "build/flow/limmat_dcs/results/asap7/limmat_dcs/base"
+handoff = "build/handoff"
+views = "views"

@@ -5,3 +5,9 @@ design = "designs/limmat_dcs_1ghz.json"
 
 [vars]
 grade = "1ghz"
+outline = "full"
+synthesis = "build/flow/synth-256"
+work = "build/flow/limmat_dcs"
+layout = "build/flow/limmat_dcs/results/asap7/limmat_dcs/base"
+handoff = "build/handoff"
+views = "views"

@@ -6,7 +6,7 @@ include tools/checks.mk
 	check-gate-lockstep check-gate-lockstep-bad \
 	check-targets check-targets-bad check-status check-status-bad
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(OUTLINE_SUFFIX)
 CELL_MODEL_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeregfile_128x64.v
 

@@ -2,13 +2,13 @@
 
 .PHONY: stil check-stil check-stil-ramseq check-stil-bad check-stil-mbist check-stil-mbist-bad check-stil-1ghz
 
-STIL_ROOT ?= build/handoff/stil
+STIL_ROOT ?= $(HANDOFF)/stil
 STIL_NETLIST ?= $(CHECK_NETLIST)
 
 # Speed grades
 # Each grade has its own files, which differ in the at-speed clk pulses. The checks read one
 # grade's files, 850mhz unless STIL_GRADE names another.
-STIL_GRADES := 850mhz:1176 1ghz:1000
+STIL_GRADES := $(filter $(addsuffix :%,$(OUTLINE_GRADES)),850mhz:1176 1ghz:1000)
 STIL_GRADE ?= 850mhz
 STIL_DIR ?= $(STIL_ROOT)/$(STIL_GRADE)
 
