@@ -14,7 +14,10 @@ from the review of the clock gating of release 2.1, which read only the
 specification and the change to the RTL, by a reviewer who had no part in the
 change. Its written report ended during its fifth finding, so any finding after
 G5 was not received. Row G6 was found after the review by the project's own
-checks. Each fix is part of the Limmat-DCS specification.
+checks. Rows K1 to K8 come from the review of the compact outline's plan
+(Limmat-DCS specification, section Compact outline), which read only the
+requirements, the specification and that plan, by a reviewer who had no part
+in it. Each fix is part of the Limmat-DCS specification.
 
 Testbench runs are named by their plusargs (``test=workload``,
 ``test=batches``, ``test=bank_pressure``, ``test=reuse``, ``test=resets``,
@@ -353,3 +356,94 @@ runs by their number in the table of the Runs document.
        the pattern writer.
      - ``make check-ramseq`` and ``make check-stil-ramseq`` at both grades
        (2,924 bits, 0 wrong).
+   * - K1
+     - The plan's macro table did not fit its own core: descriptor bank 3
+       ended at x = 156.92 um against the core's 156.87 um, the north macros
+       at y = 130.70 um against 130.68 um, and two back-to-back pairs
+       overlapped by 0.02 and 0.06 um.
+     - Minor
+     - The table was worked by hand from rounded sizes. The macro script
+       places each macro from the core's edges and the macros' sizes on the
+       site and track grid, and the specification now gives the placed
+       positions of the floorplan.
+     - ``make check-floorplan OUTLINE=compact`` (rows and keep-outs) and the
+       macro checks of ``flow/ci_check.tcl`` (inside the core, on the grid,
+       clear of each other) on every compact layout from run 52 on.
+   * - K2
+     - The channel count left out the ingress. Between the stages the 20 um
+       channel carries the 576 wires from stage 1 to stage 2 and one or two
+       130-bit initiator ports on their way to the arbiter, 706 to 836 of its
+       1,283 vertical tracks (55 to 65%, not 45%).
+     - Serious
+     - The initiator pins lie along the ingress itself, a quarter of its span
+       a port, so their wires enter it horizontally on M4 and M6. The ingress
+       has a region in the channel between the stages, and the initiator port
+       buffers are moved to their pins after global placement, so that
+       neither the arbiter nor the buffers leave the channel.
+     - The congestion map of each compact global route (runs 52 to 57), read
+       over the channel per layer.
+   * - K3
+     - All scan ports were planned in the lower part of court A. The chains
+       whose flops lie west of dequeue context 0 or east of link bank 2 would
+       cross the south macros to reach them, some 600 to 800 um of stitch,
+       against a margin of 0.03 points (about 300 um) at global route in
+       run 49.
+     - Serious
+     - The floorplan places the scan ports only to start with. After the
+       clock tree the chain order is made again and the ports move to the
+       free places of the south edge nearest each chain (section Test), and
+       the stitch is measured at both stages.
+     - ``make check-targets OUTLINE=compact`` (stitch routed and at global
+       route) on the compact layout.
+   * - K4
+     - At a 16 um pitch only 39 to 47 of the spare grid's points fall outside
+       the macros' clearance, which gives 1.0 to 1.2% of the routed cell area
+       and a reach of 20 to 29 um rather than 15 um.
+     - Minor
+     - The pitch is 18 um. The floorplan holds 61 groups, 1.76% of the other
+       cells' area, with no point of the standard-cell area more than
+       18.5 um from a group.
+     - The spare report of the floorplan and the spare share of ``make
+       check-targets``.
+   * - K5
+     - The 65% count rested on the released tap count (4,300). Scaled to the
+       compact rows the taps are about 3,000 to 3,500, which puts the count
+       at 64.93% to 65.02%.
+     - Minor
+     - The taps are counted on the built floorplan, and the rule is judged
+       on the globally placed design, where it holds 66.3% (section Compact
+       outline).
+     - The utilisation rule of ``make check-floorplan OUTLINE=compact``.
+   * - K6
+     - The placed IR estimate is no gate: the released estimate rose by a
+       factor of 1.45 from placement to sign-off, so a placed figure of 1.7%
+       would pass a check against 2.4% and predict about 2.5% routed. The
+       planned fallback widened M8 and M9, which does not reach a drop that
+       sits below M8.
+     - Minor
+     - The placed estimate is read against 2.4% / 1.45 = 1.65%. Sign-off's
+       drop on the routed grid is the gate, and a fallback would start from
+       the stripes and straps under the worst site.
+     - ``make ir OUTLINE=compact`` on the placed design and sign-off's IR
+       check on the routed compact layout.
+   * - K7
+     - The egress pins had M6 alone over 35 um, 273 slots for 260 pins, with
+       no allowance for the M6 stripes that cross that span.
+     - Minor
+     - The pins spread over the whole height of link bank 3 (42 um), about
+       80% of the slots of every other M6 track. They lie at the die's edge,
+       outside the core's grid.
+     - The pin checks of ``make check-floorplan OUTLINE=compact`` and the
+       router's violation count.
+   * - K8
+     - The AHB slave, registers, TAP and MBIST controller had no place: their
+       94 pins faced the rows between the enqueue contexts and dequeue
+       context 0, inside the enqueue column, which would take about 220 um²
+       more and fill it to 0.68.
+     - Minor
+     - The control, scan and clock pins share the free stretches of the
+       south edge outside the pass-through channel and the enqueue column,
+       the lower part of court A, so the units are placed by their pins
+       outside every region.
+     - The pin and region checks of ``make check-floorplan OUTLINE=compact``
+       and the placement of run 54.

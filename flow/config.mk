@@ -50,7 +50,6 @@ export REGION_FILL_MAX      = 0.65
 # them, the column because placement adds repair buffers to it.
 export PASS_REGION_FILL     = 0.30
 export COLUMN_REGION_FILL   = 0.60
-export ENQUEUE_COLUMN_CELLS = u_enqueue.* u_alloc.* u_scheduler.*
 
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
@@ -113,7 +112,6 @@ export HOLD_SLACK_MARGIN  = 15
 # stops on any overflow instead. Up to 100 rounds against it are allowed, for 30 stock.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/grt_prepare.tcl
-export UPPER_LAYER_ADJUSTMENT = 0.15
 export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/grt_report.tcl
 
 # Detailed route

@@ -147,7 +147,7 @@ spread [ports dma_out*] south $pass_layers $span_lo $span_hi
 # Place egress pins
 # They take the widest free stretch of the east edge, below the descriptor banks. Where
 # macros line the whole edge, the pins go on the layers above the macros' obstructions,
-# centred in front of the lowest macro on the edge.
+# spread in front of the lowest macro on the edge.
 set egress [ports egr_*]
 set egress_layers $::env(EGRESS_PIN_LAYERS)
 set best {0 0}
@@ -173,35 +173,54 @@ if {[lindex $best 1] - [lindex $best 0] < $need} {
     }
   }
   set box [$lowest getBBox]
-  set centre [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
-  set best [list [expr {$centre - 0.525 * $need}] [expr {$centre + 0.525 * $need}]]
+  set best [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
   puts "io_place: egress pins over [$lowest getName] on $egress_layers"
 }
 spread $egress east $egress_layers {*}$best
 
-# Place control pins
-# AHB, TAP and reset take the westmost free stretch of the south edge that holds them.
-set south_gaps [edge_gaps south $core_x0 $core_x1 [list [list [expr {$span_lo - 1.0}] [expr {$span_hi + 1.0}]]]]
-set control [ports hclk hresetn ahb_* tck trst_n tms tdi tdo rst_n]
-foreach gap $south_gaps {
-  lassign $gap lo hi
-  if {($hi - $lo) * [pins_per_um {M5 M7}] > 1.5 * [llength $control]} {
-    spread $control south {M5 M7} $lo $hi
-    set south_gaps [lsearch -all -inline -not -exact $south_gaps $gap]
-    break
+# Find the free stretches of the south edge
+# The pass-through pins are kept clear of by 1 um. Where groups share stretches, the enqueue
+# column is kept clear of too, since the placer keeps the control logic out of its region.
+set south_taken [list [list [expr {$span_lo - 1.0}] [expr {$span_hi + 1.0}]]]
+if {$::env(SOUTH_PIN_RULE) eq "shared"} {
+  set column_hi $core_x1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set column_hi [expr {min($column_hi, [ord::dbu_to_microns [[$inst getBBox] xMin]] - $halo)}]
+    }
   }
+  lappend south_taken [list [expr {$core_x0 + $pass_hi}] $column_hi]
+}
+global south_gaps
+set south_gaps [edge_gaps south $core_x0 $core_x1 $south_taken]
+
+# Place a group on the south edge
+# It takes the westmost free stretch that holds it with room, the whole stretch or, where
+# groups share stretches, twice the span it needs.
+proc place_south {names} {
+  global south_gaps
+  foreach gap $south_gaps {
+    lassign $gap lo hi
+    if {($hi - $lo) * [pins_per_um {M5 M7}] <= 1.5 * [llength $names]} {
+      continue
+    }
+    set index [lsearch -exact $south_gaps $gap]
+    if {$::env(SOUTH_PIN_RULE) eq "shared"} {
+      set end [expr {min($hi, $lo + max(2.0, 2.0 * [llength $names] / [pins_per_um {M5 M7}]))}]
+      spread $names south {M5 M7} $lo $end
+      set south_gaps [lreplace $south_gaps $index $index [list [expr {$end + 1.0}] $hi]]
+    } else {
+      spread $names south {M5 M7} $lo $hi
+      set south_gaps [lreplace $south_gaps $index $index]
+    }
+    return
+  }
+  utl::error FLW 925 "no free stretch of the south edge holds [llength $names] pins"
 }
 
-# Place scan pins
-set scan [ports scan_*]
-foreach gap $south_gaps {
-  lassign $gap lo hi
-  if {($hi - $lo) * [pins_per_um {M5 M7}] > 1.5 * [llength $scan]} {
-    spread $scan south {M5 M7} $lo $hi
-    set south_gaps [lsearch -all -inline -not -exact $south_gaps $gap]
-    break
-  }
-}
+# Place control and scan pins
+place_south [ports hclk hresetn ahb_* tck trst_n tms tdi tdo rst_n]
+place_south [ports scan_*]
 
 # Place the clock pin
 # It takes the free stretch nearest the middle of the south edge.

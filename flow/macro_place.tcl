@@ -139,9 +139,9 @@ proc arrange_rows {} {
 # Each link bank stands under a descriptor bank, halo against halo, its pins facing the lower
 # part of a court: link banks 0 and 1 face court A, 2 and 3 court B, 1 and 2 back to back
 # and 3 flush with the east edge. Dequeue context 0 stands under the west half of descriptor
-# bank 0 and dequeue context 1 in the north-east corner of the enqueue column against the
-# bank's back, both facing west into the column. The enqueue contexts are stacked at the
-# south end of the column against the pass-through channel, facing east.
+# bank 0, facing west into the enqueue column. The enqueue contexts and dequeue context 1
+# are stacked at the south end of the column against the pass-through channel, facing east,
+# so that the scheduler's pick addresses both dequeue contexts across the column.
 proc arrange_courts {} {
   global core_x0 core_y0 core_x1 core_y1 halo channel_min desc link ctx_enq ctx_deq
   set bank_x {}
@@ -157,30 +157,26 @@ proc arrange_courts {} {
   place [lindex $link 1] [expr {$x - $width}] $core_y0 R0 0
   set x [place [lindex $link 0] [expr {$d0_x1 - $width}] $core_y0 MY]
 
-  # Place the dequeue contexts
+  # Place dequeue context 0
   place [lindex $ctx_deq 0] [expr {$x - [macro_width [lindex $ctx_deq 0]]}] $core_y0 R0 0
-  set top [expr {$core_y1 - [macro_height [lindex $ctx_deq 1]]}]
-  place [lindex $ctx_deq 1] [expr {$d0_x0 - [macro_width [lindex $ctx_deq 1]]}] $top R0 0
 
-  # Stack the enqueue contexts
+  # Stack the enqueue contexts and dequeue context 1
   set x [expr {$core_x0 + [lindex $::env(PASS_CHANNEL_UM) 1] + $halo}]
   set y $core_y0
-  foreach inst $ctx_enq {
+  foreach inst [concat $ctx_enq [list [lindex $ctx_deq 1]]] {
     place $inst $x $y MY
     set y [expr {$y + [macro_height $inst]}]
   }
+  if {$y + $halo > $core_y1} {
+    utl::error FLW 914 "the context stack does not fit the core's height"
+  }
 
   # Check the column's rows
-  # Rows between the enqueue stack and the macros east of it must take tap cells.
+  # Rows between the stack and the macros east of it must take tap cells.
   set gap [expr {$d0_x0 - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo}]
-  puts [format "macro_place: rows of %.2f um east of the enqueue contexts" $gap]
+  puts [format "macro_place: rows of %.2f um east of the context stack" $gap]
   if {$gap < $channel_min - 2 * $halo} {
-    utl::error FLW 913 [format "rows of %.2f um east of the enqueue contexts, under %.2f um" $gap [expr {$channel_min - 2 * $halo}]]
-  }
-  set stack_top [expr {$y + $halo}]
-  set corner [expr {$top - $halo}]
-  if {$stack_top > $corner && $d0_x0 - [macro_width [lindex $ctx_deq 1]] - $x - [macro_width [lindex $ctx_enq 0]] - 2 * $halo < $channel_min - 2 * $halo} {
-    utl::error FLW 914 "the enqueue stack reaches the north-east context table"
+    utl::error FLW 913 [format "rows of %.2f um east of the context stack, under %.2f um" $gap [expr {$channel_min - 2 * $halo}]]
   }
 }
 

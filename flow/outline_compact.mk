@@ -17,10 +17,29 @@ export MACRO_ARRANGEMENT = courts
 export PASS_CHANNEL_UM = 0 20
 
 # Ingress
-# The ingress takes the channel between the two stages, and its pins that stretch of the
-# west edge.
+# The ingress takes the channel between the two stages in a region of its own, and its pins
+# that stretch of the west edge.
 export INGRESS_SPAN_UM = auto
 export INGRESS_REGION_FILL = 0.50
+
+# Enqueue column
+# The column has no region. Its region would cover the whole west of the core beside the
+# channel's, and the placer keeps every cell that belongs to no region out of them, so the
+# repair buffers, the macros' test logic and the glue of the west went to court A and over
+# 1,300 nets crossed descriptor bank 0 on M6. Without it the allocator's bitmaps stand by
+# their banks, and about 500 nets cross.
+export ENQUEUE_COLUMN_CELLS =
+
+# Port buffers moved to their pins after global placement, beside the pass-through's
+# Global placement keeps the initiator port buffers out of the regions that fill the west
+# of the core and piles them in court A.
+export PORT_BUFFERS_AT_PINS = init*
+
+# South pins
+# Control, scan and clock pins share the free stretches of the south edge outside the
+# pass-through channel and the enqueue column, each group taking twice the span it needs,
+# so that the AHB slave, registers and TAP are placed by their pins outside every region.
+export SOUTH_PIN_RULE = shared
 
 # Egress pins
 # The east edge is lined with macros, so the pins stand on M6 in front of the lowest of them
@@ -29,3 +48,8 @@ export EGRESS_PIN_LAYERS = M6
 
 # Spare cells
 export SPARE_PITCH_UM = 18
+
+# Global route
+# M6 is the only horizontal layer over the macros, and every wire between the enqueue column
+# and the courts crosses descriptor bank 0 on it, so M6 and M7 are held back by 5%.
+export UPPER_LAYER_ADJUSTMENT = 0.05

@@ -21,8 +21,24 @@ export PASS_CHANNEL_UM = 14 36
 export INGRESS_SPAN_UM =
 export INGRESS_REGION_FILL = 0
 
+# Enqueue column
+# The enqueue pipeline, allocator and scheduler keep to a region between the channel and the
+# descriptor banks.
+export ENQUEUE_COLUMN_CELLS = u_enqueue.* u_alloc.* u_scheduler.*
+
+# Port buffers moved to their pins after global placement, beside the pass-through's
+export PORT_BUFFERS_AT_PINS =
+
+# South pins
+# Each group of control, scan and clock pins takes a whole free stretch of the south edge.
+export SOUTH_PIN_RULE = whole
+
 # Egress pins
 export EGRESS_PIN_LAYERS = M4 M6
 
 # Spare cells
 export SPARE_PITCH_UM = 24
+
+# Global route
+# M6 and M7 are held back less than the lower layers.
+export UPPER_LAYER_ADJUSTMENT = 0.15

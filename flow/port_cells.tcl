@@ -79,11 +79,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "port_cells: $inputs input and $outputs output buffers of the pass-through placed at their pins"
 
+# Move other port buffers to their pins
+# Each buffer of a port that PORT_BUFFERS_AT_PINS names goes to the core's nearest point to
+# its pin, and detailed placement spreads them from there.
+set core_x0 [$core xMin]
+set core_x1 [$core xMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set matched 0
+  foreach pattern $::env(PORT_BUFFERS_AT_PINS) {
+    if {[string match $pattern [$bterm getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched || $net eq "NULL"} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $core_x0), $core_x1 - $row)}]
+  set y [expr {min(max([$box yMin], $core_y0), $core_y1 - $row)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      $inst setLocation $x [expr {$core_y0 + ($y - $core_y0) / $row * $row}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+puts "port_cells: $moved other port buffers placed at their pins"
+
 # Give every constant output port a tie cell of its own
 # Global placement takes out the buffers between the reserved egress bits and their one tie,
 # which leaves a single net over a hundred pins of the east edge that the router cannot clear.
-set core_x0 [$core xMin]
-set core_x1 [$core xMax]
 set split 0
 foreach net [$block getNets] {
   set ports [$net getBTerms]

@@ -94,4 +94,13 @@ foreach {name clock patterns} $interfaces {
   }
   puts [format "port_skew: %-10s %-4s %5d registers, worst %+6.1f ps from the mean %.1f ps at %s" \
     $name $clock [llength [dict get $members $name]] $worst $mean $worst_pin]
+
+  # Report the interface's own spread about the clock's mean
+  set offsets [lmap pin [dict get $members $name] {expr {[dict get $arrivals $clock $pin] - $mean}}]
+  if {[llength $offsets] > 0} {
+    set own [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set late [llength [lsearch -all -inline -regexp [lmap offset $offsets {expr {$offset > 0 ? 1 : 0}}] 1]]
+    puts [format "port_skew: %-10s %-4s mean %+6.1f ps, %+6.1f to %+6.1f ps from the clock's mean, %d of %d after it" \
+      $name $clock $own [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $late [llength $offsets]]
+  }
 }

@@ -52,7 +52,8 @@ foreach name {pass_stage1 pass_stage2} insts [list $stage1 $stage2] {
 }
 
 # Place the ingress between the stages
-# Where the ingress takes the channel, its cells fill the stretch between the two stages.
+# Where the ingress takes the channel, its cells fill the stretch between the two stages,
+# which keeps the arbiter out of the courts beyond the enqueue column's region.
 if {$::env(INGRESS_REGION_FILL) > 0} {
   set ingress {}
   foreach inst [$block getInsts] {
@@ -68,6 +69,10 @@ if {$::env(INGRESS_REGION_FILL) > 0} {
 }
 
 # Collect the enqueue column
+if {[llength $::env(ENQUEUE_COLUMN_CELLS)] == 0} {
+  puts "regions: the outline has no enqueue column region"
+  return
+}
 set column {}
 foreach inst [$block getInsts] {
   foreach pattern $::env(ENQUEUE_COLUMN_CELLS) {

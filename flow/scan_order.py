@@ -377,20 +377,35 @@ def first_chains(items, chain_count):
     blocks = [k for k in range(len(items)) if isinstance(items[k], Block)]
     total = sum(item.size if isinstance(item, Block) else 1 for item in items)
     sizes = [(c + 1) * total // chain_count - c * total // chain_count for c in range(chain_count)]
+    # Home each block in the chain whose flops reach its x, until the homes settle
+    # A chain's share of flops shrinks by its blocks' sizes, which moves the cuts, so the homes
+    # are found again from the new cuts; the chains keep the cuts that their homes were
+    # counted for.
     homes = {}
-    for settle in range(2):
+    for settle in range(8):
         chains = []
         first = 0
         for c in range(chain_count):
             count = sizes[c] - sum(items[k].size for k in blocks if homes.get(k) == c)
             chains.append(flops[first:first + count])
             first += count
+        found = {}
         for k in blocks:
             x = items[k].x
             for c in range(chain_count):
                 if c == chain_count - 1 or entry_point_xy(items[chains[c][-1]])[0] >= x:
-                    homes[k] = c
+                    found[k] = c
                     break
+        if found == homes:
+            break
+        homes = found
+    else:
+        chains = []
+        first = 0
+        for c in range(chain_count):
+            count = sizes[c] - sum(items[k].size for k in blocks if homes.get(k) == c)
+            chains.append(flops[first:first + count])
+            first += count
     for k in blocks:
         chains[homes[k]].append(k)
     ordered = []

@@ -123,15 +123,15 @@ Release 1.1
 The chains ordered by the stitch measure (run 31, signed off in run 32) move
 the worst paths without a miss. Sign-off's slack check on run 32:
 
-===========================  ==========  ======================================================
-Check                        Slack       Path
-===========================  ==========  ======================================================
-Setup, func, capture, mbist  +145.3 ps   ``u_ctx_enq1.u_macro`` to ``u_alloc.other_free[2][9]``
-Setup, shift                 +1,845.0 ps ``tdo``
-Hold, every mode, FF         +11.7 ps    ``trst_n`` to ``u_tap.ir_shift[2]``, removal
-Hold on a data pin, FF       +13.0 ps    ``u_link_queue3.g_entry[6].word[38]`` to
-                                         ``g_entry[4].word[38]`` ``SI``
-===========================  ==========  ======================================================
+===========================  ===========  ======================================================
+Check                        Slack        Path
+===========================  ===========  ======================================================
+Setup, func, capture, mbist  +145.3 ps    ``u_ctx_enq1.u_macro`` to ``u_alloc.other_free[2][9]``
+Setup, shift                 +1,845.0 ps  ``tdo``
+Hold, every mode, FF         +11.7 ps     ``trst_n`` to ``u_tap.ir_shift[2]``, removal
+Hold on a data pin, FF       +13.0 ps     ``u_link_queue3.g_entry[6].word[38]`` to
+                                          ``g_entry[4].word[38]`` ``SI``
+===========================  ===========  ======================================================
 
 The worst data-pin hold is an unpadded scan link between two gated branches
 of link queue 3. Its capturing clock arrives 16.5 ps after the launching one

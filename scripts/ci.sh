@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 CONFIG=signoff/limmat_dcs.toml
 GRADE_CONFIG=signoff/limmat_dcs_1ghz.toml
+COMPACT_CONFIG=signoff/limmat_dcs_compact.toml
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
@@ -47,8 +48,13 @@ step design-grades make --no-print-directory check-design-grades
 step grade-function verdict build/ci/grade-function.log \
   timeout 20m signoff run "$GRADE_CONFIG" --only lock,design --out build/signoff/ci-grade-function -j 8
 
-# Flow through global placement with its checks
+# The compact outline's configuration
+step compact-function verdict build/ci/compact-function.log \
+  timeout 20m signoff run "$COMPACT_CONFIG" --only lock,design --out build/signoff/ci-compact-function -j 8
+
+# Flow through global placement with its checks, for both outlines
 step flow make flow-ci
+step compact-flow make flow-ci OUTLINE=compact
 
 # Equivalence of the placed netlist with the RTL
 step equivalence make equivalence
