@@ -84,7 +84,7 @@ $(call eco_equivalence_proved,$(ECO_ROOT)/$(2)/equivalence) \
   || { echo "$(1): FAIL no equivalence"; exit 1; }
 endef
 
-# Upsizing on the worst setup path
+# Faster cells on the worst setup path
 # The slow-corner setup slack through each listed cell must rise.
 eco-test:
 	$(MAKE) --no-print-directory eco ECO_NAME=test ECO_LIST=$(ECO_TEST_LIST) ECO_RISE=-rise
