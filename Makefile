@@ -72,10 +72,12 @@ FINAL_RUN  := RESULTS_DIR=$(abspath $(FINAL))
 FLOW_SETTINGS := $(filter-out OUTLINE,$(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk flow/outline_*.mk))
 layout_settings = $(strip outline $(OUTLINE) slots $(DEST_SLOTS) threads $(THREADS) rtl $(LAYOUT_RTL) \
 	$(foreach name,$(sort $(FLOW_SETTINGS)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
+# The two outlines' layouts are built side by side and share the synthesis stamp, so each
+# writes its own temporary file.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { echo "$(2)"; sha256sum $(1); } > $$new; \
+	  if cmp -s $@ $$new; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 # Synthesis of the layout's RTL
