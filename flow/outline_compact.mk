@@ -26,8 +26,7 @@ export INGRESS_REGION_FILL = 0.50
 # The column has no region. Its region would cover the whole west of the core beside the
 # channel's, and the placer keeps every cell that belongs to no region out of them, so the
 # repair buffers, the macros' test logic and the glue of the west went to court A and over
-# 1,300 nets crossed descriptor bank 0 on M6. Without it the allocator's bitmaps stand by
-# their banks, and about 500 nets cross.
+# 1,300 nets crossed descriptor bank 0 on M6. Without it about 500 nets cross.
 export ENQUEUE_COLUMN_CELLS =
 
 # Port buffers moved to their pins after global placement, beside the pass-through's
@@ -53,3 +52,10 @@ export SPARE_PITCH_UM = 18
 # M6 is the only horizontal layer over the macros, and every wire between the enqueue column
 # and the courts crosses descriptor bank 0 on it, so M6 and M7 are held back by 5%.
 export UPPER_LAYER_ADJUSTMENT = 0.05
+
+# Power grid
+# The bump straps on M9 are as wide as their 1 um spacing rule allows. Each VSS bump of the
+# compact outline feeds about a third more current than the released ones, and with 1.6 um
+# straps the drop reached 2.42% in the south-west corner, 55 um from the nearest VSS bump.
+# M8 keeps 1.6 um straps: wider ones changed the placement.
+export BUMP_STRAP_WIDTH_UM = 2.0

@@ -42,3 +42,7 @@ export SPARE_PITCH_UM = 24
 # Global route
 # M6 and M7 are held back less than the lower layers.
 export UPPER_LAYER_ADJUSTMENT = 0.15
+
+# Power grid
+# The bump straps on M9.
+export BUMP_STRAP_WIDTH_UM = 1.6

@@ -16,9 +16,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offs
 
 # Add the bump straps
 # VDD and VSS alternate every 3 um on M8 and M9, so each 16 um pad sits on two or three
-# straps of its own net wherever the checkerboard puts it.
+# straps of its own net wherever the checkerboard puts it. The outline sets the width of
+# the M9 straps.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
+set strap $::env(BUMP_STRAP_WIDTH_UM)
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {3.0 - $strap}] -pitch 6.0 -offset 1.0
 
 # Join the layers
 # Vias between M6 and M7 and between M8 and M9 get wider cut pitches to meet the deck's cut spacing.
