@@ -168,13 +168,19 @@ Own checks
 
 Each own check is a short simulation or script with a ``make`` target, and a
 ``-bad`` twin that feeds it a broken input and passes only if the check
-refuses it. ``make signoff`` runs the sign-off command for ``limmat_dcs``
-(into ``build/signoff/full``) and then for ``limmat_dcs_1ghz``
-(``build/signoff/full-1ghz``), and then the own checks on the routed netlist.
-CI runs the scan and RAM-sequential checks on the placed netlist and
-``check-design-grades``, and it runs sign-off's ``lock`` and ``design`` checks
-and the early sign-off on the placed DEF for the 1 GHz configuration as well
-as for 850 MHz. The simulations run without timing. The cell models are the
+refuses it. ``make signoff`` builds both outlines, runs the sign-off command
+for ``limmat_dcs`` (into ``build/signoff/full``), ``limmat_dcs_1ghz``
+(``build/signoff/full-1ghz``) and ``limmat_dcs_compact``
+(``build/signoff/compact``) side by side, and then the own checks on each
+outline's routed netlist and hand-off, the compact one with ``OUTLINE=compact``
+(the 1 GHz STIL files are the released outline's only). CI runs the scan and
+RAM-sequential checks on the placed netlist and ``check-design-grades``, and
+it runs sign-off's ``lock`` and ``design`` checks and the early sign-off on
+the placed DEF for the 1 GHz configuration as well as for 850 MHz. For the
+compact outline CI runs sign-off's ``lock`` and ``design`` checks and the flow
+through global placement with its floorplan and scan checks; its early
+sign-off, equivalence and placed-netlist simulations are left out of CI to
+keep CI's time, and are covered by ``make signoff``. The simulations run without timing. The cell models are the
 kit's, with 10 ps on flop outputs, and the macros are the project's models.
 
 .. list-table::
@@ -268,11 +274,11 @@ kit's, with 10 ps on flop outputs, and the macros are the project's models.
      - A DEF with a bank turned R180, and settings that allow signals on
        M9.
 
-Sign-off's faults check, at each grade, plants six of these bad inputs in a
+Sign-off's faults check, at each level, plants five of these bad inputs in a
 copy of the project (a cut chain, a stuck SRAM cell for MBIST, for the MBIST
-pattern in STIL and for the RAM-sequential patterns, an ECO list with a
-missing instance, and a metal-only ECO list that needs an XOR gate) and sees
-each caught.
+pattern in STIL and for the RAM-sequential patterns, and an ECO list with a
+missing instance) and sees each caught. The metal-only ECO list that needs an
+XOR gate is refused by ``make eco-metal-bad`` among the own checks.
 
 Known gaps
 ==========

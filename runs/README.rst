@@ -65,6 +65,22 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 48     power_recovery.rst     GDS                 +74.7 ps    0         +11.4 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
 49     signoff_clean.rst      sign-off, 2 grades  +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
 50     signoff_clean.rst      sign-off, release   +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
+51     compact_outline.rst    GDS                 +74.7 ps    0         +11.4 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
+52     compact_outline.rst    global route        +20.4 ps    0         +15.0 ps  3,426 tracks  n/a  5,596.5 um2  2600b65a22c3, 02fa6b445f3c
+53     compact_outline.rst    global placement    not read    not read  not read  not read      n/a  not read     2600b65a22c3, 02fa6b445f3c
+54     compact_outline.rst    global route        +49.5 ps    0         +15.0 ps  8 tracks      n/a  5,625.4 um2  2600b65a22c3, 02fa6b445f3c
+55     compact_outline.rst    global route        +38.2 ps    0         +15.0 ps  4 tracks      n/a  5,650.4 um2  2600b65a22c3, 02fa6b445f3c
+56     compact_outline.rst    global route        +45.5 ps    0         not read  6 tracks      n/a  5,669.1 um2  2600b65a22c3, 02fa6b445f3c
+57     compact_outline.rst    global route        +34.1 ps    0         +15.0 ps  12 tracks     n/a  5,735.5 um2  2600b65a22c3, 02fa6b445f3c
+58     compact_outline.rst    global route        +47.8 ps    0         +15.0 ps  0             n/a  5,703.7 um2  2600b65a22c3, 02fa6b445f3c
+59     compact_outline.rst    global route        not read    not read  not read  7 tracks      n/a  not read     2600b65a22c3, 02fa6b445f3c
+60     compact_outline.rst    global route        not read    not read  not read  3 tracks      n/a  not read     2600b65a22c3, 02fa6b445f3c
+61     compact_outline.rst    global route        not read    not read  not read  10 tracks     n/a  not read     2600b65a22c3, 02fa6b445f3c
+62     compact_outline.rst    GDS                 +59.4 ps    0         +12.5 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
+63     compact_outline.rst    sign-off, 3 levels  +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
+64     compact_outline.rst    global route        not read    not read  not read  4 tracks      n/a  not read     2600b65a22c3, 02fa6b445f3c
+65     compact_outline.rst    IR, compact         +59.4 ps    0         +12.5 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
+66     compact_outline.rst    GDS                 +59.4 ps    0         +12.5 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -170,3 +186,15 @@ of release 2.1. Run 49 is the sign-off of that layout at both grades in the
 working build, ``--record``, side by side; its setup is the 1 GHz figure
 (+189.3 ps at 850 MHz). Run 50 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 commit ``0d7bb8a``, the release 2.1.
+
+Runs 51 to 62 make the compact outline of release 2.2 (*The compact
+outline*). Run 51 is the released layout rebuilt from the scripts that serve
+both outlines, identical to run 48. Runs 52 to 62 are layouts of the compact
+outline; runs 58 to 61 ran in copies of the tree with settings on the command
+line. Their setup and hold are the flow's figures at 1 GHz, after the clock
+tree for runs 52 to 56, at global route for runs 57 and 58, and the final
+report for runs 51, 62, 65 and 66. Run 53 was stopped after global placement.
+Run 63 is ``make signoff SIGNOFF_ARGS=--record`` of runs 51 and 62 in the
+working build; its setup is the 1 GHz figure of the released outline. Runs 64
+and 65 widen the bump straps in copies of the tree; run 66 is run 65 in the
+working tree, the compact layout of release 2.2.
