@@ -17,6 +17,8 @@ define synth_cmd
 endef
 
 # Layout flow on the router's command line and Tcl
+# The flow's stage goals of one call must run in order, so the call takes no jobs from a
+# make that builds the two outlines side by side.
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
 # The platform bars every fractional-drive cell (*xp*). The list below bars them by family and
 # leaves out the HB delay cells, so that hold repair pads with one delay cell where it would
@@ -24,7 +26,7 @@ endef
 FLOW_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
 	NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* \
 	SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
-ORFS = timeout 3h $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = timeout 3h $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SPEED_GRADE=$(LAYOUT_GRADE) OUTLINE=$(OUTLINE) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
