@@ -380,8 +380,9 @@ runs by their number in the table of the Runs document.
        has a region in the channel between the stages, and the initiator port
        buffers are moved to their pins after global placement, so that
        neither the arbiter nor the buffers leave the channel.
-     - The congestion map of each compact global route (runs 52 to 57), read
-       over the channel per layer.
+     - The congestion map of each compact global route (runs 52 to 62), read
+       over the channel per layer: in run 62 the channel's vertical layers
+       stay under capacity.
    * - K3
      - All scan ports were planned in the lower part of court A. The chains
        whose flops lie west of dequeue context 0 or east of link bank 2 would
@@ -421,11 +422,16 @@ runs by their number in the table of the Runs document.
        planned fallback widened M8 and M9, which does not reach a drop that
        sits below M8.
      - Minor
-     - The placed estimate is read against 2.4% / 1.45 = 1.65%. Sign-off's
-       drop on the routed grid is the gate, and a fallback would start from
-       the stripes and straps under the worst site.
+     - The placed estimate is read against 2.4% / 1.45 = 1.65%, and
+       sign-off's drop on the routed grid is the gate. The placed estimate
+       passed (1.54% and 1.52%), and sign-off then found VSS at 2.42% at
+       enqueue context 0 in the south-west corner, far from the VSS bumps
+       (run 63). The drop there was mostly along the straps from the bumps,
+       so the M9 straps were widened to 2.0 um, the most the spacing rule
+       allows (2.19%, run 65); wider M8 straps moved the placement.
      - ``make ir OUTLINE=compact`` on the placed design and sign-off's IR
-       check on the routed compact layout.
+       check on the routed compact layout (runs 63, 65 and the sign-off of
+       release 2.2).
    * - K7
      - The egress pins had M6 alone over 35 um, 273 slots for 260 pins, with
        no allowance for the M6 stripes that cross that span.

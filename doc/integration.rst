@@ -1148,3 +1148,257 @@ detailed route stops on a pin without an access point (DRT-1231) on a net
 that no change touched, add a ``reroute`` line for that net and run again. A
 timing ECO places new cells, so it changes the base layers, and it cannot be
 taken on the layout after a metal-only ECO without a stage of its own.
+
+
+Compact outline
+===============
+
+``limmat_dcs_compact`` is the same block in a smaller outline, signed off at
+850 MHz only. Its function, ports, port budgets, modes, clocks, test
+procedures and registers are those of ``limmat_dcs`` at 850 MHz, and
+everything above applies to it but the outline, the pin positions, the bumps,
+the chains' ports and the hand-off views. ``make OUTLINE=compact`` builds it,
+and its views are in ``views/compact`` (``make handoff OUTLINE=compact``,
+``make views OUTLINE=compact``). The Limmat-DCS specification, section
+Compact outline, gives its floorplan.
+
+Outline and pins
+----------------
+
+The die is 161.19 um wide and 135.00 um high (21,761 um²), with a core of
+156.87 um by 130.68 um inside a margin of 2.16 um. The descriptor banks stand
+along the north edge, each link bank below a descriptor bank, and the context
+tables round the enqueue column west of descriptor bank 0. The east edge is
+lined with macros from top to bottom. Signals use M1 to M7, and M8 and M9
+carry the power straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 14 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position (um)
+   * - West
+     - ``init0`` to ``init3`` (valid, ready and data)
+     - 520
+     - M4, M6
+     - y = 37.9 to 97.1, a quarter of the span for each port, ``init0`` at
+       the north end
+   * - East
+     - ``egr_valid``, ``egr_ready``, ``egr_data``, ``egr_header``,
+       ``egr_last``
+     - 260
+     - M6
+     - y = 2.3 to 44.1, in front of link bank 3
+   * - North
+     - ``dma_in``
+     - 576
+     - M3, M5, M7
+     - x = 2.8 to 21.5
+   * - South
+     - ``dma_out``
+     - 576
+     - M3, M5, M7
+     - x = 2.8 to 21.5, bit i below ``dma_in`` bit i
+   * - South
+     - AHB-Lite (88 pins with ``hclk`` and ``hresetn``), TAP (5) and
+       ``rst_n``
+     - 94
+     - M5, M7
+     - x = 73.2 to 83.3
+   * - South
+     - ``scan_in`` and ``scan_out``
+     - 32
+     - M5, M7
+     - x = 34.5 to 143.3, each chain's pair in the table below
+   * - South
+     - ``scan_en``
+     - 1
+     - M5
+     - x = 84.5
+   * - South
+     - ``clk``
+     - 1
+     - M5
+     - x = 92.7
+
+Positions are pin centres from the lower-left corner of the die, read from
+``views/compact/limmat_dcs.lef``. The egress pins have no M4 pin, because
+link bank 3 obstructs M4 up to the edge; the chip's wires reach them on M6.
+
+Scan chains
+-----------
+
+The chains are numbered from west to east, as in the released outline, and
+each pair of ports stands on the south edge below its chain's strip where the
+edge is free. The positions and counts are those of the layout of run 62;
+chain 9 also holds the two lockup latches where it enters hclk and returns to
+clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - Flops
+   * - 0
+     - 34.512 (M7)
+     - 34.524 (M5)
+     - 482
+   * - 1
+     - 34.620 (M5)
+     - 34.640 (M7)
+     - 488
+   * - 2
+     - 34.716 (M5)
+     - 34.768 (M7)
+     - 482
+   * - 3
+     - 34.812 (M5)
+     - 34.896 (M7)
+     - 481
+   * - 4
+     - 34.908 (M5)
+     - 35.004 (M5)
+     - 482
+   * - 5
+     - 37.840 (M7)
+     - 37.884 (M5)
+     - 487
+   * - 6
+     - 45.648 (M7)
+     - 45.660 (M5)
+     - 485
+   * - 7
+     - 52.284 (M5)
+     - 52.304 (M7)
+     - 479
+   * - 8
+     - 85.648 (M7)
+     - 85.596 (M5)
+     - 481
+   * - 9
+     - 85.692 (M5)
+     - 85.712 (M7)
+     - 479
+   * - 10
+     - 87.324 (M5)
+     - 87.376 (M7)
+     - 486
+   * - 11
+     - 122.320 (M7)
+     - 122.364 (M5)
+     - 487
+   * - 12
+     - 130.044 (M5)
+     - 130.128 (M7)
+     - 481
+   * - 13
+     - 133.968 (M7)
+     - 133.980 (M5)
+     - 487
+   * - 14
+     - 137.424 (M7)
+     - 137.436 (M5)
+     - 479
+   * - 15
+     - 143.196 (M5)
+     - 143.292 (M5)
+     - 487
+
+The STIL files of the compact outline (``views/compact/stil/850mhz``) are
+written from this chain order; use them, not the released outline's.
+
+Bumps
+-----
+
+The block assumes the same 50 um checkerboard, centred on the die with a VDD
+bump at the lower left and all 16 um pads over the die. On this outline that
+gives three columns at x = 30.6, 80.6 and 130.6 um and three rows at
+y = 17.5, 67.5 and 117.5 um: five VDD bumps (the corners and the centre) and
+four VSS bumps. Each rail is fed at points every 4 um along its M9 straps
+under its pads (``signoff/limmat_dcs_compact.sources.toml``).
+
+Power
+-----
+
+The compact layout's power at the 850 MHz workload, from sign-off's power
+check of run 67, split by kind with ``make power-record OUTLINE=compact``
+(``runs/power/release_2.2_compact_850.rst``), at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Consumer
+     - Count
+     - Compact, 850 MHz
+     - Released, 850 MHz
+   * - Macros, kit Liberty
+     - 12
+     - 38.70 mW
+     - 38.59 mW
+   * - Macro estimates of the specification, added
+     - 12
+     - 32.0 mW
+     - 32.0 mW
+   * - Flops
+     - 7,848
+     - 4.63 mW
+     - 4.67 mW
+   * - Clock gates
+     - 195
+     - 0.09 mW
+     - 0.09 mW
+   * - Clock buffers
+     - 591
+     - 2.29 mW
+     - 2.07 mW
+   * - Port buffers
+     - 1,954
+     - 1.43 mW
+     - 1.36 mW
+   * - Other buffers
+     - 1,290
+     - 0.88 mW
+     - 0.70 mW
+   * - Hold buffers
+     - 3,181
+     - 0.24 mW
+     - 0.28 mW
+   * - Other logic
+     - 24,121
+     - 2.91 mW
+     - 2.62 mW
+   * - Logic, all of the above
+     -
+     - 12.45 mW
+     - 11.79 mW
+   * - Total
+     -
+     - 83.2 mW
+     - 82.4 mW
+
+The compact layout's logic takes 0.67 mW more than the released one at the
+same workload, mostly in clock buffers, buffers and logic: its routed signal
+wire is 12% longer (409,041 um against 366,410 um). The pass-through takes 3.49 mW. The
+macro figures are estimates, as in section Power. The drop is given in the
+Limmat-DCS specification, section Compact outline: 1.58% on VDD and 2.19% on
+VSS at the workload, against 2.4%.
+
+ECO base
+--------
+
+The routed layout of release 2.2 in the compact outline, with its 61 free
+spare groups, is the base of that outline's metal-only ECOs. Both ECO stages
+take their base from ``OUTLINE`` (the outline's routed results in
+``build/flow/limmat_dcs_compact``), or from ``ECO_RESULTS`` where that names
+another results folder, and write under ``build/eco-compact``. ``make
+eco-metal-bad OUTLINE=compact`` refuses its list on the compact base as on the
+released one, and ``make eco-test OUTLINE=compact`` applies the test list
+``tests/cases/eco_upsize-compact.eco``, two gates of the scheduler's pick path
+swapped for LVT cells (Runs document, The compact outline).

@@ -2,6 +2,110 @@
 Limmat-DCS release notes
 =========================
 
+Release 2.2
+===========
+
+:Commit: the commit whose message begins "Release 2.2:"; its hash is added
+         with the record of its release run
+:RTL: ``rtl/`` of release 2.1, unchanged
+:Sign-off: run 63 (the released outline's two levels in the working build with
+           ``--record``), run 67 (the compact outline with ``--record``)
+           and run 68, ``make signoff SIGNOFF_ARGS=--release`` from a
+           clean clone of the release commit at all three levels (Runs document,
+           Sign-off from a clean checkout)
+:Status: every target met at all three levels, the compact outline's die-area goal included
+
+What changed
+------------
+
+* A derivative in a compact outline, the level ``limmat_dcs_compact``: the
+  netlist of release 2.1 in a die of 161.19 um by 135.00 um (21,761 um²,
+  18.0% below 26,551 um²), whose core of 156.87 um by 130.68 um the first
+  placement fills to 65.1% by the specification's count (66.3% measured). It
+  keeps the RTL, the constraints and port budgets of 850 MHz, the four modes,
+  both corners, the interface edges, the 16 chains, MBIST, the TAP and the
+  signal and power layers. It is signed off at 850 MHz; the 1 GHz grade is not
+  asked of it (specification, section Compact outline).
+* Macro arrangement ``courts``: the descriptor banks in two facing pairs along
+  the north edge as before, each link bank directly below a descriptor bank
+  facing the lower part of a court, the enqueue contexts and dequeue context 1
+  stacked beside the enqueue column, dequeue context 0 below descriptor
+  bank 0. The pass-through channel moves to the west edge, 20 um wide, with
+  the ingress in a region between its stages and the initiator pins along
+  the ingress. The enqueue column has no region. The egress pins stand on M6
+  in front of link bank 3, and the control, scan and clock pins in the lower
+  part of court A. The M9 bump straps are 2.0 um wide, and M6 and M7 are held
+  back 5% at global route. Spare groups on an 18 um grid, 61 of them.
+* One flow for both outlines: ``OUTLINE=full`` or ``OUTLINE=compact`` selects
+  the settings of ``flow/outline_full.mk`` or ``flow/outline_compact.mk``; the
+  macro script holds both arrangements, and the pin, region, grid, spare and
+  scan scripts find the core, macros and ports by query. The released layout
+  rebuilt from these scripts is identical to release 2.1's (run 51), and its
+  sign-off repeated run 49's figures (run 63).
+* The compact outline's own views in ``views/compact``, its bump feed points,
+  its sign-off configuration with ``[[rebuilt]]`` entries and faults, and its
+  ECO base and test list (``make eco-test OUTLINE=compact``). ``make signoff``
+  builds both layouts and signs off the three levels side by side on four
+  threads each.
+* The plan was reviewed by a reviewer who read only the requirements and the
+  specification; its eight findings are rows K1 to K8 of the design review.
+* Corrections: a stage's stamp hashes only the settings that the layout reads,
+  so ``make signoff SIGNOFF_ARGS=--record`` after ``make final`` lays nothing
+  out again; the stamps of the two outlines no longer race on the shared
+  synthesis stamp; the malformed table of the closure record is mended; the
+  README gives the synthesized cells as run 63 measured them (30,086); the
+  port-skew report gives each interface's mean arrival; the placed IR estimate
+  reads its constraints without the slow library's driving cells; the scan
+  order finds its lockup blocks' chains until they settle; the verification
+  document counts five planted faults, not six.
+
+Figures against the targets
+---------------------------
+
+The compact outline against release 2.1 at 850 MHz (run 63 for the released
+outline, run 67 for the compact one).
+
+=============================================  ==================  =================  =================
+Target                                         Limit               Compact, 850 MHz   Released, 850 MHz
+=============================================  ==================  =================  =================
+Die area                                       at most 21,800 um²  21,760.7 um²       26,550.9 um²
+First placement, by the count                  at least 65%        65.1% (66.3%)      53.6% (53.9%)
+Setup, every mode, SS, extracted               0 ps slack          +196.6 ps          +189.3 ps
+Hold, every mode, FF, extracted                0 ps slack          +11.6 ps           +11.5 ps
+Skew at the port registers                     5% of the period    pass, clk 12.1 ps  clk 18.0 ps
+Descriptors in per cycle, workload             1.0                 1.0                1.0
+Cycles per batch of 16, workload               17.0                17.0               17.0
+MBIST through the TAP, clk cycles              under 5,000         2,925              2,925
+SLVT share of instances                        at most 28%         2.9%               3.3%
+Hold-buffer area                               under 8% of cells   3.72%              3.63%
+Scan-stitch wirelength, routed (global route)  at most 3%          2.58% (2.73%)      2.85% (2.97%)
+Spare cells                                    1 to 2%             1.76%              1.41%
+Static IR drop, VDD and VSS, workload          2.4%                1.58%, 2.19%       1.83%, 1.44%
+Logic power at the workload                    none                12.45 mW           11.79 mW
+Power at the workload                          none                83.2 mW            82.4 mW
+Placed cells                                   none                39,180             38,376
+Cell area                                      none                5,703.7 um²        5,615.3 um²
+DRC, LVS, routing                              no violation        0                  0
+=============================================  ==================  =================  =================
+
+At 850 MHz the compact outline's worst setup path runs, as the released one's, from ``egr_ready`` into the framer (its clock gate's enable), +196.6 ps against +189.3 ps, so the smaller outline costs no setup margin at the specification's clock, where the egress port budget sets the worst path. At the 1 GHz repair target the flow's report gives +59.4 ps against +74.7 ps: the worst path moves from the allocator's free count to the scheduler's pick (``u_scheduler.offset_after[12]``), whose winner buffer drives 26.4 fF.
+
+Known gaps
+----------
+
+* The compact global route closes only with M6 and M7 held back by 5% and
+  without the enqueue column's region; it has little margin (Runs document,
+  The compact outline).
+* The compact VSS drop has the least margin of any rail, with four VSS bumps.
+* The gaps of release 2.1 remain: no transition-fault grading, abstract
+  typical-only SRAM views counted twice in power, the AHB read-data mutant,
+  a used spare flop needing a clock from the tree, the released outline's
+  stitch at global route 0.03 points under its limit, and views not read in a
+  chip-level flow.
+* The released level's bump feed points lie 0.27 um lower than the
+  checkerboard centred on the present die; they are left as signed off.
+
+
 Release 2.1
 ===========
 
@@ -79,28 +183,28 @@ Figures against the targets
 From run 49, except the release 2.0 column (run 43, and run 45 for the logic
 power).
 
-==============================================  ======================  =====================  =====================  =====================
-Target                                          Limit                   2.1 at 850 MHz         2.1 at 1 GHz           2.0 at 850 MHz
-==============================================  ======================  =====================  =====================  =====================
-Die area                                        26,550 to 26,551.5 um²  26,550.9 um²           26,550.9 um²           26,550.9 um²
-Setup, every mode, SS, extracted                0 ps slack              +189.3 ps              +78.9 ps               +181.0 ps
-Hold, every mode, FF, extracted                 0 ps slack              +11.5 ps               +11.5 ps               +7.7 ps
-Skew at the port registers                      5% of the period        clk 18.0 ps            clk 18.0 ps            clk 7.1 ps
-Descriptors in per cycle, workload              1.0                     1.0                    1.0                    1.0
-Cycles per batch of 16, workload                17.0                    17.0                   17.0                   17.0
-MBIST through the TAP, clk cycles               under 5,000             2,925                  3,020                  2,925
-SLVT share of instances                         at most 28%             3.3%                   3.3%                   2.7%
-Hold-buffer area                                under 8% of cells       3.63%                  3.63%                  2.77%
-Scan-stitch wirelength, routed (global route)   at most 3%              2.85% (2.97%)          2.85% (2.97%)          2.85% (2.96%)
-Static IR drop, worst rail, workload            2.4%                    1.83% (estimate)       2.14% (estimate)       1.83% (estimate)
-Logic power at the workload                     12% below 2.0           11.79 mW               13.81 mW               14.86 mW
-Power at the workload                           none                    82.4 mW (estimate)     96.6 mW (estimate)     85.5 mW (estimate)
-Placed cells                                    none                    38,376                 38,376                 37,919
-Cell area                                       none                    5,615.3 um²            5,615.3 um²            5,544.2 um²
-DRC, LVS, routing                               no violation            0                      0                      0
-Coverage, lines and branches                    90%                     100%, 99.4%            100%, 99.4%            99.7%, 99.2%
-Mutants, all and control                        85%, 70%                100%, 100%             100%, 100%             100%, 100%
-==============================================  ======================  =====================  =====================  =====================
+=============================================  ======================  ==================  ==================  ==================
+Target                                         Limit                   2.1 at 850 MHz      2.1 at 1 GHz        2.0 at 850 MHz
+=============================================  ======================  ==================  ==================  ==================
+Die area                                       26,550 to 26,551.5 um²  26,550.9 um²        26,550.9 um²        26,550.9 um²
+Setup, every mode, SS, extracted               0 ps slack              +189.3 ps           +78.9 ps            +181.0 ps
+Hold, every mode, FF, extracted                0 ps slack              +11.5 ps            +11.5 ps            +7.7 ps
+Skew at the port registers                     5% of the period        clk 18.0 ps         clk 18.0 ps         clk 7.1 ps
+Descriptors in per cycle, workload             1.0                     1.0                 1.0                 1.0
+Cycles per batch of 16, workload               17.0                    17.0                17.0                17.0
+MBIST through the TAP, clk cycles              under 5,000             2,925               3,020               2,925
+SLVT share of instances                        at most 28%             3.3%                3.3%                2.7%
+Hold-buffer area                               under 8% of cells       3.63%               3.63%               2.77%
+Scan-stitch wirelength, routed (global route)  at most 3%              2.85% (2.97%)       2.85% (2.97%)       2.85% (2.96%)
+Static IR drop, worst rail, workload           2.4%                    1.83% (estimate)    2.14% (estimate)    1.83% (estimate)
+Logic power at the workload                    12% below 2.0           11.79 mW            13.81 mW            14.86 mW
+Power at the workload                          none                    82.4 mW (estimate)  96.6 mW (estimate)  85.5 mW (estimate)
+Placed cells                                   none                    38,376              38,376              37,919
+Cell area                                      none                    5,615.3 um²         5,615.3 um²         5,544.2 um²
+DRC, LVS, routing                              no violation            0                   0                   0
+Coverage, lines and branches                   90%                     100%, 99.4%         100%, 99.4%         99.7%, 99.2%
+Mutants, all and control                       85%, 70%                100%, 100%          100%, 100%          100%, 100%
+=============================================  ======================  ==================  ==================  ==================
 
 The logic-power limits are 13.08 mW at 850 MHz and 15.34 mW at 1 GHz (release
 2.0 at 1 GHz: 17.43 mW). The worst setup path at 1 GHz runs from the read
@@ -173,27 +277,27 @@ Figures against the targets
 
 From run 43, except where a release 1.2 figure is given for comparison.
 
-==============================================  ======================  =====================  =====================  =====================
-Target                                          Limit                   2.0 at 850 MHz         2.0 at 1 GHz           1.2 at 850 MHz
-==============================================  ======================  =====================  =====================  =====================
-Die area                                        26,550 to 26,551.5 um²  26,550.9 um²           26,550.9 um²           26,550.9 um²
-Setup, every mode, SS, extracted                0 ps slack              +181.0 ps              +54.0 ps               +84.6 ps
-Hold, every mode, FF, extracted                 0 ps slack              +7.7 ps                +7.7 ps                +12.6 ps
-Skew at the port registers                      5% of the period        clk 7.1 ps             clk 7.1 ps             clk 16.5 ps
-Descriptors in per cycle, workload              1.0                     1.0                    1.0                    1.0
-Cycles per batch of 16, workload                17.0                    17.0                   17.0                   17.0
-MBIST through the TAP, clk cycles               under 5,000             2,925                  3,020                  2,925
-SLVT share of instances                         at most 28%             2.7%                   2.7%                   1.0%
-Hold-buffer area                                under 8% of cells       2.77%                  2.77%                  3.43%
-Scan-stitch wirelength, routed (global route)   at most 3%              2.85% (2.96%)          2.85% (2.96%)          2.76% (2.88%)
-Static IR drop, worst rail, workload            2.4%                    1.83% (estimate)       2.15% (estimate)       1.84% (estimate)
-Power at the workload                           none                    85.5 mW (estimate)     100.2 mW (estimate)    85.7 mW (estimate)
-Placed cells                                    none                    37,919                 37,919                 38,492
-Cell area                                       none                    5,544.2 um²            5,544.2 um²            5,590.8 um²
-DRC, LVS, routing                               no violation            0                      0                      0
-Coverage, lines and branches                    90%                     99.7%, 99.2%           99.7%, 99.2%           99.7%, 99.2%
-Mutants, all and control                        85%, 70%                100%, 100%             100%, 100%             100%, 100%
-==============================================  ======================  =====================  =====================  =====================
+=============================================  ======================  ==================  ===================  ==================
+Target                                         Limit                   2.0 at 850 MHz      2.0 at 1 GHz         1.2 at 850 MHz
+=============================================  ======================  ==================  ===================  ==================
+Die area                                       26,550 to 26,551.5 um²  26,550.9 um²        26,550.9 um²         26,550.9 um²
+Setup, every mode, SS, extracted               0 ps slack              +181.0 ps           +54.0 ps             +84.6 ps
+Hold, every mode, FF, extracted                0 ps slack              +7.7 ps             +7.7 ps              +12.6 ps
+Skew at the port registers                     5% of the period        clk 7.1 ps          clk 7.1 ps           clk 16.5 ps
+Descriptors in per cycle, workload             1.0                     1.0                 1.0                  1.0
+Cycles per batch of 16, workload               17.0                    17.0                17.0                 17.0
+MBIST through the TAP, clk cycles              under 5,000             2,925               3,020                2,925
+SLVT share of instances                        at most 28%             2.7%                2.7%                 1.0%
+Hold-buffer area                               under 8% of cells       2.77%               2.77%                3.43%
+Scan-stitch wirelength, routed (global route)  at most 3%              2.85% (2.96%)       2.85% (2.96%)        2.76% (2.88%)
+Static IR drop, worst rail, workload           2.4%                    1.83% (estimate)    2.15% (estimate)     1.84% (estimate)
+Power at the workload                          none                    85.5 mW (estimate)  100.2 mW (estimate)  85.7 mW (estimate)
+Placed cells                                   none                    37,919              37,919               38,492
+Cell area                                      none                    5,544.2 um²         5,544.2 um²          5,590.8 um²
+DRC, LVS, routing                              no violation            0                   0                    0
+Coverage, lines and branches                   90%                     99.7%, 99.2%        99.7%, 99.2%         99.7%, 99.2%
+Mutants, all and control                       85%, 70%                100%, 100%          100%, 100%           100%, 100%
+=============================================  ======================  ==================  ===================  ==================
 
 The worst setup path at 1 GHz runs from the read data of enqueue context
 table 0 into the allocator's free count (``u_alloc.other_free[2][8]``), and
@@ -257,27 +361,27 @@ Figures against the targets
 
 From run 38 (after the ECO) and run 39 (the base).
 
-==============================================  ======================  ===============================  ============================
-Target                                          Limit                   Release 1.2                      Base
-==============================================  ======================  ===============================  ============================
-Die area                                        26,550 to 26,551.5 um²  26,550.9 um²                     26,550.9 um²
-Setup, every mode, SS, extracted                0 ps slack              +84.6 ps                         +84.6 ps
-Hold, every mode, FF, extracted                 0 ps slack              +12.6 ps                         +12.6 ps
-New paths through the spares                    0 ps slack              +467.4 ps SS setup,              none
-                                                                        +77.2 ps FF hold
-Skew at the port registers                      5% of the period        clk 16.5 ps                      clk 16.5 ps
-Descriptors in per cycle, workload              1.0                     1.0                              1.0
-Cycles per batch of 16, workload                17.0                    17.0                             17.0
-STATUS empty with descriptors held              never                   never                            24 errors (by design)
-SLVT share of instances                         at most 28%             1.0%                             1.0%
-Hold-buffer area                                under 8% of cells       3.43%                            3.43%
-Scan-stitch wirelength                          at most 3%              2.76% (2.88% at global route)    2.77% (2.88% at global route)
-Static IR drop, worst rail, workload            2.4%                    1.84% (estimate)                 1.84% (estimate)
-Power at the workload                           none                    85.7 mW (estimate)               85.7 mW (estimate)
-DRC, LVS, routing                               no violation            0                                0
-Coverage, lines and branches                    90%                     99.7%, 99.2%                     as release 1.1
-Mutants, all and control                        85%, 70%                100%, 100%                       as release 1.1
-==============================================  ======================  ===============================  ============================
+====================================  ======================  =============================  =============================
+Target                                Limit                   Release 1.2                    Base
+====================================  ======================  =============================  =============================
+Die area                              26,550 to 26,551.5 um²  26,550.9 um²                   26,550.9 um²
+Setup, every mode, SS, extracted      0 ps slack              +84.6 ps                       +84.6 ps
+Hold, every mode, FF, extracted       0 ps slack              +12.6 ps                       +12.6 ps
+New paths through the spares          0 ps slack              +467.4 ps SS setup,            none
+                                                              +77.2 ps FF hold
+Skew at the port registers            5% of the period        clk 16.5 ps                    clk 16.5 ps
+Descriptors in per cycle, workload    1.0                     1.0                            1.0
+Cycles per batch of 16, workload      17.0                    17.0                           17.0
+STATUS empty with descriptors held    never                   never                          24 errors (by design)
+SLVT share of instances               at most 28%             1.0%                           1.0%
+Hold-buffer area                      under 8% of cells       3.43%                          3.43%
+Scan-stitch wirelength                at most 3%              2.76% (2.88% at global route)  2.77% (2.88% at global route)
+Static IR drop, worst rail, workload  2.4%                    1.84% (estimate)               1.84% (estimate)
+Power at the workload                 none                    85.7 mW (estimate)             85.7 mW (estimate)
+DRC, LVS, routing                     no violation            0                              0
+Coverage, lines and branches          90%                     99.7%, 99.2%                   as release 1.1
+Mutants, all and control              85%, 70%                100%, 100%                     as release 1.1
+====================================  ======================  =============================  =============================
 
 Known gaps
 ----------
@@ -332,27 +436,27 @@ Figures against the targets
 
 From run 32 unless a row says otherwise.
 
-==============================================  ======================  ============================
-Target                                          Limit                   Release 1.1
-==============================================  ======================  ============================
-Die area                                        26,550 to 26,551.5 um²  26,550.9 um²
-Setup, every mode, SS, extracted                0 ps slack              +145.3 ps
-Hold, every mode, FF, extracted                 0 ps slack              +11.7 ps
-Skew at the port registers                      5% of the period        clk 11.5 ps (shift 21.4 ps)
-Descriptors in per cycle, workload              1.0                     1.0
-Cycles per batch of 16, workload                17.0                    17.0
-MBIST through the TAP                           under 5,000 cycles      2,908 (routed netlist)
-Scan shift, 16 chains                           all pass                pass
-Control outputs known after reset               none unknown            none unknown
-SLVT share of instances                         at most 28%             3.3%
-Hold-buffer area                                under 8% of cells       4.27%
-Scan-stitch wirelength                          at most 3%              2.83% (2.99% at global route)
-Static IR drop, worst rail, workload            2.4%                    1.84% (estimate)
-Power at the workload                           none                    85.8 mW (estimate)
-DRC, LVS, routing                               no violation            0
-Coverage, lines and branches                    90%                     99.7%, 99.2%
-Mutants, all and control                        85%, 70%                100%, 100%
-==============================================  ======================  ============================
+====================================  ======================  =============================
+Target                                Limit                   Release 1.1
+====================================  ======================  =============================
+Die area                              26,550 to 26,551.5 um²  26,550.9 um²
+Setup, every mode, SS, extracted      0 ps slack              +145.3 ps
+Hold, every mode, FF, extracted       0 ps slack              +11.7 ps
+Skew at the port registers            5% of the period        clk 11.5 ps (shift 21.4 ps)
+Descriptors in per cycle, workload    1.0                     1.0
+Cycles per batch of 16, workload      17.0                    17.0
+MBIST through the TAP                 under 5,000 cycles      2,908 (routed netlist)
+Scan shift, 16 chains                 all pass                pass
+Control outputs known after reset     none unknown            none unknown
+SLVT share of instances               at most 28%             3.3%
+Hold-buffer area                      under 8% of cells       4.27%
+Scan-stitch wirelength                at most 3%              2.83% (2.99% at global route)
+Static IR drop, worst rail, workload  2.4%                    1.84% (estimate)
+Power at the workload                 none                    85.8 mW (estimate)
+DRC, LVS, routing                     no violation            0
+Coverage, lines and branches          90%                     99.7%, 99.2%
+Mutants, all and control              85%, 70%                100%, 100%
+====================================  ======================  =============================
 
 Known gaps
 ----------
@@ -406,27 +510,27 @@ Figures against the targets
 
 From run 25 unless a row says otherwise.
 
-==============================================  ======================  ============================
-Target                                          Limit                   Release 1.0
-==============================================  ======================  ============================
-Die area                                        26,550 to 26,551.5 um²  26,550.9 um²
-Setup, every mode, SS, extracted                0 ps slack              +227.6 ps
-Hold, every mode, FF, extracted                 0 ps slack              +13.3 ps
-Skew at the port registers                      5% of the period        17.2 ps
-Descriptors in per cycle, workload              1.0                     1.0
-Cycles per batch of 16, workload                17.0                    17.0
-MBIST through the TAP                           under 5,000 cycles      2,908 (routed netlist)
-Scan shift, 16 chains                           all pass                pass
-Control outputs known after reset               none unknown            none unknown
-SLVT share of instances                         at most 28%             5.0%
-Hold-buffer area                                under 8% of cells       3.78%
-Scan-stitch wirelength                          at most 3%              4.98%, missed
-Static IR drop, worst rail, workload            2.4%                    1.84% (estimate)
-Power at the workload                           none                    85.7 mW (estimate)
-DRC, LVS, routing                               no violation            0
-Coverage, lines and branches                    90%                     99.7%, 99.2%
-Mutants, all and control                        85%, 70%                100%, 100%
-==============================================  ======================  ============================
+====================================  ======================  ======================
+Target                                Limit                   Release 1.0
+====================================  ======================  ======================
+Die area                              26,550 to 26,551.5 um²  26,550.9 um²
+Setup, every mode, SS, extracted      0 ps slack              +227.6 ps
+Hold, every mode, FF, extracted       0 ps slack              +13.3 ps
+Skew at the port registers            5% of the period        17.2 ps
+Descriptors in per cycle, workload    1.0                     1.0
+Cycles per batch of 16, workload      17.0                    17.0
+MBIST through the TAP                 under 5,000 cycles      2,908 (routed netlist)
+Scan shift, 16 chains                 all pass                pass
+Control outputs known after reset     none unknown            none unknown
+SLVT share of instances               at most 28%             5.0%
+Hold-buffer area                      under 8% of cells       3.78%
+Scan-stitch wirelength                at most 3%              4.98%, missed
+Static IR drop, worst rail, workload  2.4%                    1.84% (estimate)
+Power at the workload                 none                    85.7 mW (estimate)
+DRC, LVS, routing                     no violation            0
+Coverage, lines and branches          90%                     99.7%, 99.2%
+Mutants, all and control              85%, 70%                100%, 100%
+====================================  ======================  ======================
 
 Changes since the layout of run 22
 ----------------------------------

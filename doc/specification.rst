@@ -1166,23 +1166,62 @@ signed off at 850 MHz only. The released outline (levels ``limmat_dcs`` and
 ``limmat_dcs_1ghz``) stays as it is.
 
 One flow serves both outlines. ``make OUTLINE=compact`` builds the derivative
-into ``build/flow/limmat_dcs_compact``; ``flow/outline_full.mk`` and
-``flow/outline_compact.mk`` hold the settings that differ (outline, macro
-arrangement, pass-through channel, regions, pin spans, spare pitch). The
-floorplan, macro, pin, region, grid, spare and scan-port scripts find the core,
-the macros and the ports by query, and the compact arrangement is a named
+into ``build/flow/limmat_dcs_compact``, and ``flow/outline_full.mk`` and
+``flow/outline_compact.mk`` hold the settings that differ. The floorplan,
+macro, pin, region, grid, spare and scan-port scripts find the core, the
+macros and the ports by query, and the compact arrangement is a named
 arrangement (``courts``) beside the released one (``rows``) in the same macro
 script.
 
-Compact outline count
----------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Setting
+     - Released outline
+     - Compact outline
+   * - Core (um)
+     - 173.826 x 144.720
+     - 156.870 x 130.680
+   * - Macro arrangement
+     - ``rows``
+     - ``courts``
+   * - Pass-through channel (um from the core's west edge)
+     - 14 to 36
+     - 0 to 20
+   * - Ingress
+     - West of the channel, no region
+     - In the channel between the stages, in a region
+   * - Enqueue column region
+     - Enqueue pipeline, allocator and scheduler
+     - None
+   * - Port buffers moved to their pins
+     - Pass-through
+     - Pass-through and initiators
+   * - South pins
+     - Each group takes a whole free stretch
+     - Groups share the stretches outside the channel and the column
+   * - Egress pins
+     - M4 and M6, the widest free stretch of the east edge
+     - M6, in front of link bank 3
+   * - Spare pitch
+     - 24 um
+     - 18 um
+   * - M6 and M7 held back at global route
+     - 15%
+     - 5%
+   * - M9 bump straps
+     - 1.6 um
+     - 2.0 um
+
+Outline from the count
+----------------------
 
 The core is a rectangle 1.2 times as wide as it is high, sized so that the
 first placement fills at least 65% of it by the count of section Floorplan and
 clocking (synthesised cells, scan twins, port buffers, tap cells and macros).
-The count is taken from the netlist of release 2.1; the tap cells are an
-estimate until the floorplan of the compact outline is built, because their
-number follows the rows that the macros cut.
+The count is taken from the netlist of release 2.1. The tap cells were
+estimated at about 4,300 in the plan; the built floorplan holds 3,871.
 
 .. list-table::
    :header-rows: 1
@@ -1196,22 +1235,24 @@ number follows the rows that the macros cut.
      - 563.7
    * - Port buffers, 1,922 cells x 0.0729 um²
      - 140.1
-   * - Tap cells, about 4,300 x 0.0292 um² (estimate)
-     - 125.4
+   * - Tap cells, 3,871 x 0.0292 um²
+     - 112.9
    * - Macros
      - 8,146.0
    * - Sum
-     - 13,349.2
+     - 13,336.7
 
-The core therefore needs 13,349 / 0.65 = 20,537 um². With a width of 1.2 times
-the height H, 1.2 H² = 20,537 um² gives H = 130.8 um and a width of 157.0 um.
-Snapped down to whole rows (0.27 um) and sites (0.054 um), the core is
-156.870 um (2,905 sites) by 130.680 um (484 rows), 20,500 um², which the
-count fills to 65.1%. With the margin of 2.16 um on each side, the die is
+The plan's sum with the tap estimate, 13,349 um², gives a core of
+13,349 / 0.65 = 20,537 um². With a width of 1.2 times the height H,
+1.2 H² = 20,537 um² gives H = 130.8 um and a width of 157.0 um. Snapped down
+to whole rows (0.27 um) and sites (0.054 um), the core is 156.870 um (2,905
+sites) by 130.680 um (484 rows), 20,500 um², which the count with the built
+taps fills to 65.06%. With the margin of 2.16 um on each side, the die is
 161.190 um by 135.000 um, 21,761 um², against 26,551 um² for the released
-outline (18.0% less) and the goal of at most 21,800 um². Outside the macros
-the cells (about 5,200 um²) fill about 45% of the free rows, against 31% in
-the released outline.
+outline (18.0% less) and the goal of at most 21,800 um². The first placement
+measures 66.3% (``make check-floorplan OUTLINE=compact``, which also counts
+the spare cells and the repair of global placement). Outside the macros the
+cells fill about 45% of the free rows, against 31% in the released outline.
 
 Macro arrangement
 -----------------
@@ -1220,41 +1261,42 @@ The core is 130.68 um high. A descriptor bank (84.0 um) above a link bank
 (42.0 um) with their halos leaves 0.68 um, and above a context table
 (33.6 um) 9.1 um, so the released arrangement, a north row of descriptor banks
 over a middle channel of 18.7 um and a south row of link banks and dequeue
-contexts, does not fit: no row of channel can run between a descriptor bank
-and any macro below it. The compact arrangement (``courts``) turns the middle
-channel into the two vertical channels of the descriptor pairs, which run the
-full height of the core:
+contexts, does not fit: no channel of rows can run between a descriptor bank
+and a macro below it. The compact arrangement (``courts``) turns the middle
+channel into the two channels of the descriptor pairs, which run the full
+height of the core:
 
 * The descriptor banks stand along the north edge as in the released
   outline: two facing pairs with a channel of 18.8 um each (courts A and B),
   backs abutted in the middle and bank 3 flush with the east edge.
-* Each link bank stands directly below a descriptor bank, its halo against the
-  bank's halo, with its pins facing the lower part of a court: link bank 0
-  below the east half of descriptor bank 0 and link bank 1 below the east
-  half of bank 1 face court A; link bank 2 below the west half of bank 2 and
-  link bank 3 below the east half of bank 3, flush with the east edge, face
-  court B. Link banks 1 and 2 stand back to back below the abutted backs of
-  banks 1 and 2. The halves of banks 1, 2 and 3 that hold no link bank widen
-  the lower courts to 23.2 um (A) and 31.5 um (B) of rows.
+* Each link bank stands directly below a descriptor bank, halo against halo,
+  its pins facing the lower part of a court: link banks 0 and 1 face court A,
+  link banks 2 and 3 court B. Link banks 1 and 2 stand back to back below the
+  abutted backs of descriptor banks 1 and 2, and link bank 3 is flush with
+  the east edge. The halves of descriptor banks 1, 2 and 3 that hold no link
+  bank widen the lower courts to 23.2 um (A) and 31.5 um (B) of rows.
 * The pointer chase, the linked bitmap, the link write queues and the framer
   take the courts: the chase between the four link banks, whose pins lie
   within 79 um of each other (71 um in the released outline), and the framer
   in the lower part of court B, next to the egress pins.
-* Dequeue context 0 stands below the west half of descriptor bank 0, and
-  dequeue context 1 in the north-east corner of the enqueue column against the
-  back of bank 0. Both face west into the enqueue column, where the
-  scheduler's pick addresses them, and their read data go east to the chase.
-* The enqueue contexts are stacked at the south end of the enqueue column
-  against the pass-through channel, pins facing east into the column, as in
-  the released outline, so the enqueue forwarding loop keeps its length.
+* Dequeue context 0 stands below the west half of descriptor bank 0, facing
+  west. The enqueue contexts and dequeue context 1 are stacked at the south
+  end of the enqueue column against the pass-through channel, facing east.
+  The scheduler's pick addresses both dequeue contexts across the column, and
+  the enqueue forwarding loop keeps the enqueue contexts where they were
+  relative to the column. The plan first put dequeue context 1 in the
+  column's north-east corner; in the stack the two dequeue contexts' pins lie
+  about 70 um apart instead of 105 um, and the wires from the column to
+  court A cross 8.36 um less macro at the north (run 56).
 
 Macros are placed R0 or MY, each with a halo of 2 um, and every row beside a
-macro is at least 14 um long, so that it gets tap cells. In core coordinates
-(um from the south-west corner of the core; the die adds 2.16 um):
+macro is at least 14 um long (shortest 14.8 um), so that it gets tap cells.
+The positions below are those of the built floorplan, in um from the
+south-west corner of the core (the die adds 2.16 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 34 30
+   :widths: 30 16 30 24
 
    * - Macro
      - Orient
@@ -1262,38 +1304,42 @@ macro is at least 14 um long, so that it gets tap cells. In core coordinates
      - y (um)
    * - Descriptor banks 0, 1, 2, 3
      - MY, R0, MY, R0
-     - 52.4, 87.9, 104.6, 140.2 (16.72 wide)
-     - 46.7 to 130.7
+     - 52.26, 87.81, 104.53, 140.09 (16.72 wide)
+     - 46.66 to 130.66
    * - Link banks 0, 1, 2, 3
      - MY, R0, MY, R0
-     - 60.8, 96.3, 104.6, 148.5 (8.36 wide)
+     - 60.57, 96.13, 104.49, 148.49 (8.36 wide)
      - 0 to 42.0
    * - Dequeue context 0
      - R0
-     - 52.4 to 60.8
+     - 52.21
      - 0 to 33.6
-   * - Dequeue context 1
-     - R0
-     - 44.0 to 52.4
-     - 97.1 to 130.7
-   * - Enqueue contexts 0, 1
+   * - Enqueue contexts 0, 1 and dequeue context 1
      - MY
-     - 22.0 to 30.4
-     - 0 to 33.6, 33.6 to 67.2
+     - 21.98
+     - 0, 33.6 and 67.2, 33.6 high each
 
-Channels, pass-through and regions
-----------------------------------
+Channel, regions and courts
+---------------------------
 
-The pass-through channel moves to the west edge of the core (x = 0 to 20 um),
+The pass-through channel lies on the west edge of the core (x = 0 to 20 um),
 and the ingress takes the middle of it. The pass-through has no logical link
 to the coalescer, so at the edge no wire of the coalescer crosses it but the
 initiator ports, which enter from the west edge into the ingress between the
 two stages. The channel is 20 um wide, the 18.8 um span of its pins plus
-1.2 um, two less than in the released outline, to give the enqueue column
-room. Stage 1 holds the north end of the channel and stage 2 the south end, in
-soft regions sized from their cells at 30% fill. The enqueue column runs from
-the channel to descriptor bank 0 (x = 20 to 50.4 um) and grows from the south
-edge until it holds its cells at 60% fill.
+1.2 um, two less than in the released outline, to give the column room. Its
+regions are sized from their cells. Global placement keeps every cell that
+belongs to no region out of the regions, so the initiator port buffers are
+moved to their pins after it, as the pass-through's are.
+
+The enqueue column (x = 20 to 50.3 um) has no region in the compact outline.
+With one, the channel's and the column's regions covered the whole west of the
+core, and the repair buffers of global placement, the macros' test logic, the
+AHB slave and the glue of the west were placed in court A: 1,367 nets crossed
+descriptor bank 0, on M6 alone over the macro, and global route overflowed
+(runs 52 to 57). Without it about 500 nets cross, part of the allocator
+spreads from the column into both courts, and global route has no overflow
+(runs 58 and 62).
 
 .. list-table::
    :header-rows: 1
@@ -1306,37 +1352,31 @@ edge until it holds its cells at 60% fill.
    * - Pass stage 1
      - 0 to 20
      - 95.0 to 130.7
-     - 576 flops, 210 um² in 713 um², 0.29
+     - 576 flops, 210 um² in 712 um², 0.29
    * - Ingress
      - 0 to 20
      - 35.6 to 95.0
-     - ``u_ingress``, 569 um² in 1,188 um², 0.48
+     - ``u_ingress``, 573 um² in 1,184 um², 0.48
    * - Pass stage 2
      - 0 to 20
      - 0 to 35.6
-     - 576 flops, 210 um² in 713 um², 0.29
-   * - Enqueue column
-     - 20 to 50.4
-     - 0 to about 130.7
-     - Enqueue pipeline, allocator and scheduler with the glue that
-       joins them, about 1,640 um² in 2,747 um², 0.60
-   * - Courts A and B
-     - 69.1 to 87.9, 121.4 to 140.2; lower parts 69.1 to 96.3, 113.0 to 148.5
-     - 0 to 130.7
-     - Chase, linked bitmap, link queues and framer, without a region
+     - 576 flops, 210 um² in 710 um², 0.30
 
-The 576 wires from stage 1 to stage 2 take about half of the channel's 1,280
-vertical tracks on M3, M5 and M7 (41% of 1,410 in the released channel), and
-the ingress in the middle needs mostly horizontal wires, from the initiator
-pins and to the enqueue column. This is the channel's risk, judged on the
-congestion map at global route.
+The courts need M6 over the macros more than the released layout: it is the
+only horizontal layer above the macros' obstructions (M1 to M4), and every
+wire between the column and the courts crosses descriptor bank 0 on it. The
+global router holds M6 and M7 back by 5% instead of 15%; at 15% the same
+placement left 10 tracks of overflow (run 61). On the congestion map
+the channel's vertical layers stay under capacity, including between the
+stages where the initiator ports enter.
 
 Pins
 ----
 
 Each layer takes one pin on every other track. On the west and east edges M4
-and M6 (pitches 48 and 64 nm) give 18.2 pins per um; on the north and south
-edges M3, M5 and M7 (36, 48 and 64 nm) give 32.1, and M5 and M7 alone 18.2.
+and M6 (pitches 48 and 64 nm) give 18.2 pins per um, M6 alone 7.8; on the
+north and south edges M3, M5 and M7 (36, 48 and 64 nm) give 32.1, and M5 and
+M7 alone 18.2. Die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -1346,19 +1386,19 @@ edges M3, M5 and M7 (36, 48 and 64 nm) give 32.1, and M5 and M7 alone 18.2.
      - Count
      - Edge
      - Layers
-     - Span (core coordinates)
+     - Span (um from the die's corner)
    * - ``init0`` to ``init3``
      - 520
      - West
      - M4, M6
-     - The ingress span, y = 35.6 to 95.0, a quarter for each port with
-       ``init0`` the northern one; 28.5 um needed, 59.4 given
+     - y = 37.80 to 97.20, the ingress, a quarter for each port with
+       ``init0`` the northern one; 28.5 um needed
    * - ``dma_in``
      - 576
      - North
      - M3, M5, M7
-     - 18.8 um centred in the channel, x = 0.6 to 19.4, bit i above bit i
-       of ``dma_out``
+     - x = 2.74 to 21.58, centred in the channel, bit i above bit i of
+       ``dma_out``
    * - ``dma_out``
      - 576
      - South
@@ -1368,87 +1408,75 @@ edges M3, M5 and M7 (36, 48 and 64 nm) give 32.1, and M5 and M7 alone 18.2.
      - 260
      - East
      - M6
-     - y = 3.5 to 38.5, in front of link bank 3, over which they are routed on
-       M6 into court B: the east edge is lined with macros from top to
-       bottom, and M6 runs free above them; 34.9 um needed at 7.8 pins per um
+     - y = 2.16 to 44.16, in front of link bank 3, over which they are routed
+       on M6 into court B: the east edge is lined with macros from top to
+       bottom; 33.3 um needed
    * - AHB-Lite, TAP, resets
      - 94
      - South
      - M5, M7
-     - The westmost free stretch of the south edge outside the pass-through
-       span, x = 32.4 to 50.4; 5.2 um needed
+     - x = 73.09 to 83.40, the lower part of court A
    * - ``scan_*``
-     - 33
+     - 32
      - South
      - M5, M7
-     - The next free stretch that holds them, the lower part of court A
+     - Placed at the chain ends after the clock tree (section Test)
    * - ``clk``
      - 1
      - South
      - M5, M7
-     - The free stretch nearest the middle of the south edge that is left
-
-The die's edges are 135.0 um (west, east) and 161.2 um (north, south) long.
-The initiator span is about twice what its pins need; the pass-through and
-egress spans are what their pins need plus 5%.
-
-Scan ports
-----------
-
-The 16 chains are stitched after global placement through bands of the
-placement and stitched again in placement order after the clock tree, within
-ten flops of each other (section Test). Their ports, ``scan_in[i]`` and
-``scan_out[i]``, sit in the lower part of court A on the south edge, near the
-middle of the edge, and their port buffers keep the 2 um gap to the macros.
+     - x = 91.65 to 93.65, the free stretch nearest the middle of the edge
 
 Power grid, bumps and IR drop
 -----------------------------
 
 The grid script is the one of the released outline; its stripes are laid from
 the core's origin by pitch and offset, and the M8 and M9 straps keep their
-6 um pitch. The bumps keep the 50 um checkerboard centred on the die with VDD
+6 um pitch. The M9 straps are 2.0 um wide instead of 1.6 um, the widest that
+the deck's 1 um spacing allows between the alternating straps, because the
+compact outline's VSS bumps each feed a third more current. The bumps keep the 50 um checkerboard centred on the die with VDD
 at the lower left. Over 161.19 um by 135.0 um, with 16 um pads inside the
 die, that is three columns (x = 30.6, 80.6, 130.6 um) by three rows (y = 17.5,
 67.5, 117.5 um): five VDD bumps and four VSS bumps, against six of each in the
-released outline.
+released outline. ``signoff/limmat_dcs_compact.sources.toml`` holds their feed
+points (``make bump-sources OUTLINE=compact``).
 
 At the workload of 850 MHz the released layout takes 82.4 mW, 117.7 mA per
-rail at 0.7 V. The compact layout draws the same current through fewer bumps:
-23.5 mA a VDD bump (1.2 times the released 19.6 mA) and 29.4 mA a VSS bump
-(1.5 times). Scaling the released drops (run 49: VDD 1.83%, VSS 1.44%) by the
-current of a bump gives an estimate of 2.2% on each rail at the workload and
-2.7% at 1.25 times it, under the limits of 2.4% and 3% with about 0.2 points
-to spare. The estimate is checked on the placed design with ``make ir
-OUTLINE=compact`` before detailed routing, and by sign-off on the routed
-grid. If it misses, the M8 and M9 straps under the pads are widened.
+rail at 0.7 V. The compact layout draws about the same current through fewer
+bumps: 23.5 mA a VDD bump (1.2 times the released 19.6 mA) and 29.4 mA a VSS
+bump (1.5 times). The released drop rose by a factor of 1.45 from the placed
+estimate to sign-off, so the placed estimate is read against
+2.4% / 1.45 = 1.65%. On the placed compact design ``make ir OUTLINE=compact``
+gives 1.54% on VDD and 1.52% on VSS, worst at the enqueue contexts on VSS.
+Sign-off on the routed grid found VSS at 2.42% with 1.6 um M9 straps, worst at
+enqueue context 0 in the south-west corner, 50 to 55 um from the nearest VSS
+bumps (run 63). With 2.0 um M9 straps it gives 1.58% on VDD and 2.19% on VSS (run 67). Wider M8 straps as
+well changed the placement, and the global route overflowed (run 64).
 
 Spare cells
 -----------
 
 The spare groups are the same twelve cells, on the same staggered grid, found
 by query over the core less the macros and their clearance. The free
-standard-cell area is about 10,900 um² against 15,024 um², so the grid's pitch
-goes from 24 to 16 um: about 48 groups, 70 um², 1.3 to 1.4% of the other
-cells' area, with no point of the standard-cell area more than about 15 um
-from a group.
+standard-cell area is 10,384 um² against 15,024 um², so the grid's pitch goes
+from 24 to 18 um: 61 groups, 88.9 um², 1.76% of the other cells' area at the
+floorplan, with no point of the standard-cell area more than 18.5 um from a
+group.
 
 Clock tree
 ----------
 
-The clock pin is on the south edge. The tree is built as in the released
-outline: LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), a skew bound of
-30 ps, each macro's clock pin on a buffer of its own two levels above the
-register leaves, the pass-through stages' clock buffers inside their regions,
-and a subtree below each of the 195 clock gates. The die is 9% narrower and
-lower, so the trunk should be shorter and the latency no longer than the
-released 233 to 250 ps; the port registers' arrival against the mean arrival
-is held within 5% of the period (59 ps).
+The clock pin is on the south edge, near its middle. The tree is built as in
+the released outline: LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), a skew
+bound of 30 ps, each macro's clock pin on a buffer of its own two levels above
+the register leaves, the pass-through stages' clock buffers inside their
+regions, and a subtree below each of the 195 clock gates.
 
-Known risks in the compact arrangement
+Known risks of the compact arrangement
 --------------------------------------
 
-* The scheduler's pick and the allocator's free bitmaps stay in the enqueue
-  column, 30.4 um wide and up to 130.7 um high, against 31.2 um by 118.8 um.
+* The scheduler's pick and the allocator's candidates: the scheduler stays in
+  the column, and part of the allocator spreads into the courts.
 * The descriptor read through its 4:1 multiplexer: banks 0 and 1 face court A
   and banks 2 and 3 court B, 52 um apart, as in the released outline; the
   framer moves from the east end of the middle channel to the lower part of
@@ -1457,13 +1485,12 @@ Known risks in the compact arrangement
   relative to the column.
 * The 576-bit crossing: stage 1 to stage 2 is about 95 um of vertical wire in
   a channel with 9% fewer tracks, through the ingress.
-* New: the dequeue contexts' read data meet in one 2:1 multiplexer ahead of
-  the anchor, count and connect registers, and the two tables' pins are about
-  105 um apart (Manhattan), against 71 um.
+* The dequeue contexts' read data meet in one 2:1 multiplexer ahead of the
+  anchor, count and connect registers, about 70 um apart.
 
 ``make check-floorplan OUTLINE=compact`` checks the compact floorplan as it
-checks the released one, with the outline's own utilisation rule (at least
-65% by the count, measured on the globally placed design) and pin layers.
+checks the released one, with the outline's own utilisation rule (65% to 70%
+on the globally placed design) and pin layers.
 
 
 Timing

@@ -27,21 +27,21 @@ the scripts of the release commit, with the same result.
 Attempts at the compact outline
 -------------------------------
 
-=====  ======================================================  ==============  ==========
-Run    Change                                                  Overflow        Setup
-=====  ======================================================  ==============  ==========
-52     Plan as written: column and ingress regions             3,426 tracks    +20.4 ps
-53     No ingress region, south pins outside the column        not routed      not read
-54     Ingress region, initiator port buffers at their pins    8 tracks        +49.5 ps
-55     M6 and M7 held back 10%, egress pins over link bank 3   4 tracks        +38.2 ps
-56     Dequeue context 1 in the context stack                  6 tracks        +45.5 ps
-57     M6 and M7 held back 5%                                  12 tracks       not read
-58     No column region (copy of the tree)                     0               +47.8 ps
-59     Column region, global placement not timing-driven       7 tracks        not read
-60     No column region, placement not timing-driven, 10%      3 tracks        not read
-61     No column region, M6 and M7 held back 15%               10 tracks       not read
-62     Run 58 in the working tree, to GDS                      0               +59.4 ps
-=====  ======================================================  ==============  ==========
+===  =====================================================  ============  ========
+Run  Change                                                 Overflow      Setup
+===  =====================================================  ============  ========
+52   Plan as written: column and ingress regions            3,426 tracks  +20.4 ps
+53   No ingress region, south pins outside the column       not routed    not read
+54   Ingress region, initiator port buffers at their pins   8 tracks      +49.5 ps
+55   M6 and M7 held back 10%, egress pins over link bank 3  4 tracks      +38.2 ps
+56   Dequeue context 1 in the context stack                 6 tracks      +45.5 ps
+57   M6 and M7 held back 5%                                 12 tracks     not read
+58   No column region (copy of the tree)                    0             +47.8 ps
+59   Column region, global placement not timing-driven      7 tracks      not read
+60   No column region, placement not timing-driven, 10%     3 tracks      not read
+61   No column region, M6 and M7 held back 15%              10 tracks     not read
+62   Run 58 in the working tree, to GDS                     0             +59.4 ps
+===  =====================================================  ============  ========
 
 Setup is after the clock tree for runs 52 to 56, at global route for run 58
 and the flow's final report for run 62.
@@ -87,20 +87,20 @@ ended with no router violation and no antenna violation. Run 66, the layout
 of release 2.2, is run 62 with wider M9 straps and the same cells and signal
 wires (below).
 
-==============================  ================  ==============
-Figure, flow's report           Runs 62 and 66    Run 48
-==============================  ================  ==============
-Setup at SS, 1 GHz              +59.4 ps          +74.7 ps
-Worst setup endpoint            ``u_scheduler.offset_after[12]``  ``u_alloc.other_free[2][9]``
-Hold at FF, 1 GHz               +12.5 ps          +11.4 ps
-Cells without taps and fill     39,180            38,376
-Cell area                       5,703.7 um²       5,615.3 um²
-SLVT                            2.9%              3.3%
-Hold buffers                    3,181, 3.72%      3,133, 3.63%
-Stitch, routed                  2.58%             2.85%
-Stitch, global route            2.73%             2.97%
-Utilisation, routed             68.1%             55.2%
-==============================  ================  ==============
+===========================  ================================  ============================
+Figure, flow's report        Runs 62 and 66                    Run 48
+===========================  ================================  ============================
+Setup at SS, 1 GHz           +59.4 ps                          +74.7 ps
+Worst setup endpoint         ``u_scheduler.offset_after[12]``  ``u_alloc.other_free[2][9]``
+Hold at FF, 1 GHz            +12.5 ps                          +11.4 ps
+Cells without taps and fill  39,180                            38,376
+Cell area                    5,703.7 um²                       5,615.3 um²
+SLVT                         2.9%                              3.3%
+Hold buffers                 3,181, 3.72%                      3,133, 3.63%
+Stitch, routed               2.58%                             2.85%
+Stitch, global route         2.73%                             2.97%
+Utilisation, routed          68.1%                             55.2%
+===========================  ================================  ============================
 
 Sign-off of run 62 and the VSS drop
 -----------------------------------
@@ -119,15 +119,15 @@ second stage and output buffers also draw. The nearest VSS bumps stand 50 to
 55 um away, while a VDD bump stands in that corner. Run 63's compact level
 was stopped there.
 
-=====  ====================================================  ===============================
-Run    Change                                                Result
-=====  ====================================================  ===============================
-64     M8 and M9 straps 2.0 um wide (copy of the tree)       placement changed, 4 tracks of
-                                                             global-route overflow
-65     M9 straps alone 2.0 um wide (copy of the tree)        placement and routing as run
-                                                             62; IR VDD 1.58%, VSS 2.19%
-66     Run 65's settings in the working tree, to GDS         DEF equal to run 65's
-=====  ====================================================  ===============================
+===  ===============================================  ==============================
+Run  Change                                           Result
+===  ===============================================  ==============================
+64   M8 and M9 straps 2.0 um wide (copy of the tree)  placement changed, 4 tracks of
+                                                      global-route overflow
+65   M9 straps alone 2.0 um wide (copy of the tree)   placement and routing as run
+                                                      62; IR VDD 1.58%, VSS 2.19%
+66   Run 65's settings in the working tree, to GDS    DEF equal to run 65's
+===  ===============================================  ==============================
 
 The straps of each rail alternate every 3 um, and the deck wants 1 um between
 straps of 1 um or more, so 2.0 um is the widest strap. Wider M8 straps moved
@@ -145,25 +145,25 @@ serves. ``make port-skew`` gives each interface's clock arrival against the
 mean arrival over the port registers of its clock, which the port budgets
 count from (slow corner, router's timer).
 
-===========================  ============  ============
-Class                        Run 48        Run 62
-===========================  ============  ============
-Pass-through first stage     1,360         964
-Other ports                  1,007         1,159
-Scan links between leaves    599           858
-Macro inputs                 96            107
-Register to register         64            81
-Other and mixed              7             12
-Total                        3,133         3,181
-===========================  ============  ============
+=========================  ======  ======
+Class                      Run 48  Run 62
+=========================  ======  ======
+Pass-through first stage   1,360   964
+Other ports                1,007   1,159
+Scan links between leaves  599     858
+Macro inputs               96      107
+Register to register       64      81
+Other and mixed            7       12
+Total                      3,133   3,181
+=========================  ======  ======
 
-===========  ===============================  ===============================
-Interface    Run 48, mean and registers late  Run 62, mean and registers late
-===========  ===============================  ===============================
-Initiators   -1.5 ps, 399 of 1,045            +3.4 ps, 815 of 1,045
-Egress       -5.9 ps, 12 of 168               +5.3 ps, 164 of 168
-Pass-through +2.2 ps, 571 of 1,152            -3.8 ps, 218 of 1,152
-===========  ===============================  ===============================
+============  ===============================  ===============================
+Interface     Run 48, mean and registers late  Run 62, mean and registers late
+============  ===============================  ===============================
+Initiators    -1.5 ps, 399 of 1,045            +3.4 ps, 815 of 1,045
+Egress        -5.9 ps, 12 of 168               +5.3 ps, 164 of 168
+Pass-through  +2.2 ps, 571 of 1,152            -3.8 ps, 218 of 1,152
+============  ===============================  ===============================
 
 The padding at the port registers follows from their clock arrival against
 that mean. Every input's minimum delay is 0 ps after the mean arrival, so the

@@ -31,3 +31,19 @@ limmat_dcs_1ghz,setup_slack_ns,0.078891
 limmat_dcs_1ghz,synth_cells,30086
 limmat_dcs_1ghz,timed_endpoints,77732
 limmat_dcs_1ghz,wire_length_um,366409
+limmat_dcs_compact,bench_cycles_per_batch,17
+limmat_dcs_compact,bench_cycles_per_ingress,1
+limmat_dcs_compact,bench_mbist_cycles,2925
+limmat_dcs_compact,cell_area_um2,5703.73
+limmat_dcs_compact,core_area_um2,19137.8
+limmat_dcs_compact,die_area_um2,21760.7
+limmat_dcs_compact,excepted_endpoints,3692
+limmat_dcs_compact,exceptions,29
+limmat_dcs_compact,hold_slack_ns,0.011591
+limmat_dcs_compact,max_delays_ns,11.176
+limmat_dcs_compact,period_ns,1.176
+limmat_dcs_compact,power_mw,83.1536
+limmat_dcs_compact,setup_slack_ns,0.196634
+limmat_dcs_compact,synth_cells,30086
+limmat_dcs_compact,timed_endpoints,77732
+limmat_dcs_compact,wire_length_um,408544

@@ -420,3 +420,48 @@ included, with the stand-alone constraints of both grades within 1 ps of
 their reports (0.000 ps off). The run took 58 minutes from the clone to the
 last check. Release 2.1 meets every target at 850 MHz and at 1 GHz, the
 logic-power target included, with SIGNOFF PASS under the release bars.
+
+Release 2.2: three levels
+-------------------------
+
+Run 63 is ``make signoff SIGNOFF_ARGS=--record`` in the working build with
+the released layout rebuilt from the scripts of both outlines (run 51) and
+the compact layout of run 62, the three levels side by side on four threads
+each. The released outline gave run 49's figures again at both grades, so
+``runs/signoff.csv`` kept its rows for them::
+
+  SIGNOFF PASS limmat_dcs_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF FAIL limmat_dcs (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+The 850 MHz level's faults check failed on its clean run of ``make eco``: a
+rebuild of the released layout, started in the working tree while the check
+ran and stopped within seconds, had cut the router's variables file that the
+ECO stage reads. Every other check of the level passed with run 49's figures.
+The compact level failed its IR check (VSS 2.42%) and was stopped; the M9
+straps were widened (runs 64 to 66, *The compact outline*).
+
+Run 67 is the compact level of the layout of run 66 alone, with ``--record``,
+on twelve threads::
+
+  PASS  ir           2 of 2 items passed
+  PASS  clocks       44 of 44 items passed
+  PASS  faults       5 of 5 items passed
+  SIGNOFF PASS limmat_dcs_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+====================================  ================  ================
+Figure                                Compact, 850 MHz  Released, 850 MHz
+====================================  ================  ================
+Setup WNS, SS                         +196.6 ps         +189.3 ps
+Hold WNS, FF                          +11.6 ps          +11.5 ps
+Port skew, clk                        12.1 ps           17.9 ps
+Power at the workload                 83.2 mW           82.4 mW
+Logic power at the workload           12.45 mW          11.79 mW
+IR drop, VDD and VSS                  1.58%, 2.19%      1.83%, 1.44%
+Die area                              21,761 um²        26,551 um²
+====================================  ================  ================
+
+Sign-off gives the compact core as 19,138 um², the extent of its rows, which
+stop short of the east edge that macros line; the core of the outline is
+20,500 um². Every own check passed on the routed netlists of both outlines,
+the stand-alone constraints included (``make own-checks`` and ``make
+check-sdc`` with ``OUTLINE=full`` and ``OUTLINE=compact``).
