@@ -5,13 +5,12 @@ Limmat-DCS release notes
 Release 2.2
 ===========
 
-:Commit: the commit whose message begins "Release 2.2:"; its hash is added
-         with the record of its release run
+:Commit: ``30ee7bd``
 :RTL: ``rtl/`` of release 2.1, unchanged
 :Sign-off: run 63 (the released outline's two levels in the working build with
            ``--record``), run 67 (the compact outline with ``--record``)
            and run 68, ``make signoff SIGNOFF_ARGS=--release`` from a
-           clean clone of the release commit at all three levels (Runs document,
+           clean clone of ``30ee7bd`` at all three levels (Runs document,
            Sign-off from a clean checkout)
 :Status: every target met at all three levels, the compact outline's die-area goal included
 

@@ -81,6 +81,8 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 64     compact_outline.rst    global route        not read    not read  not read  4 tracks      n/a  not read     2600b65a22c3, 02fa6b445f3c
 65     compact_outline.rst    IR, compact         +59.4 ps    0         +12.5 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
 66     compact_outline.rst    GDS                 +59.4 ps    0         +12.5 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
+67     signoff_clean.rst      sign-off, compact   +196.6 ps   0         +11.6 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
+68     signoff_clean.rst      sign-off, release   +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -197,4 +199,8 @@ report for runs 51, 62, 65 and 66. Run 53 was stopped after global placement.
 Run 63 is ``make signoff SIGNOFF_ARGS=--record`` of runs 51 and 62 in the
 working build; its setup is the 1 GHz figure of the released outline. Runs 64
 and 65 widen the bump straps in copies of the tree; run 66 is run 65 in the
-working tree, the compact layout of release 2.2.
+working tree, the compact layout of release 2.2. Run 67 is the compact
+level's sign-off of run 66 with ``--record``, at 850 MHz. Run 68 is ``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``30ee7bd``, the
+release 2.2, at all three levels; its setup is the released outline's 1 GHz
+figure and its area the released outline's.

@@ -465,3 +465,26 @@ stop short of the east edge that macros line; the core of the outline is
 20,500 um². Every own check passed on the routed netlists of both outlines,
 the stand-alone constraints included (``make own-checks`` and ``make
 check-sdc`` with ``OUTLINE=full`` and ``OUTLINE=compact``).
+
+Run 68 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the
+release commit ``30ee7bd``, in a folder beside the locked files. The first
+attempt stopped in its floorplan: building the two outlines side by side, the
+flow ran its synthesis and floorplan goals of one call at once and the
+floorplan found no database; the flow's calls now run their goals in order
+(commit ``62cedf8``, before the release commit). The run rebuilt both layouts
+figure for figure (their ``6_final.def`` equal those of runs 51 and 66), signed
+off the three levels side by side on four threads each under the release bars
+and compared the figures with runs 63 and 67::
+
+  PASS  rebuilt      15 of 15 items passed
+  PASS  faults       5 of 5 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS limmat_dcs: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS limmat_dcs_1ghz: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS limmat_dcs_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed on both outlines' routed netlists and hand-offs, the
+stand-alone constraints of each level within 1 ps of its report. The run took
+72 minutes from the clone to the last check. Release 2.2 meets every
+target at the three levels, the compact outline's die-area goal included.
+
