@@ -15,8 +15,9 @@ set request_sync [get_pins u_regs.u_req_sync.stage1*/D]
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
-# Bound the held address, write flag and write data, and cut their hold. They are stable
-# from before the request rises until after the synchronised acknowledge is seen.
+# Bound the held address, write flag and write data, and cut their hold. They load only
+# while no request is raised and no hold-off runs, so they are stable from the edge that
+# raises the request until the core can no longer serve it.
 set request_fields [get_cells {u_ahb.addr_q* u_ahb.write_q* u_ahb.wdata_q*}]
 set_max_delay $crossing_delay -ignore_clock_latency -from $request_fields -to [get_clocks clk]
 set_false_path -hold -from $request_fields -to [get_clocks clk]
@@ -46,8 +47,9 @@ set done_sync [get_pins u_tap.u_done_sync.stage1*/D]
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to $done_sync
 set_false_path -hold -from [get_clocks clk] -to $done_sync
 
-# Bound the fail flags and cut their hold. They stay fixed while done is high, and the
-# TAP captures them only behind the synchronised done.
+# Bound the fail flags and cut their hold. The TAP captures them only behind the
+# synchronised done, and they stay fixed while that is high, because only a start changes
+# them and a start needs an update that cleared done at least four tck cycles before.
 set fail_flags [get_cells u_mbist.fail_flags*]
 set_max_delay $crossing_delay -ignore_clock_latency -from $fail_flags -to [get_clocks tck]
 set_false_path -hold -from $fail_flags -to [get_clocks tck]

@@ -750,9 +750,9 @@ correct.
      - The run stops, done reads 0, and the initialisation pass runs. Traffic
        then flows normally.
    * - Core reset during an MBIST run
-     - The run stops and done clears. Whether a run starts
-       again after the reset while the TAP still holds ``mbist_start`` is
-       free. Clear and set ``mbist_start`` to start a new run.
+     - The run stops and done clears, and the fail flags keep their values.
+       No run starts after the reset while the TAP still holds
+       ``mbist_start``. Clear and set ``mbist_start`` to start a new run.
    * - ``mbist_mode`` set while traffic flows
      - As a core reset for the datapath. Held descriptors are discarded
        without being counted, the offered egress beat is dropped, and the

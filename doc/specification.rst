@@ -520,7 +520,11 @@ resets, and none of them is scanned. The datapath reset is the synchronised
 core reset combined with the synchronised MBIST mode and registered once. It
 resets the ingress, the queue manager and the framer. The registers and the
 MBIST controller take the synchronised core reset alone, and the pass-through
-has no reset.
+has no reset. In the MBIST controller, the synchroniser of ``mbist_mode`` and
+``mbist_start`` and the fail flags take no reset, and the start detector can
+only fall during one. A core reset therefore neither begins a run that the TAP
+still holds started nor clears flags that the TAP can still read behind its
+synchronised done.
 
 A reset of one domain alone has these effects:
 
@@ -540,10 +544,17 @@ low, and the core raises the acknowledge after the access and lowers it after
 the request has fallen. Each reset lowers only its own domain's level. The core
 serves only a request that it saw rise after its last reset and initialisation
 ended. The hclk side withdraws a pending request with an ERROR response when
-the synchronised core status shows a reset, and it raises no request for
-8 hclk cycles after ``hresetn`` is released, so that a stale acknowledge of an
-earlier access cannot complete the next one. No access is therefore lost,
-repeated or invented when one side is reset alone.
+the synchronised core status shows busy. Once the request is raised, busy must
+also have been seen without the acknowledge in the hclk cycle before, because
+the core raises busy and the acknowledge on one edge when it serves an access
+as it becomes busy, and their synchronisers can resolve one hclk cycle apart.
+The hclk side raises no request for 8 hclk cycles after ``hresetn`` is
+released or a request is withdrawn, so that a stale acknowledge of an earlier
+access cannot complete the next one. It loads the address, write flag and
+write data for the core only while no request is raised and no hold-off runs,
+because the core can still serve a request that a reset or a withdrawal has
+lowered. No access is therefore lost, repeated or invented when one side is
+reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +571,8 @@ repeated or invented when one side is reset alone.
    * - Address, write flag and write data
      - hclk
      - clk
-     - Held stable while the request is high
+     - Loaded before the request rises, held while it is high and during the
+       hold-off
    * - Register acknowledge ``reg_ack``
      - clk
      - hclk
@@ -576,7 +588,7 @@ repeated or invented when one side is reset alone.
    * - ``mbist_mode`` and ``mbist_start``
      - tck
      - clk
-     - Two-flop synchronisers
+     - Two-flop synchronisers, outside the core reset
    * - MBIST done
      - clk
      - tck
@@ -584,7 +596,9 @@ repeated or invented when one side is reset alone.
    * - MBIST fail flags
      - clk
      - tck
-     - Qualified by the synchronised done
+     - Qualified by the synchronised done. Only a start changes them, and a
+       start needs a TAP update that cleared done at least four tck cycles
+       before
    * - Release of ``rst_n``
      - none
      - clk
@@ -691,9 +705,10 @@ class of their own (``make path-classes``, class ``gate_enable``).
      - 1
      - 35
      - Reset, MBIST mode, or the first cycle after MBIST mode falls
-     - Outside MBIST mode they are held at their reset values, which they
-       take on the first edge after the mode falls. The fail flags and the
-       done flag change only with a compare, which needs MBIST mode
+     - Outside MBIST mode the sequencer and compare flags are held at their
+       reset values, which they take on the first edge after the mode falls.
+       The fail flags and the done flag change only with a start or a
+       compare, which need MBIST mode
    * - MBIST compare data (``u_mbist``)
      - all
      - 1

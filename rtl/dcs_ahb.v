@@ -23,7 +23,8 @@ module dcs_ahb (
   input         core_busy
 );
 
-  // Long enough for an acknowledge still in flight to reach the slave and fall again
+  // Long enough for an acknowledge still in flight to reach the slave and fall again, and for
+  // a request that the core saw before an AHB reset to be served
   localparam [3:0] HOLDOFF_CYCLES = 4'd8;
 
   wire        ack_sync;
@@ -34,15 +35,19 @@ module dcs_ahb (
   wire        answered;
   wire        withdraw;
   wire        raise;
+  wire        load;
 
   reg         readyout_q;
   reg         resp_q;
   reg  [31:0] rdata_q;
   reg         req_q;
+  reg  [9:0]  taken_addr;
+  reg         taken_write;
   reg  [9:0]  addr_q;
   reg         write_q;
   reg  [31:0] wdata_q;
   reg  [3:0]  holdoff;
+  reg         busy_seen;
 
   // Synchronise the core levels
   dcs_sync #(
@@ -70,10 +75,16 @@ module dcs_ahb (
   assign refused = (ahb_hsize != 3'b010) | (|ahb_haddr[1:0]) | busy_sync;
 
   // Close the handshake, preferring an answer that arrives with the busy status
+  // The core raises its acknowledge and busy on one clk edge when it serves an access as it
+  // becomes busy. Each level reaches its synchroniser within one clk period, which is shorter
+  // than an hclk period, so the synchronised acknowledge follows busy by one hclk cycle at
+  // most. A raised request is therefore withdrawn only once busy has been seen without the
+  // acknowledge in the cycle before.
   assign waiting  = ~readyout_q & ~resp_q;
   assign answered = waiting & req_q & ack_sync;
-  assign withdraw = waiting & busy_sync & ~answered;
+  assign withdraw = waiting & busy_sync & ~answered & (~req_q | busy_seen);
   assign raise    = waiting & ~req_q & ~ack_sync & ~busy_sync & (holdoff == 4'd0);
+  assign load     = waiting & ~req_q & (holdoff == 4'd0);
 
   // Step the response: idle 10, wait 00, first error cycle 01, second error cycle 11
   always @(posedge hclk) begin
@@ -102,6 +113,14 @@ module dcs_ahb (
       req_q <= 1'b0;
   end
 
+  // Note busy without an acknowledge on a raised request
+  always @(posedge hclk) begin
+    if (!hresetn)
+      busy_seen <= 1'b0;
+    else
+      busy_seen <= waiting & req_q & busy_sync & ~ack_sync;
+  end
+
   // Hold off after reset and after a withdrawn request
   always @(posedge hclk) begin
     if (!hresetn)
@@ -115,15 +134,20 @@ module dcs_ahb (
   // Capture the address phase
   always @(posedge hclk) begin
     if (take) begin
-      addr_q  <= ahb_haddr[11:2];
-      write_q <= ahb_hwrite;
+      taken_addr  <= ahb_haddr[11:2];
+      taken_write <= ahb_hwrite;
     end
   end
 
-  // Capture write data in the wait states, frozen once requested
+  // Load the request fields in the wait states
+  // They stay frozen while a request is raised and during the hold-off, because the core can
+  // still serve a request that an AHB reset or a withdrawal has lowered.
   always @(posedge hclk) begin
-    if (waiting & ~req_q)
+    if (load) begin
+      addr_q  <= taken_addr;
+      write_q <= taken_write;
       wdata_q <= ahb_hwdata;
+    end
   end
 
   // Capture the answer

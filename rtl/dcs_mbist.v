@@ -68,14 +68,16 @@ module dcs_mbist (
 
   integer index;
 
-  // synchronise tck controls
+  // Synchronise the tck controls
+  // The synchroniser stays out of the core reset, and the start edge detector can only fall
+  // during it, so that a start that the TAP holds across a core reset begins no new run.
   dcs_sync #(
     .WIDTH       (2),
     .ASYNC_RESET (0),
     .RESET_VALUE (0)
   ) u_tck_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({mbist_start_tck, mbist_mode_tck}),
     .q     ({start_sync, mode_sync})
   );
@@ -112,13 +114,10 @@ module dcs_mbist (
   // Detect the rise of start and mode together, not of start alone. One TAP update can
   // set both bits, and their synchronisers may resolve a cycle apart.
   always @(posedge mode_clock) begin
-    if (!rst_n)
-      start_previous <= 1'b0;
-    else
-      start_previous <= start_sync & mode_sync;
+    start_previous <= start_sync & mode_sync & (rst_n | start_previous);
   end
 
-  assign start_pulse = start_sync & mode_sync & ~start_previous;
+  assign start_pulse = rst_n & start_sync & mode_sync & ~start_previous;
 
   // decode the current operation
   assign element_down = (element == DOWN_READ_ZERO) || (element == DOWN_READ_ONE);
@@ -239,9 +238,11 @@ module dcs_mbist (
   assign compare_enable = {{4{compare_small}}, {8{compare_big}}};
   assign mismatch       = compare_enable & (compare_expected ? any_zero : any_one);
 
-  // hold results until the next start
+  // Hold results until the next start
+  // A core reset leaves the flags alone, because the TAP still reads done for up to two tck
+  // cycles after the core has cleared it.
   always @(posedge mode_clock) begin
-    if (!rst_n || start_pulse)
+    if (start_pulse)
       fail_flags <= 12'b0;
     else
       fail_flags <= fail_flags | mismatch;

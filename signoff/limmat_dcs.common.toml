@@ -70,7 +70,7 @@ reason = "request, acknowledge and busy levels between hclk and clk, and the MBI
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.addr_q", "u_ahb.write_q", "u_ahb.wdata_q"]
-reason = "register address, write flag and write data, held from before the request rises until the acknowledge is seen"
+reason = "register address, write flag and write data, loaded only while no request is raised and no hold-off runs, and held until the acknowledge is seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -80,7 +80,7 @@ reason = "read data and error flag, held by the core while its acknowledge is hi
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_flags"]
-reason = "per-macro fail flags, fixed while done is high and captured by the TAP only behind the synchronised done"
+reason = "per-macro fail flags, captured by the TAP only behind the synchronised done and fixed while it is high, since only a start changes them and a start follows the update that cleared done by at least four tck cycles"
 
 [[allow]]
 what = "latch"
