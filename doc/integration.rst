@@ -218,12 +218,18 @@ are the same at both grades.
      - 1,222 ps
      - 1,250 ps
      - 1,222 ps
-   * - ``tms``, ``tdi``, ``tdo``, ``trst_n``
+   * - ``tms``, ``tdi``, ``trst_n``
      - tck, 20 ns
      - 8 ns (40%)
      - 11.97 ns
      - 8 ns (40%)
      - 11.97 ns
+   * - ``tdo``, launched on the falling edge
+     - tck, 20 ns
+     - 8 ns (40%)
+     - 1.97 ns
+     - 8 ns (40%)
+     - 1.97 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - clk in shift, 10 ns
      - 4 ns (40%)
@@ -810,7 +816,8 @@ or after any other pattern, because it resets the core and the TAP itself.
      - Two tck cycles in Run-Test/Idle for done to cross, then the data
        register with 16'h0003 expected on ``tdo``
 
-The run needs 2,565 clk cycles, so the wait leaves 135 cycles of margin. From
+The run sets done on the 2,565th rising clk edge after the update that starts it,
+so the wait leaves 135 cycles of margin. From
 the starting update to the last strobe the pattern takes 2,700 clk and 23 tck
 cycles, which is 3.64 us (about 3,090 clk periods) at 850 MHz and 3.16 us at
 1 GHz. The pattern pulses clk only in the reset and the run, and tck only in

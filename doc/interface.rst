@@ -437,9 +437,8 @@ Bits not listed read as 0 and ignore writes.
 
 CTRL bit 0 opens the initiator ports. CTRL bit 1 lets the dequeue side start
 new batches, including the continuation of a slot that had a full batch. When
-you clear it, a batch whose header beat has already been formed completes. The
-dequeue side overlaps the start of the next batch with the current one, so at
-most one more header beat can follow after the write has completed. Then no
+you clear it, every batch that the dequeue side has already started completes,
+which is at most two header beats after the write has completed. Then no
 header beat follows until you set the bit again, and the descriptors stay
 queued.
 
@@ -447,17 +446,22 @@ STATUS shows the free buffers and whether the block is empty. A descriptor is
 held from the clk edge on which it is transferred at its port until its beat
 is taken at egress or it is dropped, and it counts wherever it waits, in a
 skid buffer, in the arbiter's output register or in the store. The empty bit
-is 1 only when no descriptor is held. It is a register, so a read shows the
-block as it was one clk cycle before the edge that serves the access (see
-AHB-Lite transfers for when that edge can fall). When the block is empty the
+is 1 only when no descriptor is held. It can read 0 for up to four clk cycles
+after the last descriptor has left, while the dequeue side ends an empty pick.
+It is a register, so a read shows the block as it was one clk cycle before the
+edge that serves the access (see AHB-Lite transfers for when that edge can
+fall). When the block is empty the
 free count is 1024 - ``DEST_SLOTS`` (768 at 256 slots).
 
 To stop traffic before a core reset, clear the ingress enable and poll STATUS.
 Once a read returns empty = 1, every descriptor taken at a port has left
 egress or been dropped, so the reset loses none.
 
-The counters are 32 bits and wrap. A read returns the value before any
-increment in the cycle that serves it, and that increment is not lost. A clear
+The counters are 32 bits and wrap. ACCEPTED counts a descriptor on the clk edge
+after the one on which the arbiter accepts it, and DROPPED one edge later.
+SENT and BATCHES count a beat on the edge after the one on which it is taken.
+A read returns the value before any increment in the cycle that serves it, and
+that increment is not lost. A clear
 and an increment in one cycle give 0. A write to a read-only register, and any
 access to an offset not in the table, gets an ERROR response and changes
 nothing. A core reset sets CTRL, SCRATCH and the counters to their reset
@@ -533,7 +537,8 @@ one, and it comes more than two hclk periods before the hclk edge on which
 While ``hresetn`` is low the slave takes no transfer and drives
 ``ahb_hreadyout`` high and ``ahb_hresp`` low. After ``hresetn`` is released the
 slave raises no request for 8 hclk cycles. A transfer in that window is held
-with wait states and then proceeds.
+with wait states and then proceeds, so one that finds the core busy can get its
+ERROR after wait states.
 
 
 TAP operation
@@ -543,7 +548,8 @@ The TAP follows IEEE 1149.1. ``tms`` and ``tdi`` are sampled on the rising edge
 of tck and ``tdo`` changes on the falling edge. The TAP enters Test-Logic-Reset
 when ``trst_n`` is low or after five tck cycles with ``tms`` high, and
 Test-Logic-Reset selects IDCODE and clears ``mbist_mode``, ``mbist_start`` and
-``scan_mode``. The instruction register is 4 bits wide and captures 4'b0001.
+``scan_mode``, at once while ``trst_n`` is low and otherwise on the first
+rising tck edge in that state. The instruction register is 4 bits wide and captures 4'b0001.
 
 .. list-table::
    :header-rows: 1
@@ -739,9 +745,8 @@ correct.
      - The write is performed before its OKAY response, so the read returns
        the written value (CTRL shows bits [1:0] only).
    * - Core reset while an AHB access is pending
-     - The access completes with OKAY if the core served it before the reset,
-       and with ERROR otherwise. It is not repeated. After a core reset
-       the registers hold their reset values anyway.
+     - The access completes with OKAY or with ERROR, and it is not repeated.
+       An OKAY read returns the register as it was before the reset.
    * - AHB reset while an access is pending
      - The master sees no response. A write takes effect only if the core had
        already seen the request, and it is performed once. The next transfer
@@ -759,8 +764,8 @@ correct.
        sequence counters restart at 0. The registers and counters keep their
        values.
    * - Egress enable cleared during a batch
-     - The batch in progress completes, and at most one more header beat
-       follows. Then egress stays idle until the bit is set again.
+     - Every batch already started completes, with at most two more header
+       beats. Then egress stays idle until the bit is set again.
    * - Ingress enable cleared while descriptors wait
      - The ports close. Descriptors already in the skid buffers are accepted
        and sent, and STATUS reads empty = 0 until each of them has left

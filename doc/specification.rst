@@ -231,7 +231,10 @@ free count returns to this figure whenever the block is empty. The block is
 empty when it holds no descriptor that a port has transferred, in a skid
 buffer, the arbiter's output register, the store or the framer, and none is
 transferred on the edge. ``u_alloc.qm_empty`` registers that condition for
-STATUS (Limmat-DCS interface, section Registers). Release 1.1 left the skid
+STATUS (Limmat-DCS interface, section Registers), together with an idle
+dequeue side. An empty pick holds a header token from its start to its D4,
+so ``qm_empty`` can stay 0 for up to four clk cycles after the last descriptor
+beat has been taken. Release 1.1 left the skid
 buffers and the transfers out of it.
 
 Initialisation pass
@@ -849,9 +852,9 @@ derives the time from the start command to a read result.
      - 2,956
 
 The clk cycles of the table are those of 850 MHz. At 1 GHz the done crossing
-takes 40 clk cycles and the scan 420, for a total of 3,025. The run takes
-2,565 core cycles from the update that starts it to done, of which 2,560 are
-March operations. With its read-back it stays below the 5,000 cycles allowed
+takes 40 clk cycles and the scan 420, for a total of 3,025. The run sets done
+on the 2,565th rising clk edge after the update that starts it, and 2,560 of
+those cycles are March operations. With its read-back it stays below the 5,000 cycles allowed
 at both grades, with room for about five more polls of the result at
 850 MHz.
 
