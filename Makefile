@@ -55,6 +55,7 @@ all: place
 
 # Own test-mode and target checks
 include tests/checks.mk
+include tests/crossings.mk
 
 # Timing ECO on the routed design, and the metal-only ECO
 include eco/eco.mk
@@ -346,8 +347,9 @@ clock-gates: $(FINAL_DONE)
 # four-state, MBIST, RAM-sequential patterns, the STATUS empty test (and its failure on the
 # RTL of release 1.1), the targets, the STIL files, the stand-alone constraints of each grade
 # against that grade's report, the ECO stages on their test lists, and the clock-gated
-# registers against the ungated RTL of release 2.0. SIGNOFF_ARGS passes --record or
-# --release to the command.
+# registers against the ungated RTL of release 2.0. Last, the clock-crossing cases run on the
+# RTL, and must fail on the RTL of release 2.2. SIGNOFF_ARGS passes --record or --release to
+# the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_LEVELS = limmat_dcs:full limmat_dcs_1ghz:full-1ghz limmat_dcs_compact:compact
@@ -383,7 +385,8 @@ signoff: layouts
 	@status=0; for outline in full compact; do \
 	  $(MAKE) --no-print-directory -j4 check-sdc OUTLINE=$$outline || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks OUTLINE=$$outline || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory -k check-crossings check-crossings-bad || status=1; exit $$status
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

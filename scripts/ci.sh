@@ -52,6 +52,9 @@ step grade-function verdict build/ci/grade-function.log \
 step compact-function verdict build/ci/compact-function.log \
   timeout 20m signoff run "$COMPACT_CONFIG" --only lock,design --out build/signoff/ci-compact-function -j 8
 
+# Clock-crossing cases of the register and MBIST paths on the RTL
+step crossings make --no-print-directory check-crossings
+
 # Flow through global placement with its checks, for both outlines
 step flow make flow-ci
 step compact-flow make flow-ci OUTLINE=compact
