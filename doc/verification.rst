@@ -173,8 +173,9 @@ for ``limmat_dcs`` (into ``build/signoff/full``), ``limmat_dcs_1ghz``
 (``build/signoff/full-1ghz``) and ``limmat_dcs_compact``
 (``build/signoff/compact``) side by side, and then the own checks on each
 outline's routed netlist and hand-off, the compact one with ``OUTLINE=compact``
-(the 1 GHz STIL files are the released outline's only). CI runs the scan and
-RAM-sequential checks on the placed netlist and ``check-design-grades``, and
+(the 1 GHz STIL files are the released outline's only), and last the crossing
+cases on the RTL. CI runs the scan and RAM-sequential checks on the placed
+netlist, ``check-crossings`` and ``check-design-grades``, and
 it runs sign-off's ``lock`` and ``design`` checks and the early sign-off on
 the placed DEF for the 1 GHz configuration as well as for 850 MHz. For the
 compact outline CI runs sign-off's ``lock`` and ``design`` checks and the flow
@@ -247,7 +248,9 @@ kit's, with 10 ps on flop outputs, and the macros are the project's models.
    * - ``check-gate-lockstep``
      - Every bench run but the MBIST fault run, with the ungated RTL of
        release 2.0 (commit ``989210e``, from the history) beside the gated
-       RTL on the same inputs. Where the ungated design knows a value, the
+       RTL on the same inputs. The ungated copy takes the present AHB slave,
+       which has no clock gate, and the MBIST reset changes of release 2.3
+       (``tests/cases/base_crossing_fix.pl``). Where the ungated design knows a value, the
        gated registers (linked and free bitmaps, ready and in-flight bits,
        the register block and the MBIST sequencer, flags and results) and
        every output must equal it on every cycle. The MBIST compare data are
@@ -255,6 +258,20 @@ kit's, with 10 ps on flop outputs, and the macros are the project's models.
        without that commit fails the check.
      - The linked bitmap's enable without its drain term
        (``check-gate-lockstep-bad``).
+   * - ``check-crossings``
+     - The slave and the register block alone, with a transport delay on
+       every crossing wire and the hclk/clk phase swept in 5 ps steps. A
+       CTRL write served on the edge on which MBIST mode makes the core busy,
+       with the acknowledge 50, 300 and 850 ps behind busy, must answer OKAY
+       exactly when CTRL changed. After a one-edge AHB reset with a SCRATCH
+       write pending and a CTRL write taken at once, CTRL must never hold the
+       SCRATCH data. Request delays above one clk period there stand for a
+       first synchroniser stage that resolves late once. On the whole RTL
+       with failing link banks, a core reset 0.1 to 9.9 ns after the tck
+       edge that enters Select-DR-Scan must never let the TAP capture done
+       with a failing bank's flag clear. CI runs it.
+     - The RTL of release 2.2 (commit ``30ee7bd``, from the history) must fail
+       each of the three cases on its own fault (``check-crossings-bad``).
    * - ``load-share``
      - Not a check: the workload on the RTL, with a count of the cycles on
        which each register group and each of its words changes, for the

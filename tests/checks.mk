@@ -241,11 +241,13 @@ $(call file_list,$(2)/files.f,$(CHECK_CELLS) $(MACRO_MODELS) $(1) $(BENCH_FILES)
 done; exit $$status )
 endef
 
-$(GATE_BASE_RTL)/done: $(CHECK_CELLS)
+$(GATE_BASE_RTL)/done: $(CHECK_CELLS) tests/cases/base_crossing_fix.pl rtl/dcs_ahb.v
 	@git cat-file -e $(GATE_BASE_COMMIT)^{commit} 2>/dev/null \
 	  || { echo "check-gate-lockstep: FAIL, commit $(GATE_BASE_COMMIT) is not in this clone"; exit 1; }
 	@rm -rf $(GATE_BASE_RTL) && mkdir -p $(GATE_BASE_RTL)
 	git archive $(GATE_BASE_COMMIT) rtl | tar -x -C $(GATE_BASE_RTL)
+	perl tests/cases/base_crossing_fix.pl $(GATE_BASE_RTL)/rtl/dcs_mbist.v
+	cp rtl/dcs_ahb.v $(GATE_BASE_RTL)/rtl/dcs_ahb.v
 	sed -i -E 's/\b(dcs_[a-z_]+|limmat_dcs)\b/base_\1/g' $(GATE_BASE_RTL)/rtl/*.v
 	@touch $@
 
