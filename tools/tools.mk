@@ -76,9 +76,12 @@ EQCHECK_LIB_FILES = $(sort $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT
 EQCHECK_LIBS = $(subst $(eval) ,$(comma) ,$(foreach f,$(EQCHECK_LIB_FILES),'$(f)'))
 comma := ,
 
-# Fail on global route overflow
+# Fail on overflow of the stage's last global route
 # The router goes on past overflow on edges that still have free tracks, and says so only.
+# The stage ends with a full global route, and only what follows its line counts.
 define grt_overflow_check
-	@if grep -E "GRT-9010" $(1); then echo "grt: FAIL global route overflow"; exit 1; fi
+	@grep -q "^grt_report: full global route" $(1) || { echo "grt: FAIL the full global route did not run"; exit 1; }
+	@if sed -n '/^grt_report: full global route/,$$p' $(1) | grep -E "GRT-9010|GRT-0116"; then \
+	  echo "grt: FAIL global route overflow"; exit 1; fi
 	@echo "grt: no global route overflow"
 endef
