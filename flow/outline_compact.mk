@@ -52,6 +52,10 @@ export SPARE_PITCH_UM = 18
 # M6 is the only horizontal layer over the macros, and every wire between the enqueue column
 # and the courts crosses descriptor bank 0 on it, so M6 and M7 are held back by 5%.
 export UPPER_LAYER_ADJUSTMENT = 0.05
+# M5 is held back by 15% instead of the platform's quarter. Global route put twice as much
+# wire on M3 as on M5, and after the repairs 1 or 2 tracks overflowed on M3's side in the
+# ingress stretch of the pass-through channel and at the entrance of court B.
+export M5_ADJUSTMENT = 0.15
 
 # Power grid
 # The bump straps on M9 are as wide as their 1 um spacing rule allows. Each VSS bump of the

@@ -42,6 +42,8 @@ export SPARE_PITCH_UM = 24
 # Global route
 # M6 and M7 are held back less than the lower layers.
 export UPPER_LAYER_ADJUSTMENT = 0.15
+# M5 keeps the platform's quarter.
+export M5_ADJUSTMENT =
 
 # Power grid
 # The bump straps on M9.
