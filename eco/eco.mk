@@ -92,8 +92,9 @@ eco-test:
 	@echo "eco-test: PASS"
 
 # A swap, a buffer removed, a buffer inserted and a net routed again
+# The list names cells of the released layout of release 2.2 (commit 30ee7bd), where it runs.
 eco-test-buffers:
-	$(MAKE) --no-print-directory eco ECO_NAME=buffers ECO_LIST=tests/cases/eco_buffers.eco
+	$(MAKE) --no-print-directory eco ECO_NAME=buffers ECO_LIST=tests/cases/eco_buffers-2.2.eco
 	@$(call eco_test_check,eco-test-buffers,buffers)
 	@echo "eco-test-buffers: PASS"
 
@@ -109,7 +110,8 @@ eco-bad:
 
 # The checks behind eco-test on bad inputs
 # The slack comparison must refuse the test run read backwards, and the equivalence checker
-# must refuse the test netlist with the upsized NOR gate turned into an OR gate.
+# must refuse the test netlist with the upsized NOR gate turned into an OR gate. That gate is
+# in the test list of release 2.2 (commit 30ee7bd), where this target runs.
 ECO_BAD_DIR := $(ECO_ROOT)/checks-bad
 eco-checks-bad:
 	@$(call eco_need,eco-checks-bad,$(ECO_ROOT)/test/timing_after.log)
@@ -119,7 +121,7 @@ eco-checks-bad:
 	sed 's/eco_timing: before/eco_timing: after /' $(ECO_ROOT)/test/timing_before.log > $(ECO_BAD_DIR)/timing_after.log
 	@if tclsh scripts/eco_compare.tcl $(ECO_BAD_DIR)/timing_before.log $(ECO_BAD_DIR)/timing_after.log -rise; then \
 	  echo "eco-checks-bad: FAIL the fallen slack passed"; exit 1; fi
-	sed -f tests/cases/eco_nor_to_or.sed $(ECO_ROOT)/test/limmat_dcs.v > $(ECO_BAD_DIR)/limmat_dcs.v
+	sed -f tests/cases/eco_nor_to_or-2.2.sed $(ECO_ROOT)/test/limmat_dcs.v > $(ECO_BAD_DIR)/limmat_dcs.v
 	@! cmp -s $(ECO_ROOT)/test/limmat_dcs.v $(ECO_BAD_DIR)/limmat_dcs.v \
 	  || { echo "eco-checks-bad: FAIL the sed script changed nothing"; exit 1; }
 	@if $(call eco_equivalence_cmd,$(realpath build)/eco$(OUTLINE_SUFFIX)/checks-bad/equivalence,$(abspath $(ECO_RESULTS))/6_final.v,$(abspath $(ECO_BAD_DIR))/limmat_dcs.v); then \
