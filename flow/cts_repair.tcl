@@ -139,6 +139,29 @@ report_clock_skew -digits 1
 foreach name [dict keys $macros] {
   report_clock_latency_of $name
 }
+
+# Size up slow tree buffers
+# The tree builder can leave a small buffer on a heavy branch. In the released outline it
+# left a BUFx4 on 35 fF with a 133 ps transition at the slow corner, and the ten egress
+# registers below it arrived 53 ps after the mean, over the port-skew limit at 1 GHz. The
+# other tree buffers of both outlines stay under 55 ps, so one over 70 ps takes the largest
+# buffer of the tree's list.
+regexp {\-buf_list \{([^\}]*)\}} $::env(CTS_ARGS) unused tree_buffers
+set largest_buffer [lindex $tree_buffers end]
+set resized 0
+foreach inst [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set transition [get_property $output slew_max_rise]
+  if {$transition > 70.0 && [get_property $inst ref_name] ne $largest_buffer} {
+    puts [format "cts_repair: %s %s with a %.1f ps transition becomes %s" [get_full_name $inst] \
+      [get_property $inst ref_name] $transition $largest_buffer]
+    replace_cell $inst $largest_buffer
+    incr resized
+  }
+}
+puts "cts_repair: $resized tree buffers sized up"
+detailed_placement
+estimate_parasitics -placement
 report_slack cts_repair_before
 
 # Repair setup
