@@ -72,6 +72,8 @@ check-stil-mbist-bad: stil $(CHECK_CELLS)
 check-stil-bad: stil
 	@rm -rf $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad && mkdir -p $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad
 	sed -f tests/cases/stil_scan_length.sed $(STIL_DIR)/limmat_dcs.stil > $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/limmat_dcs.stil
+	@! cmp -s $(STIL_DIR)/limmat_dcs.stil $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/limmat_dcs.stil \
+	  || { echo "check-stil-bad: FAIL, the sed script changed nothing"; exit 1; }
 	@if ( set -o pipefail; timeout 5m tclsh scripts/stil_read.tcl $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/limmat_dcs.stil \
 	    $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/vectors.txt $(SCAN_CHAIN_ORDER) | tee $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/read.log ); then \
 	  echo "check-stil-bad: FAIL, the wrong chain length passed"; exit 1; fi
