@@ -70,7 +70,7 @@ Pin map
      - ``scan_in`` and ``scan_out``
      - 32
      - M5, M7
-     - x = 37.6 to 153.6, each chain's pair in the table below
+     - x = 37.6 to 152.6, each chain's pair in the table below
    * - South
      - ``scan_en``
      - 1
@@ -94,7 +94,7 @@ of chains 0 to 4 and ``scan_in[5]`` share the free stretch at x = 37.6 to
 38.1 um, and ``scan_out[5]`` stands east of its strip at x = 52.0 um. The
 ports of chain 12 stand west of its strip at x = 94.4 um. The flow places
 these ports after the clock tree, so a new layout can move them. The positions
-below are those of the layout of run 48.
+below are those of the layout of release 2.3 (run 80).
 
 .. list-table::
    :header-rows: 1
@@ -106,47 +106,47 @@ below are those of the layout of run 48.
    * - 0
      - 37.584 (M7)
      - 37.596 (M5)
-     - 486
+     - 484
    * - 1
      - 37.692 (M5)
      - 37.712 (M7)
-     - 488
+     - 487
    * - 2
      - 37.788 (M5)
      - 37.840 (M7)
-     - 479
+     - 484
    * - 3
      - 37.884 (M5)
      - 37.968 (M7)
-     - 480
+     - 481
    * - 4
      - 37.980 (M5)
      - 38.076 (M5)
-     - 481
+     - 489
    * - 5
      - 38.096 (M7)
      - 51.996 (M5)
-     - 488
+     - 480
    * - 6
      - 52.048 (M7)
      - 52.092 (M5)
-     - 479
+     - 480
    * - 7
+     - 55.452 (M5)
      - 55.504 (M7)
-     - 55.548 (M5)
-     - 485
+     - 487
    * - 8
-     - 62.928 (M7)
-     - 62.940 (M5)
-     - 479
+     - 62.748 (M5)
+     - 62.800 (M7)
+     - 480
    * - 9
      - 67.152 (M7)
      - 67.164 (M5)
-     - 486
+     - 489
    * - 10
-     - 90.300 (M5)
-     - 90.320 (M7)
-     - 481
+     - 90.064 (M7)
+     - 90.108 (M5)
+     - 480
    * - 11
      - 94.288 (M7)
      - 94.332 (M5)
@@ -154,19 +154,19 @@ below are those of the layout of run 48.
    * - 12
      - 94.416 (M7)
      - 94.428 (M5)
-     - 487
+     - 486
    * - 13
-     - 121.296 (M7)
-     - 121.308 (M5)
+     - 121.404 (M5)
+     - 121.424 (M7)
      - 483
    * - 14
      - 129.948 (M5)
      - 130.000 (M7)
      - 485
    * - 15
-     - 153.468 (M5)
-     - 153.552 (M7)
-     - 479
+     - 152.528 (M7)
+     - 152.604 (M5)
+     - 483
 
 The flop counts leave out the two lockup latches of chain 1, one where the
 chain enters hclk and one where it returns to clk.
@@ -324,7 +324,10 @@ differently, the block's IR analysis must be run again with that plan.
      - 96.6 mW
 
 The table gives sign-off's power of the routed layout of release 2.1 at each
-grade (run 48; Runs document, Power recovery), split by kind with
+grade (run 48; Runs document, Power recovery). The layouts of release 2.3 take
+82.3 mW at 850 MHz and 96.5 mW at 1 GHz, 11.72 and 13.74 mW of it logic
+(run 81), and the power records of release 2.3 in the Runs document split them
+the same way. The table is split by kind with
 ``scripts/power_record.py`` (``make power-record``), with the parasitics of the layout and the activity of the workload run of the
 testbench, at the typical corner. Sign-off takes each macro's power from two
 sources and adds them. The first is the kit's Liberty of the macro, which
@@ -384,7 +387,7 @@ synchronised inside the block, so the chip needs no phase relation between
 them in functional mode.
 
 Inside the block, 195 clock gates (``ICGx1_ASAP7_75t_R`` in ``dcs_clock_gate``)
-clock 5,915 of the 7,836 flops. Each takes ``scan_en`` on its test enable, so
+clock 5,915 of the 7,848 flops. Each takes ``scan_en`` on its test enable, so
 scan shift clocks every flop, and each enable comes from a register of the
 core. The gated groups, their enables and why each holds its value are listed
 in the Limmat-DCS specification, section Clock gating. The tree below each
@@ -547,7 +550,7 @@ above allows.
 ``ScanStructures`` gives each chain ``chainN`` with its ``ScanLength``,
 ``ScanIn`` ``scan_in[N]``, ``ScanOut`` ``scan_out[N]``, its master clocks and
 its cells in shift order, named as the instances of the routed netlist. The
-chains hold 479 to 488 flops. Chain 1 is clocked by clk and hclk, and every
+chains hold 480 to 489 flops. Chain 1 is clocked by clk and hclk, and every
 other chain by clk alone.
 
 ASAP7's SDFH scan flops have only a QN output, so each flop passes its bit on
@@ -587,8 +590,8 @@ the cells between which each latch sits.
    * - ``capture_hclk``
      - The same with two pulses of hclk at 2.5 ns.
 
-``load_unload`` shifts 488 cycles, the length of the longest chain, for every
-chain (4.88 us at 100 MHz). The data of a shorter chain is padded at the start
+``load_unload`` shifts 489 cycles, the length of the longest chain, for every
+chain (4.89 us at 100 MHz). The data of a shorter chain is padded at the start
 of its scan-in string, and its unload ends with X, so that every string in a
 call has the same length. The first character of an unload string is the last
 cell of the chain. Between procedures the data inputs rest with ``rst_n``,
@@ -707,13 +710,13 @@ procedure of its own.
    :widths: 26 74
 
    * - Target
-     - Result on the routed netlist of run 42, the same at both grades
+     - What it applies, the same at both grades and in both outlines
    * - ``make check-stil``
      - The chain test loads two images through all sixteen chains and
-       unloads them, 15,465 strobes in 1,496 cycles with the ``tdo`` strobe
+       unloads them, 15,491 strobes in 1,499 cycles with the ``tdo`` strobe
        of ``test_setup``
    * - ``make check-stil-ramseq``
-     - The RAM-sequential patterns, 2,925 strobes in 9,390 cycles
+     - The RAM-sequential patterns, 2,925 strobes in 9,409 cycles
    * - ``make check-stil-bad``
      - A copy of the procedures with a ScanLength of 480 on chain 5 is
        refused
@@ -884,22 +887,24 @@ views have not yet been read in a chip-level flow.
      - Scan and RAM-sequential test procedures and the MBIST pattern of each
        grade
 
-Release 2.0 changes these views against release 1.2 as follows:
+Release 2.3 changes these views against release 2.2 (commit ``30ee7bd``) as
+follows:
 
-* The layout is new. It is synthesised from ``rtl/``, which holds the STATUS
-  empty fix in its logic, and laid out against the 1 GHz constraints
-  (run 42). The metal-only ECO of release 1.2 is gone. The netlist holds the
-  49 spare groups (``spare_gNN_KIND``) as before, none of them in use, with
-  their inputs on the groups' tie-low nets (``spare_gNN_tie_net``).
-* The constraints and STIL files are written for each grade, in
-  ``sdc/850mhz``, ``sdc/1ghz``, ``stil/850mhz`` and ``stil/1ghz``. The
-  850 MHz files keep the clocks and budgets of release 1.2.
-* Ten of the 32 scan pins moved along the south edge, those of chains 7, 8,
-  10, 13 and 15 (section Pin map), so the LEF changed there. Every other pin
-  kept its place and layer. The chain order is new, with 479 to 488 flops
-  per chain.
-* The netlist, SPEF, timing models, constraints and STIL files come from the
-  new layout. No port and no register address changed.
+* The layouts of both outlines are new (run 80 for the released outline and
+  run 78 for the compact one). They are synthesised from
+  ``rtl/``, which holds the repaired crossings of the AHB slave and the MBIST
+  controller (Limmat-DCS specification, section Clocks, resets and crossings),
+  and laid out against the 1 GHz constraints. Each netlist holds the spare
+  groups of its outline (``spare_gNN_KIND``), none of them in use, with their
+  inputs on the groups' tie-low nets (``spare_gNN_tie_net``).
+* In the released outline the ten scan pins of chains 7, 8, 10, 13 and 15
+  moved along the south edge (section Pin map), and in the compact outline
+  the fourteen scan pins of chains 5, 6, 10, 11, 12, 13 and 15 (section
+  Compact outline). Each LEF changed only there, and every other pin kept its
+  place and layer. The chain order is new, with 480 to 489 flops per chain.
+* The netlist, SPEF, timing models, constraints, chain test and
+  RAM-sequential files come from the new layouts. The MBIST files are
+  unchanged. No port, register address, mode or budget changed.
 
 Timing the block flat
 ---------------------
@@ -1038,14 +1043,14 @@ the macro views, such as power and IR drop, are estimates.
 ECOs
 ====
 
-The routed layout of release 2.1, with its 49 free spare groups, is the base of
-the next metal-only ECO. Later changes to ``rtl/`` reach the layout only as
-ECOs on the base's routed database, so the base layers that were signed off
-stay as they are.
+The routed layout of release 2.3 (run 80), with its 49 free spare groups, is
+the base of the next metal-only ECO. Later changes to ``rtl/`` reach the
+layout only as ECOs on the base's routed database, so the base layers that
+were signed off stay as they are.
 
 The layout is synthesised from the folder that ``LAYOUT_RTL`` names, which is
 ``rtl`` by default. To take a later change of ``rtl/`` as a metal-only ECO,
-first copy the RTL of release 2.1 into a folder of its own and let
+first copy the RTL of release 2.3 into a folder of its own and let
 ``LAYOUT_RTL`` name it, so that ``make`` still rebuilds the base however
 ``rtl/`` changes. The layout of release 1.2, the RTL of release 1.1 after the
 STATUS empty ECO on spare cells, stays buildable from its commit,
@@ -1149,12 +1154,18 @@ result of the base changed.
 Run ``make eco`` for the list in ``eco/`` or ``make eco ECO_NAME=NAME
 ECO_LIST=FILE`` for another. The layout needs no timing change, so the list
 is empty and ``make eco`` reports that there is nothing to apply. The test
-lists of ``make eco-test`` name cells of the layout of run 48 (Runs document,
-ECO test run) and must be rewritten whenever the layout is built again. If the
-detailed route stops on a pin without an access point (DRT-1231) on a net
-that no change touched, add a ``reroute`` line for that net and run again. A
-timing ECO places new cells, so it changes the base layers, and it cannot be
-taken on the layout after a metal-only ECO without a stage of its own.
+list of ``make eco-test``, ``tests/cases/eco_upsize.eco``, swaps the first
+full adder ``u_alloc._12088_`` and the majority gate ``u_alloc._12114_`` of
+the allocator's free-count ripple in the routed layout of release 2.3 for LVT cells (Runs document, The crossing repair). It must be
+rewritten whenever the layout is built again. The lists and the script that
+name cells of the layouts of release 2.2 keep ``-2.2`` in their names
+(``tests/cases/eco_upsize-2.2.eco``, ``eco_upsize-compact-2.2.eco``,
+``eco_buffers-2.2.eco`` and ``eco_nor_to_or-2.2.sed``), and they apply only to
+the layouts built at commit ``30ee7bd``. If the detailed route stops on a pin
+without an access point (DRT-1231) on a net that no change touched, add a
+``reroute`` line for that net and run again. A timing ECO places new cells, so
+it changes the base layers, and it cannot be taken on the layout after a
+metal-only ECO without a stage of its own.
 
 
 Compact outline
@@ -1220,7 +1231,7 @@ carry the power straps.
      - ``scan_in`` and ``scan_out``
      - 32
      - M5, M7
-     - x = 34.5 to 143.3, each chain's pair in the table below
+     - x = 34.5 to 143.6, each chain's pair in the table below
    * - South
      - ``scan_en``
      - 1
@@ -1241,9 +1252,9 @@ Scan chains
 
 The chains are numbered from west to east, as in the released outline, and
 each pair of ports stands on the south edge below its chain's strip where the
-edge is free. The positions and counts are those of the layout of run 62;
-chain 9 also holds the two lockup latches where it enters hclk and returns to
-clk.
+edge is free. The positions and counts are those of the layout of release 2.3
+(run 78). Chain 9 also holds the two lockup latches where it enters hclk and
+returns to clk.
 
 .. list-table::
    :header-rows: 1
@@ -1255,67 +1266,67 @@ clk.
    * - 0
      - 34.512 (M7)
      - 34.524 (M5)
-     - 482
+     - 480
    * - 1
      - 34.620 (M5)
      - 34.640 (M7)
-     - 488
+     - 487
    * - 2
      - 34.716 (M5)
      - 34.768 (M7)
-     - 482
+     - 489
    * - 3
      - 34.812 (M5)
      - 34.896 (M7)
-     - 481
+     - 480
    * - 4
      - 34.908 (M5)
      - 35.004 (M5)
-     - 482
-   * - 5
-     - 37.840 (M7)
-     - 37.884 (M5)
      - 487
+   * - 5
+     - 37.692 (M5)
+     - 37.712 (M7)
+     - 488
    * - 6
-     - 45.648 (M7)
-     - 45.660 (M5)
-     - 485
+     - 45.372 (M5)
+     - 45.392 (M7)
+     - 480
    * - 7
      - 52.284 (M5)
      - 52.304 (M7)
-     - 479
+     - 481
    * - 8
      - 85.648 (M7)
      - 85.596 (M5)
-     - 481
+     - 488
    * - 9
      - 85.692 (M5)
      - 85.712 (M7)
-     - 479
-   * - 10
-     - 87.324 (M5)
-     - 87.376 (M7)
      - 486
-   * - 11
-     - 122.320 (M7)
-     - 122.364 (M5)
-     - 487
-   * - 12
-     - 130.044 (M5)
-     - 130.128 (M7)
+   * - 10
+     - 88.144 (M7)
+     - 88.188 (M5)
      - 481
+   * - 11
+     - 123.216 (M7)
+     - 123.228 (M5)
+     - 481
+   * - 12
+     - 130.384 (M7)
+     - 130.428 (M5)
+     - 489
    * - 13
-     - 133.968 (M7)
-     - 133.980 (M5)
-     - 487
+     - 134.076 (M5)
+     - 134.096 (M7)
+     - 482
    * - 14
      - 137.424 (M7)
      - 137.436 (M5)
-     - 479
+     - 480
    * - 15
-     - 143.196 (M5)
-     - 143.292 (M5)
-     - 487
+     - 143.568 (M7)
+     - 143.580 (M5)
+     - 486
 
 The STIL files of the compact outline (``views/compact/stil/850mhz``) are
 written from this chain order; use them, not the released outline's.
@@ -1400,12 +1411,13 @@ VSS at the workload, against 2.4%.
 ECO base
 --------
 
-The routed layout of release 2.2 in the compact outline, with its 61 free
-spare groups, is the base of that outline's metal-only ECOs. Both ECO stages
-take their base from ``OUTLINE`` (the outline's routed results in
+The routed layout of release 2.3 in the compact outline (run 78), with its
+61 free spare groups, is the base of that outline's metal-only ECOs. Both ECO
+stages take their base from ``OUTLINE`` (the outline's routed results in
 ``build/flow/limmat_dcs_compact``), or from ``ECO_RESULTS`` where that names
 another results folder, and write under ``build/eco-compact``. ``make
 eco-metal-bad OUTLINE=compact`` refuses its list on the compact base as on the
 released one, and ``make eco-test OUTLINE=compact`` applies the test list
-``tests/cases/eco_upsize-compact.eco``, two gates of the scheduler's pick path
-swapped for LVT cells (Runs document, The compact outline).
+``tests/cases/eco_upsize-compact.eco``, which swaps the ``AO33x2`` gate
+``u_scheduler._5027_`` and the ``AO32x1`` gate ``u_scheduler._5746_`` of the
+scheduler's pick for LVT cells (Runs document, The crossing repair).

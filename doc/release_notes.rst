@@ -2,6 +2,91 @@
 Limmat-DCS release notes
 =========================
 
+Release 2.3
+===========
+
+:Commit: the commit that brings these notes; its layouts are those of
+         ``ccc9dcb``
+:RTL: ``rtl/`` with the three crossing repairs
+:Sign-off: run 81, ``make signoff SIGNOFF_ARGS=--record`` of all three levels
+           in the working build, SIGNOFF PASS at each (Runs document, The
+           crossing repair); no run from a clean clone
+:Status: every target met at all three levels
+
+What changed
+------------
+
+* The AHB slave withdraws a raised request only after busy has been seen
+  without the acknowledge in the hclk cycle before. A register write served
+  on the clk edge on which the core became busy could be answered ERROR
+  although it was performed, because the acknowledge and busy cross through
+  separate synchronisers.
+* The slave loads the address, write flag and write data for the core only
+  while no request is raised and no hold-off runs. After an AHB reset the
+  core could still serve the pending request once its first synchroniser
+  stage resolved late, with the next transfer's address.
+* The MBIST fail flags change only at a start, the synchroniser of
+  ``mbist_mode`` and ``mbist_start`` takes no core reset, and the start
+  detector can only fall during one. A core reset could clear the flags while
+  the TAP still read done, which captured a pass for failing macros. No run
+  starts after a core reset while the TAP still holds ``mbist_start``.
+* New own checks: ``make check-crossings`` (in CI) and
+  ``make check-crossings-bad``, which refuses the RTL of release 2.2 on each
+  fault. The lockstep check's ungated reference takes the same changes.
+* Both outlines were laid out again. The global-route stage ends with a full
+  route of the repaired netlist, the compact outline holds M5 back by 15%,
+  and the clock-tree stage sizes up a tree buffer whose transition exceeds
+  70 ps. New timing-ECO test lists name the new layouts' worst paths; the
+  lists of release 2.2 keep ``-2.2`` in their names and run at ``30ee7bd``.
+* The interface now gives the bound of two header beats after egress is
+  disabled, STATUS empty reading 0 for up to four clk cycles after the block
+  empties, the clk edges on which the counters count, a busy ERROR after wait
+  states in the AHB hold-off, the edge on which Test-Logic-Reset clears the
+  mode bits, and the outcome of a core reset against a pending access. The
+  specification counts the MBIST run to the 2,565th rising clk edge, and the
+  integration notes give 1.97 ns left inside for ``tdo``.
+
+Figures against the targets
+---------------------------
+
+Sign-off run 81 on the layouts of runs 80 (released) and 78 (compact).
+
+=============================================  ==================  =================  =================  =================
+Target                                         Limit               Released, 850 MHz  Released, 1 GHz    Compact, 850 MHz
+=============================================  ==================  =================  =================  =================
+Setup, every mode, SS, extracted               0 ps slack          +209.6 ps          +42.9 ps           +212.6 ps
+Hold, every mode, FF, extracted                0 ps slack          +7.6 ps            +7.6 ps            +12.8 ps
+Skew at the port registers, clk                5% of the period    7.5 ps             7.5 ps             12.4 ps
+MBIST through the TAP, clk cycles              under 5,000         2,925              3,020              2,925
+SLVT share of instances                        at most 28%         2.2%               2.2%               3.9%
+Hold-buffer area                               under 8% of cells   3.19%              3.19%              3.44%
+Scan-stitch wirelength, routed (global route)  at most 3%          2.85% (2.98%)      2.85% (2.98%)      2.56% (2.71%)
+Static IR drop, VDD and VSS, workload          2.4%                1.83%, 1.44%       2.14%, 1.69%       1.58%, 2.19%
+Logic power at the workload                    none                11.72 mW           13.74 mW           12.57 mW
+Power at the workload                          none                82.3 mW            96.5 mW            83.3 mW
+Placed cells                                   none                37,872             37,872             38,816
+Cell area                                      none                5,623.1 um²        5,623.1 um²        5,673.4 um²
+DRC, LVS, routing                              no violation        0                  0                  0
+=============================================  ==================  =================  =================  =================
+
+Known gaps
+----------
+
+* The compact global route still has little margin; it closes with M5 and
+  M6 and M7 held back less than the platform's quarter and a full route after
+  the repairs.
+* The released outline's scan stitch at global route is 2.98%, 0.02 points
+  under its limit.
+* A core reset in the clk cycle after an access is served can shorten the
+  acknowledge to one clk cycle, and the access then completes with ERROR;
+  the interface allows either answer.
+* The gaps of release 2.2 remain: no transition-fault grading, abstract
+  typical-only SRAM views counted twice in power, the AHB read-data mutant,
+  a used spare flop needing a clock from the tree, views not read in a
+  chip-level flow, and the released level's bump feed points 0.27 um off the
+  present checkerboard.
+
+
 Release 2.2
 ===========
 

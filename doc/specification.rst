@@ -1228,6 +1228,9 @@ script.
    * - M6 and M7 held back at global route
      - 15%
      - 5%
+   * - M5 held back at global route
+     - 25%, the platform's
+     - 15%
    * - M9 bump straps
      - 1.6 um
      - 2.0 um
@@ -1384,9 +1387,14 @@ The courts need M6 over the macros more than the released layout: it is the
 only horizontal layer above the macros' obstructions (M1 to M4), and every
 wire between the column and the courts crosses descriptor bank 0 on it. The
 global router holds M6 and M7 back by 5% instead of 15%; at 15% the same
-placement left 10 tracks of overflow (run 61). On the congestion map
-the channel's vertical layers stay under capacity, including between the
-stages where the initiator ports enter.
+placement left 10 tracks of overflow (run 61). The channel's vertical
+layers are full between the stages, where the initiator ports enter: global
+route puts about twice as much wire on M3 as on M5 there, and with the
+platform's quarter held back on M5 the routes after repair left 1 or 2 tracks
+of overflow in the channel and at the entrance of court B. M5 reaches no cell
+pin, so the compact outline holds it back by 15%, and the global-route stage
+of both outlines ends with a full route of the repaired netlist (runs 70 to
+77).
 
 Pins
 ----

@@ -83,6 +83,19 @@ Run    Record                 Stage reached       Setup WNS   TNS       Hold WNS
 66     compact_outline.rst    GDS                 +59.4 ps    0         +12.5 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
 67     signoff_clean.rst      sign-off, compact   +196.6 ps   0         +11.6 ps  0             0    5,703.7 um2  2600b65a22c3, 02fa6b445f3c
 68     signoff_clean.rst      sign-off, release   +78.9 ps    0         +11.5 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
+69     crossing_repair.rst    GDS, both           +74.7 ps    0         +11.4 ps  0             0    5,615.3 um2  2600b65a22c3, 02fa6b445f3c
+70     crossing_repair.rst    global route        +53.3 ps    0         +15.0 ps  2 tracks      n/a  5,652.4 um2  065fb9ccd47d, 02fa6b445f3c
+71     crossing_repair.rst    global route        not read    not read  not read  1 track       n/a  not read     065fb9ccd47d, 0e1289c6945c
+72     crossing_repair.rst    global route        not read    not read  not read  1 track       n/a  not read     065fb9ccd47d, 0e1289c6945c
+73     crossing_repair.rst    global route        +43.2 ps    0         -6.7 ps   1 track       n/a  5,652.4 um2  065fb9ccd47d, 0e1289c6945c
+74     crossing_repair.rst    global route        not read    not read  not read  2 tracks      n/a  not read     065fb9ccd47d, 0e1289c6945c
+75     crossing_repair.rst    global route        +36.3 ps    0         +15.0 ps  203 tracks    n/a  5,656.8 um2  065fb9ccd47d, 0e1289c6945c
+76     crossing_repair.rst    global route        +50.9 ps    0         +15.0 ps  1 track       n/a  5,673.4 um2  065fb9ccd47d, 0e1289c6945c
+77     crossing_repair.rst    global route        +54.0 ps    0         +13.5 ps  0             n/a  5,673.4 um2  065fb9ccd47d, 0e1289c6945c
+78     crossing_repair.rst    GDS, both           +36.9 ps    0         +7.9 ps   0             0    5,628.4 um2  065fb9ccd47d, 0e1289c6945c
+79     crossing_repair.rst    sign-off, 3 levels  +47.1 ps    0         +7.2 ps   0             0    5,628.4 um2  065fb9ccd47d, 0e1289c6945c
+80     crossing_repair.rst    GDS                 +35.1 ps    0         +6.9 ps   0             0    5,623.1 um2  065fb9ccd47d, 0e1289c6945c
+81     crossing_repair.rst    sign-off, 3 levels  +42.9 ps    0         +7.6 ps   0             0    5,623.1 um2  065fb9ccd47d, 0e1289c6945c
 =====  =====================  ==================  ==========  ========  ========  ============  ===  ===========  ======================
 
 (1) The synthesis estimate of the layout, before any placement.
@@ -204,3 +217,17 @@ level's sign-off of run 66 with ``--record``, at 850 MHz. Run 68 is ``make
 signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ``30ee7bd``, the
 release 2.2, at all three levels; its setup is the released outline's 1 GHz
 figure and its area the released outline's.
+
+Runs 69 to 79 make release 2.3 (*The crossing repair*). Run 69 rebuilds both
+layouts of release 2.2 on a new machine, with the final reports of runs 48
+and 66; its row gives the released outline. Runs 70 to 77 are the repaired
+RTL's compact layout up to global route; run 70 also took the released
+outline to GDS. Runs 73 and 75 to 77 are global-route stages started by hand,
+and run 74 ran in a copy of the tree. Run 78 is both layouts of release 2.3;
+its row gives the released outline and the record the compact one (+72.3 ps,
++13.0 ps, 5,673.4 um2). Run 79 is ``make signoff SIGNOFF_ARGS=--record`` of
+run 78; the released outline failed the port-skew limit at 1 GHz. Run 80
+rebuilt the released layout with one tree buffer sized up, and run 81 is
+``make signoff SIGNOFF_ARGS=--record`` of runs 80 and 78, SIGNOFF PASS at all
+three levels. The setup of runs 79 and 81 is the released outline's 1 GHz
+figure.
