@@ -718,7 +718,7 @@ procedure of its own.
    * - ``make check-stil-ramseq``
      - The RAM-sequential patterns, 2,925 strobes in 9,409 cycles
    * - ``make check-stil-bad``
-     - A copy of the procedures with a ScanLength of 480 on chain 5 is
+     - A copy of the procedures with a ScanLength of 470 on chain 5 is
        refused
    * - ``make check-stil-mbist``
      - The MBIST pattern with the macro models, 36 strobes in 2,980 cycles

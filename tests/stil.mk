@@ -77,7 +77,7 @@ check-stil-bad: stil
 	@if ( set -o pipefail; timeout 5m tclsh scripts/stil_read.tcl $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/limmat_dcs.stil \
 	    $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/vectors.txt $(SCAN_CHAIN_ORDER) | tee $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/read.log ); then \
 	  echo "check-stil-bad: FAIL, the wrong chain length passed"; exit 1; fi
-	@grep -qE "^stil_read: FAIL, chain5 ScanLength 480, but the chain order has [0-9]+ flops on chain 5$$" \
+	@grep -qE "^stil_read: FAIL, chain5 ScanLength 470, but the chain order has [0-9]+ flops on chain 5$$" \
 	  $(CHECKS_DIR)/stil-$(STIL_GRADE)/bad/read.log \
 	  || { echo "check-stil-bad: FAIL, the run did not refuse the length of chain5"; exit 1; }
 	@echo "check-stil-bad: PASS, the wrong chain length was refused"
